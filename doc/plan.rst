@@ -1,0 +1,246 @@
+Doorframe-CIM specification
+===========================
+
+Doorframe-CIM (`cim_matcher`) is the certificate-chain indicator matcher of one 200GbE port of the TLS inspection chip. The flow classifier hands it the TLS handshake byte stream of up to 64 flows on a 256-bit AXI4-Stream. The block finds the Certificate messages, deals each certificate to one of `LANES` lanes, hashes it with SHA-1 and SHA-256, walks its DER encoding to fingerprint the serial number, issuer, subject and every subjectAltName entry with CRC-64, looks every key up in eight hash-table banks and sends one report per certificate on a 128-bit AXI4-Stream. Configuration packets on the input stream write and read the table and a few registers.
+
+The block is one flat level in ASAP7, clocked at 850 MHz (period 1.176 ns), with 12 SRAM macros, full scan in 16 chains, March C- memory BIST and an IEEE 1149.1 TAP. `LANES` is 3 (allowed 2 to 4), which sets the size at about 50,000 placed instances.
+
+Ports, registers, record formats and the outcome of colliding requests are in the interface specification (doc/interface.rst). The TAP instruction map is in doc/tap.rst.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   s_axis --> ingress --> reassembly --(lane bus, 16 B/cycle)--> lane 0..LANES-1 --> crossbar --> bank 0..7
+                 |            |  context SRAM 64x28                 ring SRAM 256x64        |    SRAM 256x128
+                 |            +--> no-lane and skip reports           |                      |
+                 +--> configuration --(table access)------------------------------------------+
+                          |                                           v
+                          +-------------------------------------> report --> m_axis
+
+=================  ==============================  =========================================================
+Unit               Module                          Job
+=================  ==============================  =========================================================
+Ingress            `cim_ingress`                   Skid register at the input pins, splits configuration beats from payload beats, holds `s_axis_tready` low during reset and initialization.
+Reassembly         `cim_reassembly`                Handshake parsing per flow, context cache and SRAM, entry trackers, lane choice, lane bus.
+Lane               `cim_lane` (x LANES)            Staging buffer, ring buffer, block reader with SHA padding, SHA-1, SHA-256, DER walker, CRC-64, lookup queue, hit collection, clock gate.
+Crossbar           `cim_xbar`                      One round-robin arbiter per bank over the lanes and configuration, fixed-latency responses.
+Bank               `cim_bank` (x 8)                256x128 SRAM, two-way tag compare, initialization to zero.
+Report             `cim_report`                    Takes finished records from every source and sends them as 128-bit beats.
+Configuration      `cim_config`                    Decodes configuration beats, table writes and reads, registers, counters.
+Test               `cim_tap`, `cim_mbist`,         TAP and its data registers, March C- controller, per-chain bypass flops,
+                   `cim_scan_bypass`, `cim_reset`  reset synchronizer and test-exit reset.
+Wrappers           `cim_sram_*`, `cim_clock_gate`, Macro with its BIST collar, ICG with test enable, two-flop synchronizer.
+                   `cim_sync`
+=================  ==============================  =========================================================
+
+The input stream
+----------------
+
+A payload beat (`s_axis_tuser[0]` low) carries bytes of the handshake protocol stream of flow `s_axis_tid`, in order, with record-layer headers already removed by the classifier. Byte 0 is `tdata[7:0]`, and `tkeep` is a prefix of valid bytes (any beat may be partial, including empty). `s_axis_tuser[1]` marks the first beat of a new connection on that flow ID, and `s_axis_tuser[2]` gives the framing of the beat's bytes (0 for TLS 1.2, 1 for TLS 1.3). `s_axis_tlast` is not used. A configuration beat (`s_axis_tuser[0]` high) goes to the configuration unit whatever its other sideband bits.
+
+The handshake stream is a sequence of messages, each with a 1-byte type, a 3-byte big-endian length and a body. Only type 11 (Certificate) is parsed. Its body is:
+
+- TLS 1.2: a 3-byte certificate list length, then entries of a 3-byte length and that many bytes of DER certificate.
+- TLS 1.3: a 1-byte request context length and the context, a 3-byte certificate list length, then entries of a 3-byte length, that many bytes of DER certificate, a 2-byte extensions length and the extensions.
+
+Every other message is skipped by its length. A Certificate message is followed by the next message as soon as its list has ended (the message length is not used for it).
+
+Reassembly
+----------
+
+Context word
+~~~~~~~~~~~~
+
+Each flow has a 28-bit context word in the 64x28 context SRAM: a 4-bit phase and a 24-bit value. A flow also has an 8-bit connection number and a timed-out flag in registers.
+
+=====  ==============  ===========================================================
+Phase  Name            Value
+=====  ==============  ===========================================================
+0      RESYNC          unused. Every byte is dropped until a beat with `tuser[1]`.
+1      MSG_TYPE        unused. The next byte is a message type.
+2-4    MSG_LEN_OTHER   length bytes seen so far (0 to 2) of a message that is not Certificate, and the partial length.
+5      SKIP_MSG        bytes left in a skipped message body.
+6-8    MSG_LEN_CERT    the same for a Certificate message.
+9      CTX_LEN         unused. The next byte is the TLS 1.3 request context length.
+10     CTX_SKIP        context bytes left.
+11-13  LIST_LEN        list length bytes seen (0 to 2), and the partial length.
+14     IN_LIST         chain index (4 bits, bits 23:20) and list bytes left (20 bits).
+15     SKIP_LIST       list bytes left (24 bits), dropped.
+=====  ==============  ===========================================================
+
+Reset writes RESYNC to every flow, so flows caught mid-handshake by a reset are dropped without reports until their next connection starts. A beat with `tuser[1]` sets its flow to MSG_TYPE before its bytes are parsed, increments the flow's connection number, clears the timed-out flag and aborts any tracker that the flow holds (the lane reports that certificate as aborted).
+
+A certificate list of 2^20 bytes (1 MiB) or more gets one report with status OVERSIZE and is skipped (SKIP_LIST). An empty list goes straight back to MSG_TYPE. While a flow is in IN_LIST its list count falls with every byte of the list, including entry headers and TLS 1.3 extensions, so the context always knows where the list ends.
+
+Entry trackers
+~~~~~~~~~~~~~~
+
+A pool of eight entry trackers holds the entries in flight. A tracker is taken at the first byte of an entry's header and freed after the entry's last byte (after the TLS 1.3 extensions). It holds the flow, connection number, chain index, list bytes left at the entry's first header byte, the partial header, the certificate bytes left, the TLS 1.3 extensions length and bytes left, a timer, and either the lane it is bound to or a skipping mark. A flow holds at most one tracker, found by flow ID.
+
+- When the entry's 3-byte header is complete the tracker takes the lowest-numbered free lane and sends the certificate's description with its first bytes. A lane is free when no tracker is bound to it and its descriptor queue has room. A lane is released for the next certificate when its tracker has sent the certificate's last byte, so a lane can receive one certificate while it still hashes earlier ones.
+- With no free lane the entry is not stalled. The tracker is marked skipping, drops the entry's bytes, and one report with status NO_LANE, the chain index and the entry length is sent. The next entry of the list tries for a lane again.
+- With no free tracker at an entry's first header byte, the rest of the list is skipped (SKIP_LIST) with one report of status LIST_SKIPPED that names the first skipped chain index and the list bytes left at that point.
+- An entry whose declared length runs past its list's end gets one report with status MALFORMED from reassembly, and the rest of the list is skipped without another report. A TLS 1.3 extensions length that runs past the list's end skips the rest of the list silently (the certificate has already gone to its lane).
+- The chain index counts entries of a list from 0 and stays at 15 from the sixteenth entry on. The list bytes left, taken at each entry's first header byte, fall strictly along a list, so they order every chain that fits in the index and any longer one.
+
+Timeout
+~~~~~~~
+
+Each tracker's timer counts clock cycles since a byte of its entry last passed. It stands still only in cycles in which the beat at the head of the reassembly queue is stalled by a lane that can't take bytes (full ring or staging buffer) or by a full report path. All other cycles count, including those in which queued beats of other flows advance. When a timer reaches the TIMEOUT register (0 disables the timeout):
+
+- a lane-bound tracker's lane gets an abort and reports the certificate with status TIMEOUT,
+- the tracker is freed and the flow's timed-out flag is set,
+- the flow's next beat, unless it starts a new connection, moves the flow to SKIP_LIST with the list bytes left from its context, and one LIST_SKIPPED report names the next chain index.
+
+A skipping tracker that times out sends no report of its own (its entry already had a NO_LANE report).
+
+Parse rate
+~~~~~~~~~~
+
+The parser takes one segment of the head beat per cycle. A segment ends at the next element boundary, at the end of the beat's valid bytes, or after 16 certificate bytes. The elements are a message header (4 bytes), a skipped message body, a request context length and context, a list length, an entry header, certificate bytes, an extensions length and extensions. A beat with several boundaries therefore takes one cycle for each, with `s_axis_tready` low as the skid buffer fills, and a beat of 32 certificate bytes takes two cycles on the 16-byte lane bus. A beat with no valid bytes takes one cycle.
+
+Contexts are held in an eight-entry cache of registers in front of the single-port context SRAM, written back when evicted. The reassembly queue lets a missing context be read two beats ahead, and the cache and the pending write-back forward to a later beat of the same flow. A miss costs one SRAM read and at most one write, so:
+
+- while at most every other beat misses the cache, the parser takes one beat per cycle (limited only by segments as above),
+- in the worst case, every beat from a flow that is not cached, it takes one beat per two cycles (128 Gb/s at 850 MHz).
+
+Lane
+----
+
+A lane receives certificate bytes from the lane bus into a 64-byte staging buffer, 16 bytes a cycle, and writes them eight bytes a cycle into a 2 KB ring in its 256x64 SRAM. A descriptor queue (four entries) holds each certificate's description and length. The ring macro, staging buffer and writer run on the free clock. The rest runs on the lane's gated clock.
+
+Blocks
+~~~~~~
+
+The block reader has priority on the ring's single port. It fetches the next 64-byte block into a 512-bit prefetch register, and every 80 cycles, once a whole block (or the certificate's last bytes) is in the ring, it starts the block in SHA-1 and SHA-256 together and gives the walker its own copy. At the end of a certificate it appends SHA padding (0x80, zeros and the 64-bit big-endian bit length), which takes one extra block when the certificate's length modulo 64 is 56 or more. A padding block costs 80 cycles like any other, so a certificate of L bytes takes (floor((L + 8) / 64) + 1) x 80 cycles of hashing. The figure `bench_block_cycles` is lane cycles divided by blocks started, over a window in which every lane's ring holds a whole block, and must be at most 80.
+
+SHA-1 runs 80 rounds, one a cycle. SHA-256 runs 64 rounds and is idle for 16. Each round is a carry-save tree with one carry-propagate adder, with K plus W computed a cycle ahead. SHA-256 adds its state into H in the first idle cycle. SHA-1 folds H0 into the carry-save tree of round 79 and forms H1 to H4 from registered values during rounds 77 to 79, so the next block starts from registered H with no lost cycle.
+
+DER walker
+~~~~~~~~~~
+
+The walker takes one byte a cycle of the certificate's DER (not of the padding). It keeps an eight-level stack of end positions, counting bytes from 0 at the certificate's first byte, and compares every level's end with the byte position in each cycle, so any number of nested elements can close on one byte. Level 0 is the entry itself, with its end at the certificate length.
+
+Headers: the identifier is one byte (a high-tag-number identifier, low five bits all ones, is malformed). A length byte below 0x80 is the length. 0x81 to 0x83 are followed by one to three length bytes. 0x80 (indefinite) and 0x84 or more (over-long) are malformed. An element whose end lies past its parent's end is malformed, and so is a Certificate element that does not end exactly at the entry's end.
+
+Only elements on a path of interest are pushed. Any other element, constructed or not, is passed by a skip-to position, so nesting of any depth elsewhere does not fill the stack. The paths are:
+
+=================================  ============================  ====================================
+Element                            Found as                      Action
+=================================  ============================  ====================================
+Certificate                        first element of the entry    push
+tbsCertificate                     first child of Certificate    push
+version                            first child of tbs, tag 0xA0  skip (serial is then the next child)
+serialNumber                       first or second child of tbs  field SERIAL
+issuer                             serial + 2                    field ISSUER
+subject                            serial + 4                    field SUBJECT
+extensions                         child of tbs with tag 0xA3,   push
+                                   after subjectPublicKeyInfo
+Extensions SEQUENCE                first child of extensions     push
+Extension                          each child of that SEQUENCE   push
+extnID                             first child of Extension      compare with 06 03 55 1D 11 (2.5.29.17)
+critical                           BOOLEAN after a SAN extnID    skip
+extnValue of a SAN extension       OCTET STRING after extnID     push
+GeneralNames                       first child of that value     push
+GeneralName                        each child of GeneralNames    field SAN
+=================================  ============================  ====================================
+
+Children other than those named are skipped. A field is the element's whole encoding (identifier, length and contents octets), and CRC-64 runs over it one byte a cycle. The deepest path (entry, Certificate, tbs, extensions, SEQUENCE, Extension, OCTET STRING, GeneralNames) uses all eight levels, so no certificate can be too deep on a path of interest. A malformed element stops the walk with status MALFORMED, while both digests complete and the fields already finished are still looked up.
+
+CRC-64 is CRC-64/XZ: polynomial 0x42F0E1EBA9EA3693, reflected input and output, initial value and final XOR all ones (check value 0x995DC9BBDF1939FA for "123456789").
+
+Keys and lookups
+~~~~~~~~~~~~~~~~
+
+Each field's CRC-64 is a key, and so are the leading 64 bits of the SHA-1 digest (digest bits 159:96) and of the SHA-256 digest (bits 255:192). At most 16 SAN fields of a certificate are looked up. Lookups leave in the order serial, issuer, subject, SAN entries in DER order, SHA-1, SHA-256, one at a time, and their responses return in the same order.
+
+A key gives bank = key[2:0], row = key[10:3] and tag = key[63:16]. A bank word holds two ways, way w in bits 64w+63:64w, each with a 48-bit tag in its upper bits and a 16-bit indicator ID in its lower bits. Indicator ID 0 marks an empty way. A way hits when its ID is not zero and its tag equals the key's tag. Hits are collected per certificate in lookup order, way 0 before way 1. A report carries the first six hits and a hit count that stays at 15 from the fifteenth hit on.
+
+A certificate is finished when the walker has ended, both digests are complete and every lookup has returned. It is then offered to the report unit, and the lane holds it until the report unit takes it.
+
+An aborted certificate (ABORTED or TIMEOUT) is drained from the ring without further hashing or lookups. It waits for lookups already issued, drops their hits, and is reported with zero digests, lookups and hits.
+
+Clock gate
+~~~~~~~~~~
+
+The lane's clock gate closes only when the ring and staging buffer are empty, the hashers, block reader and walker are idle, the lookup queue is empty, no lookup is outstanding (a counter spans the bank latency), and no finished certificate waits for the report unit. The gate's enable is held high while reset is asserted, since the registers that form it are cleared by reset. The first byte for an idle lane opens the gate in the next cycle, and no byte is lost because the staging buffer and writer are on the free clock. In test mode the gate is open.
+
+Tables, crossbar and configuration
+----------------------------------
+
+Each bank has a round-robin arbiter over the lanes and the configuration unit, and a fixed latency from grant to response. Lookups and configuration accesses share the bank's single port. The macro has no write mask, so configuration writes whole words (both ways). Accesses to one bank take effect in grant order, so a lookup granted after a write to its word sees the new word, and one granted earlier sees the old word. Round-robin grants keep either side from starving.
+
+Configuration beats are decoded in stream order, one at a time. Table reads and register reads come back as records on the report stream. The order of a configuration write against the lookups of certificates already in flight is free: such a lookup may see the word before or after the write.
+
+Reports
+-------
+
+Every certificate entry gets exactly one report, and so do an oversize list, a skipped rest of a list and an entry that runs past its list. Reports of one source (one lane, reassembly, configuration) leave in the order that source finished them. Between sources the order is free, so certificates leave in completion order. Each report carries the flow, connection number, chain index and list bytes left, so the aggregator can put a chain back in order and tell connections on one flow ID apart. The connection number is eight bits, more than the certificates that can be in flight at once (at most 4 x LANES in the lanes, 8 trackers and 16 queued records).
+
+`m_axis_tready` low first fills the report queue, then holds finished certificates in the lanes, which then fill their rings, which stalls the input stream. The queue never drops a record.
+
+Reset and initialization
+------------------------
+
+=========  ========  ==============  =================================================================
+Reset      Domain    Minimum length  Effect
+=========  ========  ==============  =================================================================
+`rst_n`    `clk`     8 `clk` cycles  All `clk` logic, then the memory initialization. The TAP and its registers are not touched.
+`trst_n`   `tck`     1 `tck` period  The TAP controller to Test-Logic-Reset, IDCODE selected, every TAP data register to zero.
+=========  ========  ==============  =================================================================
+
+`rst_n` is asserted asynchronously and released through a two-flop synchronizer, then passes two register stages to every unit as a synchronous reset. After it is released, the block writes RESYNC to all 64 contexts and zero words to every row of the eight banks (256 cycles, in parallel) before `s_axis_tready` rises. The table's contents are lost. The first beat can be accepted in the first cycle in which `s_axis_tready` is high.
+
+Test mode and BIST select come from TAP registers and reach `clk` through synchronizers in `cim_reset`, whose flops are not scanned. While either is set, the functional reset is held, so `s_axis_tready` and `m_axis_tvalid` are low and no functional request reaches a macro. When both have fallen, the functional reset stays asserted for eight more cycles and is then released, and the memory initialization runs as after `rst_n`. Scan and March C- leave arbitrary data in the flops and memories, so this one rule covers leaving either. `trst_n` alone, while test mode or BIST select is set, clears them and so has the same effect. While `rst_n` is held, the `tck` domain sees the MBIST status cleared.
+
+Test
+----
+
+Scan
+~~~~
+
+Every `clk` flop is a scan flop (SDFH), apart from the TAP, `cim_reset`, every synchronizer and the per-chain bypass flops. The flow swaps the flops after the floorplan and stitches 16 chains by placement, within 8 flops of each other, with a lockup latch (DLLx1) wherever a chain moves between clock-gate branches or clock domains. ASAP7's SDFH cells have only an inverted output, so a chain inverts at every other flop, and the chain order file gives each flop's polarity. Each chain i runs from `scan_in[i]` to a mux at `scan_out[i]`, which selects either the chain's tail or a single bypass flop fed from `scan_in[i]`, according to bit i of the TAP's chain bypass mask. Clock gates are opened by the test mode register directly.
+
+Memory BIST
+~~~~~~~~~~~
+
+One March C- controller (up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), all-zero and all-one words) broadcasts operations over a registered bus to a collar at each macro. Each collar compares its own reads and keeps a sticky fail bit and the first failing address. The 64-row macro acts only on addresses below 64, which keeps the March order. The TAP starts a run across a synchronizer, and only the done bit crosses back through one. Fail bits and addresses are stable before done rises. A run takes about 2,600 `clk` cycles.
+
+Macro order in the status register: banks 0 to 7, the context SRAM, then lane rings 0 to LANES-1.
+
+Clocks and modes
+----------------
+
+=========  ==========  ==========================================  ==================================
+Mode       `clk`       Held by case analysis                       Timed
+=========  ==========  ==========================================  ==================================
+func       1.176 ns    test mode 0, BIST select 0, `scan_en` 0     streams, TAP
+shift      10 ns       test mode 1                                 scan ports and `scan_en` at 4 ns, streams, TAP
+capture    1.176 ns    test mode 1, `scan_en` 0                    launch-off-capture paths, streams
+mbist      1.176 ns    BIST select 1                               collars, controller, macros
+=========  ==========  ==========================================  ==================================
+
+`tck` is 20 ns in every mode and asynchronous to `clk`. Setup uncertainty is 35 ps and hold uncertainty 8 ps on both clocks. Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% on-chip variation and 10% on the macros, which have a typical view only.
+
+Budgets
+~~~~~~~
+
+- A `clk` cycle leaves 1,176 - 35 = 1,141 ps, and about 1,085 ps after 5% late derate. Placed timing at SS must be within 59 ps (5%) of the period before routing starts.
+- The input stream keeps 470 ps outside the block, so every input pin goes straight to a register, and `s_axis_tready` comes straight from one.
+- The report stream keeps 530 ps outside. Its data and valid come straight from registers. `m_axis_tready` drives the load enable of the output registers directly, because a registered ready would either send a beat twice or withdraw it, and AXI4-Stream allows neither. That path has 1,141 - 530 = 611 ps before derate, including its fanout to about 130 flops.
+- The macros give read data 218 ps after the clock (typical, derated 10%) and need 50 ps of setup and hold. Read data is registered before any wide logic.
+- SLVT cells are at most 32% of all cells.
+- Static IR drop is within 3% of the supply (18.9 mV at 0.63 V) on each rail, at 1.25 times the heaviest of three loads: all lanes hashing with banks at full lookup rate, scan shift with clock gates open, and MBIST on all twelve macros. Macro power for IR: 3.0 mW for a 256x128, 1.8 mW for a 256x64, 0.6 mW for the 64x28.
+
+Floorplan
+---------
+
+The first estimate was 15,000 to 17,000 flops and 50,000 cells at three lanes, 8,500 um2 of cells and 13,400 um2 of macros (8 x 16.72 x 84, 3 x 16.72 x 42, 14.63 x 6). At 54% starting utilization that gives a core near 290 x 145 um, twice as wide as deep. The first synthesis and placement records in runs/ give the measured figures.
+
+- South band, macros upright with their pins (all on M4 on one edge) facing a channel: banks B0 to B3 on the west, the lane rings in the centre, banks B4 to B7 on the east. Banks go in mirrored pairs that share one pin channel of at least 16 um, since rows under 14 um beside a macro get no taps. The channel holds the macros' input and read-data registers and their hold buffers, and the compares sit at its mouth.
+- The lanes sit side by side above their rings, and the crossbar band runs between the lanes and the bank pairs.
+- North band: ingress and reassembly under the input pins in the west half of the north edge, the context SRAM beside them, the report queue and output registers under the report pins in the east half. `clk` and `rst_n` sit between the streams.
+- West edge: scan pairs, `scan_en` and the TAP pins, with the TAP and MBIST controller near them.
+- Power: M1 and M2 rails, straps on M5 and M6 (macro grids on M5 over the macros' M4 pins), M7, then M8 and M9 under the bumps. The bumps are read as one array on a 50 um pitch with VDD and VSS alternating in a checkerboard, so each rail's nearest bumps are 70.7 um apart. Those bump sites are the supply sources of every IR analysis. Signals stop at M7.
