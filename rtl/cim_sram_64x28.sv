@@ -1,0 +1,49 @@
+// 64-word by 28-bit SRAM macro with its BIST collar.
+module cim_sram_64x28 (
+  input  logic               clk,
+  input  logic               reset,
+  input  logic               ce,
+  input  logic               we,
+  input  logic [5:0]         addr,
+  input  logic [27:0]        wdata,
+  output logic [27:0]        rdata,
+  input  cim_pkg::bist_bus_t bist,
+  output logic               bist_fail,
+  output logic [7:0]         bist_fail_addr
+);
+
+  logic             macro_ce;
+  logic             macro_we;
+  logic [5:0]       macro_addr;
+  logic [27:0]      macro_wdata;
+
+  cim_bist_collar #(
+    .WIDTH  (28),
+    .ADDR_W (6)
+  ) u_collar (
+    .clk            (clk),
+    .reset          (reset),
+    .ce             (ce),
+    .we             (we),
+    .addr           (addr),
+    .wdata          (wdata),
+    .bist           (bist),
+    .macro_ce       (macro_ce),
+    .macro_we       (macro_we),
+    .macro_addr     (macro_addr),
+    .macro_wdata    (macro_wdata),
+    .macro_rdata    (rdata),
+    .bist_fail      (bist_fail),
+    .bist_fail_addr (bist_fail_addr)
+  );
+
+  fakeram7_64x28 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_addr),
+    .wd_in   (macro_wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule

@@ -1,0 +1,97 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+BUILD := $(ROOT)/build/test/unit
+SEED ?= 1
+THREADS ?= 2
+
+-include $(ROOT)/tools/sim.mk
+
+.PHONY: unit-test unit-test-verilator unit-test-sim unit-test-negative
+
+# SOURCES
+CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELLS := $(CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+         $(CELL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+         $(CELL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v \
+         $(CELL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+
+SOURCES := rtl/cim_pkg.sv \
+           rtl/cim_sync.sv \
+           rtl/cim_reset.sv \
+           rtl/cim_tap.sv \
+           rtl/cim_mbist.sv \
+           rtl/cim_bist_collar.sv \
+           rtl/cim_sram_256x128.sv \
+           rtl/cim_sram_256x64.sv \
+           rtl/cim_sram_64x28.sv \
+           rtl/cim_scan_bypass.sv \
+           rtl/cim_clock_gate.sv \
+           models/fakeram_256x128.sv \
+           models/fakeram_256x64.sv \
+           models/fakeram7_64x28.sv \
+           tests/unit/cim_test_tb.sv
+
+VERILATOR_FLAGS := --binary --timing -j $(THREADS) --top-module cim_test_tb \
+                   -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD
+
+# The run passes only when its last verdict line is BENCH PASS.
+define check_verdict
+	@grep -E '^BENCH (PASS|FAIL)' $(1) | tail -n 1 | grep -qx 'BENCH PASS' \
+	  || { echo "unit-test: $(2) failed, see $(1)"; exit 1; }
+	@echo "unit-test: $(2) passed"
+endef
+
+unit-test: unit-test-verilator unit-test-sim
+
+# VERILATOR
+$(BUILD)/verilator/cim_test_tb: $(addprefix $(ROOT)/,$(SOURCES)) $(CELLS)
+	@mkdir -p $(BUILD)/verilator
+	cd $(ROOT) && verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/verilator -o cim_test_tb \
+	  $(SOURCES) $(CELLS) > $(BUILD)/verilator_build.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/verilator_build.log; exit 1; }
+
+unit-test-verilator: $(BUILD)/verilator/cim_test_tb
+	cd $(ROOT) && $(BUILD)/verilator/cim_test_tb +verilator+seed+$(SEED) > $(BUILD)/verilator_run.log 2>&1 || true
+	$(call check_verdict,$(BUILD)/verilator_run.log,Verilator run)
+
+# FOUR-STATE SIMULATOR
+# SIM_RUN comes from the tools make include and takes a file list, a top and a seed.
+unit-test-sim:
+	@test -n "$(SIM_RUN)" || { echo "unit-test: SIM_RUN is not set, tools/sim.mk is missing"; exit 1; }
+	@mkdir -p $(BUILD)/sim
+	@printf '%s\n' $(addprefix $(ROOT)/,$(SOURCES)) $(CELLS) > $(BUILD)/sim/files.f
+	cd $(BUILD)/sim && $(SIM_RUN) -f files.f --top cim_test_tb --seed $(SEED) > $(BUILD)/sim_run.log 2>&1 || true
+	$(call check_verdict,$(BUILD)/sim_run.log,four-state run)
+
+# NEGATIVE RUNS
+# Each run plants one known fault in a copy of the sources and must end in BENCH FAIL.
+FAULT_FILE_1 := rtl/cim_tap.sv
+FAULT_EDIT_1 := s/32'h1CD0_1001/32'h1CD0_1003/
+FAULT_FILE_2 := rtl/cim_bist_collar.sv
+FAULT_EDIT_2 := s/assign mismatch = check_q/assign mismatch = 1'b0/
+FAULT_FILE_3 := rtl/cim_reset.sv
+FAULT_EDIT_3 := s/STRETCH_CYCLES = 4'd8/STRETCH_CYCLES = 4'd7/
+FAULT_FILE_4 := rtl/cim_scan_bypass.sv
+FAULT_EDIT_4 := s/bypass_q <= scan_in\[i\]/bypass_q <= 1'b0/
+FAULT_FILE_5 := rtl/cim_mbist.sv
+FAULT_EDIT_5 := s/? 8'd255 : 8'd0/? 8'd0 : 8'd0/
+FAULT_FILE_6 := models/fakeram_256x128.sv
+FAULT_EDIT_6 := s/<= wd_in;/<= wd_in | mem[addr_in];/
+FAULT_FILE_7 := rtl/cim_tap.sv
+FAULT_EDIT_7 := /dr_shift <= dr_capture/,/dr_shifted;/s/state == SHIFT_DR)/state == SHIFT_DR || state == PAUSE_DR)/
+FAULTS := 1 2 3 4 5 6 7
+
+unit-test-negative: $(addprefix negative-,$(FAULTS))
+
+negative-%:
+	@rm -rf $(BUILD)/negative/$*
+	@mkdir -p $(BUILD)/negative/$*
+	@cd $(ROOT) && cp --parents $(SOURCES) $(BUILD)/negative/$*
+	@sed -i "$(FAULT_EDIT_$*)" $(BUILD)/negative/$*/$(FAULT_FILE_$*)
+	@! cmp -s $(ROOT)/$(FAULT_FILE_$*) $(BUILD)/negative/$*/$(FAULT_FILE_$*) \
+	  || { echo "unit-test: fault $* did not apply to $(FAULT_FILE_$*)"; exit 1; }
+	@cd $(BUILD)/negative/$* && verilator $(VERILATOR_FLAGS) -Mdir obj -o cim_test_tb \
+	  $(SOURCES) $(CELLS) > build.log 2>&1 || { echo "unit-test: fault $* did not build"; exit 1; }
+	@cd $(BUILD)/negative/$* && ./obj/cim_test_tb +verilator+seed+$(SEED) > run.log 2>&1 || true
+	@! { grep -E '^BENCH (PASS|FAIL)' $(BUILD)/negative/$*/run.log | tail -n 1 | grep -qx 'BENCH PASS'; } \
+	  || { echo "unit-test: fault $* in $(FAULT_FILE_$*) passed the bench"; exit 1; }
+	@echo "unit-test: fault $* in $(FAULT_FILE_$*) caught, $$(grep -m 1 -E 'ERROR|BENCH FAIL' $(BUILD)/negative/$*/run.log)"
