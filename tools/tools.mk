@@ -1,0 +1,76 @@
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+
+SYNTH_THREADS ?= 8
+LAYOUT_THREADS ?= 8
+EQUIV_THREADS ?= 8
+
+KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_LIBS := $(foreach vt,RVT LVT SLVT, \
+  $(KIT_LIBS)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACRO_LIBS := $(addprefix $(KIT_LIBS)/,fakeram_256x128.lib fakeram_256x64.lib fakeram7_64x28.lib)
+
+# SYNTHESIS
+# $(1) top, $(2) file list, $(3) SDC, $(4) output folder
+SYNTHESIZE = $(GATESYN) tools/synth.tcl top=$(1) rtl=$(2) sdc=$(3) out=$(4) \
+  threads=$(SYNTH_THREADS) > $(4)/synth.log 2>&1
+
+# The unflattened design, from which the layout scripts learn which flat
+# names belong to which module.
+# $(1) top, $(2) sources, $(3) output file
+ELABORATE = $(GATESYN) elab --keep-hier --top $(1) $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) \
+  -o $(3) $(2)
+
+# LAYOUT
+# $(1) stage script, $(2) log file; inputs come from the environment.
+LAYOUT = $(LAYPNR) -exit $(1) > $(2) 2>&1
+
+# EQUIVALENCE
+# The reference leaves out scan_out, which the RTL ties off until layout
+# stitches the chains.
+# $(1) top, $(2) sources, $(3) output file
+REFERENCE = $(GATESYN) ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) \
+  --remove-port scan_out --findings $(3).findings -o $(3) $(2)
+
+# Job file for the placed netlist against the reference, written into the
+# check's folder. Several clocks need control_rule off, so glitches and
+# crossings rest on sign-off's own checks; scan_en is held in functional mode.
+# Where the reference leaves values open (x, undriven nets, full_case), an x
+# of the reference lets any value pass.
+# $(1) folder, $(2) top
+define EQUIV_JOB
+{ echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: '$(2)'"; \
+  echo "verilog_design2_top: '$(2)'"; \
+  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS) $(MACRO_LIBS)))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case)[[:space:]]' $(1)/in/ref.v.findings \
+    && echo dont_care || echo free)"; \
+  echo "coarse_cells: true"; \
+  echo "clock: ['clk', 'tck']"; \
+  echo "control_rule: off"; \
+  echo "constants: {scan_en: 0}"; \
+  echo "hints: ['in/stages']"; \
+  echo "threads: $(EQUIV_THREADS)"; \
+  echo "budget_wall_s: 3600"; \
+  echo "report_json: 'report.json'"; \
+  echo "log_file: 'eqcheck.log'"; } > $(1)/job.yaml
+endef
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# The netlist copy loses scan_out as the reference does.
+# $(1) netlist, $(2) copy
+NETLIST_COPY = tclsh tools/remove_port.tcl scan_out $(1) $(2)
+
+# The checker refuses paths through links, so it runs in the real folder.
+# $(1) folder
+EQUIVALENCE = cd "$$(realpath $(1))" && $(EQCHECK) --config job.yaml > run.log 2>&1
