@@ -1,0 +1,98 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/checks.tcl
+source $flow_dir/hierarchy.tcl
+source $flow_dir/scan.tcl
+source $flow_dir/macros.tcl
+source $flow_dir/pins.tcl
+source $flow_dir/bumps.tcl
+set results $::env(RESULTS)
+file mkdir $results/reports
+
+set_thread_count $flow_threads
+source $flow_dir/load.tcl
+read_verilog $::env(NETLIST)
+link_design $top_module
+set faults [read_sdc_strict $::env(SDC)]
+source $flow_dir/parasitics.tcl
+set_dont_use $dont_use_cells
+incr faults [check_unconstrained $released_inputs $asynchronous_inputs]
+
+# SCAN CANDIDATES
+set excluded {}
+foreach module $scan_exclude_modules {
+  lappend excluded {*}[module_instance_paths $::env(HIERARCHY) $top_module $module]
+}
+set candidates [scan_candidates $excluded]
+
+# CORE SIZE
+# Cells are counted as they will be after the scan swap.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set cell_area [expr {$cell_area + [scan_swap_area $candidates]}]
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+
+set row [macro_row]
+set width [expr {max(sqrt($core_area * $core_aspect), [macro_row_width $row])}]
+lassign [macro_row_places $row $width] places row_end channel
+set core_width [snap_up $row_end 0.054]
+set core_height [snap_up [expr {$core_area / $core_width}] 2.16]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, channels %.2f um" \
+  $cell_area $macro_area $core_width $core_height $channel]
+
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# MACROS
+# The context SRAM ends a little west of the middle, where clk and rst_n
+# enter between the two streams.
+place_macros $places [expr {0.45 * $core_width - [macro_width fakeram7_64x28]}]
+incr faults [check_macros $macro_grid_x $macro_grid_y]
+
+# PINS
+place_io_pins
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# SCAN SWAP
+scan_swap $candidates
+
+# POWER
+source $flow_dir/pdn.tcl
+write_bumps $results/bumps.csv $die_width $die_height
+incr faults [check_supplies]
+incr faults [check_grid]
+
+# REPORTS
+# Utilization as placed: cells, taps and macros over the core.
+set used 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+report_design_area > $results/reports/floorplan_area.txt
+set floorplan [open $results/reports/floorplan.txt w]
+puts $floorplan [format "cell_area_um2 %.1f\nmacro_area_um2 %.1f\ncore_um %.2f %.2f\ndie_um %.2f %.2f\nchannel_um %.2f\nutilization_pct %.1f" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height $channel \
+  [expr {100 * $used / ($core_width * $core_height)}]]
+close $floorplan
+
+flow_stop_on $faults floorplan
+write_db $results/2_floorplan.odb
+write_def $results/2_floorplan.def

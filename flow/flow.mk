@@ -1,0 +1,94 @@
+include tools/tools.mk
+
+TOP ?= cim_matcher
+RTL_PACKAGES ?= rtl/cim_pkg.sv $(filter-out rtl/cim_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
+RTL_FILES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+FLOW_BUILD ?= build/$(TOP)
+FLOW_SDC ?= constraints/func.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+FLOW_SCRIPTS := $(wildcard flow/*.tcl)
+
+SYNTH_DIR := $(FLOW_BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+HIERARCHY := $(SYNTH_DIR)/hierarchy.sv
+FLOORPLAN := $(FLOW_BUILD)/2_floorplan.odb
+PLACED := $(FLOW_BUILD)/3_3_place_dp.def
+LAYOUT_ENV = THREADS=$(LAYOUT_THREADS) SDC=$(FLOW_SDC) NETLIST=$(NETLIST) \
+  HIERARCHY=$(HIERARCHY) RESULTS=$(FLOW_BUILD)
+
+.PHONY: synth floorplan place picture check-floorplan check-floorplan-bad check-flow-bad equiv early
+
+# SYNTHESIS
+synth: $(NETLIST) $(HIERARCHY)
+
+$(SYNTH_DIR)/rtl.f: $(RTL_FILES)
+	mkdir -p $(SYNTH_DIR)
+	printf '%s\n' $(RTL_FILES) > $@
+
+$(NETLIST): $(SYNTH_DIR)/rtl.f tools/synth.tcl $(SDC_FILES)
+	$(call SYNTHESIZE,$(TOP),$<,$(FLOW_SDC),$(SYNTH_DIR))
+
+$(HIERARCHY): $(RTL_FILES)
+	mkdir -p $(SYNTH_DIR)
+	$(call ELABORATE,$(TOP),$(RTL_FILES),$@)
+
+# FLOORPLAN AND PLACEMENT
+floorplan: $(FLOORPLAN)
+
+$(FLOORPLAN): $(NETLIST) $(HIERARCHY) $(FLOW_SCRIPTS) $(SDC_FILES)
+	mkdir -p $(FLOW_BUILD)
+	$(LAYOUT_ENV) $(call LAYOUT,flow/floorplan.tcl,$(FLOW_BUILD)/floorplan.log)
+
+place: $(PLACED)
+
+$(PLACED): $(FLOORPLAN)
+	$(LAYOUT_ENV) $(call LAYOUT,flow/place.tcl,$(FLOW_BUILD)/place.log)
+
+# PICTURE
+picture: $(FLOW_BUILD)/placed.png
+
+$(FLOW_BUILD)/placed.png: $(PLACED) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -no_init -exit flow/picture.tcl \
+	  > $(FLOW_BUILD)/picture.log 2>&1
+
+# CHECKS
+FLOORPLAN_CHECK = openroad -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(PLACED)
+	FLOORPLAN_DEF=$(FLOW_BUILD)/2_floorplan.def PLACED_DEF=$(PLACED) \
+	  CHAINS=$(FLOW_BUILD)/scan_chains.tsv $(FLOORPLAN_CHECK)
+
+# The check must reject the case in tests/cases, for the reasons it lists.
+check-floorplan-bad:
+	mkdir -p build/flow
+	! FLOORPLAN_DEF=tests/cases/floorplan_bad.def PLACED_DEF=tests/cases/floorplan_bad.def \
+	  CHAINS=tests/cases/floorplan_bad_chains.tsv $(FLOORPLAN_CHECK) > build/flow/check_floorplan_bad.log 2>&1
+	grep -v '^#' tests/cases/floorplan_bad.expected | while read -r fault; do \
+	  grep -qF -- "$$fault" build/flow/check_floorplan_bad.log || { echo "missed: $$fault"; exit 1; }; \
+	done
+
+# The floorplan stage must stop on the faulty constraints in tests/cases.
+FLOW_BAD := build/flow/flow_bad
+
+check-flow-bad: $(NETLIST) $(HIERARCHY)
+	mkdir -p $(FLOW_BAD)
+	! $(LAYOUT_ENV) SDC=tests/cases/flow_bad.sdc RESULTS=$(FLOW_BAD) \
+	  $(call LAYOUT,flow/floorplan.tcl,$(FLOW_BAD)/floorplan.log)
+	grep -v '^#' tests/cases/flow_bad.expected | while read -r fault; do \
+	  grep -qF -- "$$fault" $(FLOW_BAD)/floorplan.log || { echo "missed: $$fault"; exit 1; }; \
+	done
+
+# EQUIVALENCE
+EQUIV_DIR := $(FLOW_BUILD)/equiv
+
+equiv: $(PLACED)
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(call REFERENCE,$(TOP),$(RTL_FILES),$(EQUIV_DIR)/in/ref.v)
+	$(call NETLIST_COPY,$(FLOW_BUILD)/3_3_place_dp.v,$(EQUIV_DIR)/in/net.v)
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	$(call EQUIV_JOB,$(EQUIV_DIR),$(TOP))
+	$(call EQUIVALENCE,$(EQUIV_DIR))
+
+# EARLY SIGN-OFF
+early: $(PLACED)
+	signoff run signoff/$(TOP).toml --early $(PLACED) --out $(FLOW_BUILD)/signoff_early
