@@ -1,0 +1,100 @@
+include tools/own_tools.mk
+
+TOP ?= cim_matcher
+FLOW_BUILD ?= build/$(TOP)
+OWN_STAGE ?= placed
+OWN_BUILD ?= build/own/$(OWN_STAGE)
+OWN_TIMEOUT ?= 1800
+
+ifeq ($(OWN_STAGE),final)
+OWN_DB ?= $(FLOW_BUILD)/6_final.odb
+OWN_SPEF ?= $(wildcard $(FLOW_BUILD)/6_final.spef)
+else
+OWN_DB ?= $(FLOW_BUILD)/3_3_place_dp.odb
+OWN_SPEF ?=
+endif
+OWN_CHAINS ?= $(FLOW_BUILD)/scan_chains.tsv
+OWN_BUMPS ?= $(FLOW_BUILD)/bumps.csv
+OWN_SYNTH_NETLIST ?= $(FLOW_BUILD)/synth/$(TOP).v
+OWN_NETLIST := $(OWN_BUILD)/netlist/$(TOP).v
+IR_LOADS := hashing shift mbist
+
+.PHONY: own-checks own-bad own-scan own-xcheck own-xcheck-rtl own-xcheck-netlist own-targets own-ir \
+  $(addprefix own-ir-,$(IR_LOADS)) own-scan-bad own-xcheck-bad own-targets-bad own-ir-bad
+
+own-checks: own-scan own-xcheck own-targets own-ir
+own-bad: own-scan-bad own-xcheck-bad own-targets-bad own-ir-bad
+
+# SCAN SHIFT
+$(OWN_NETLIST): $(OWN_DB) scripts/scan_shift.tcl
+	mkdir -p $(@D)
+	DESIGN=$(OWN_DB) NETLIST=$@ $(call OWN_LAYOUT,scripts/scan_shift.tcl,$(@D)/netlist.log)
+
+own-scan: $(OWN_NETLIST)
+	python3 scripts/scan_shift.py --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) \
+	  --out $(OWN_BUILD)/scan --timeout $(OWN_TIMEOUT) --simulate "$(call OWN_SIMULATE,scan_shift_tb)"
+
+# The order file loses the last flop of chain 5, so chain 5 must fail
+# wherever it is not bypassed, and no other chain may.
+own-scan-bad: $(OWN_NETLIST)
+	mkdir -p $(OWN_BUILD)/scan_bad
+	awk -f tests/cases/scan_chains_short.awk $(OWN_CHAINS) > $(OWN_BUILD)/scan_bad/scan_chains.tsv
+	! python3 scripts/scan_shift.py --netlist $(OWN_NETLIST) --chains $(OWN_BUILD)/scan_bad/scan_chains.tsv \
+	  --out $(OWN_BUILD)/scan_bad --timeout $(OWN_TIMEOUT) --simulate "$(call OWN_SIMULATE,scan_shift_tb)" \
+	  > $(OWN_BUILD)/scan_bad/check.log 2>&1
+	grep -q 'FAIL mask 0000 chain 5:' $(OWN_BUILD)/scan_bad/check.log
+	grep -q 'FAIL mask 5555 chain 5:' $(OWN_BUILD)/scan_bad/check.log
+	test "$$(grep -c 'FAIL mask' $(OWN_BUILD)/scan_bad/check.log)" -eq 2
+
+# UNKNOWNS AFTER RESET
+own-xcheck: own-xcheck-rtl own-xcheck-netlist
+
+own-xcheck-rtl:
+	python3 scripts/xcheck.py --out $(OWN_BUILD)/xcheck_rtl --timeout $(OWN_TIMEOUT) \
+	  --simulate "$(call OWN_SIMULATE,xcheck_tb)"
+
+own-xcheck-netlist:
+	python3 scripts/xcheck.py --netlist $(OWN_SYNTH_NETLIST) --out $(OWN_BUILD)/xcheck_netlist \
+	  --timeout $(OWN_TIMEOUT) --simulate "$(call OWN_SIMULATE,xcheck_tb)"
+
+# The stand-in netlist has a valid register without reset.
+own-xcheck-bad:
+	mkdir -p $(OWN_BUILD)/xcheck_bad
+	! python3 scripts/xcheck.py --netlist tests/cases/xcheck_unreset.v --out $(OWN_BUILD)/xcheck_bad \
+	  --timeout $(OWN_TIMEOUT) --simulate "$(call OWN_SIMULATE,xcheck_tb)" > $(OWN_BUILD)/xcheck_bad/check.log 2>&1
+	grep -q 'm_axis_tvalid x' $(OWN_BUILD)/xcheck_bad/check.log
+	grep -q '^FIGURE xcheck_stream_unknown [1-9]' $(OWN_BUILD)/xcheck_bad/check.log
+
+# CELL AND CLOCK TARGETS
+own-targets: $(OWN_DB)
+	mkdir -p $(OWN_BUILD)
+	DESIGN=$(OWN_DB) STAGE=$(OWN_STAGE) SPEF=$(OWN_SPEF) \
+	  timeout $(OWN_TIMEOUT) $(call OWN_LAYOUT,scripts/targets.tcl,$(OWN_BUILD)/targets.log) \
+	  || { grep -E '^(TARGETS|Error)' $(OWN_BUILD)/targets.log; exit 1; }
+	grep '^FIGURE' $(OWN_BUILD)/targets.log
+	grep -qx 'TARGETS PASS' $(OWN_BUILD)/targets.log
+
+# Three of the five standard cells are SLVT.
+own-targets-bad:
+	mkdir -p $(OWN_BUILD)
+	! DESIGN=tests/cases/targets_slvt.def STAGE=placed \
+	  $(call OWN_LAYOUT,scripts/targets.tcl,$(OWN_BUILD)/targets_bad.log)
+	grep -q '^TARGETS-FAIL SLVT cells are 60.00%' $(OWN_BUILD)/targets_bad.log
+
+# STATIC IR DROP
+own-ir: $(addprefix own-ir-,$(IR_LOADS))
+
+$(addprefix own-ir-,$(IR_LOADS)): own-ir-%: $(OWN_DB)
+	mkdir -p $(OWN_BUILD)/ir
+	DESIGN=$(OWN_DB) BUMPS=$(OWN_BUMPS) LOAD=$* OUT=$(OWN_BUILD)/ir/$* SPEF=$(OWN_SPEF) \
+	  timeout $(OWN_TIMEOUT) $(call OWN_LAYOUT,scripts/ir_loads.tcl,$(OWN_BUILD)/ir/$*.log) \
+	  || { grep -E '^(FIGURE|IR|Error)' $(OWN_BUILD)/ir/$*.log; exit 1; }
+	grep '^FIGURE' $(OWN_BUILD)/ir/$*.log
+	grep -qx 'IR PASS $*' $(OWN_BUILD)/ir/$*.log
+
+# A bump table with a line that names no supply net.
+own-ir-bad: $(OWN_DB)
+	mkdir -p $(OWN_BUILD)/ir
+	! DESIGN=$(OWN_DB) BUMPS=tests/cases/ir_bumps_unparsed.csv LOAD=shift OUT=$(OWN_BUILD)/ir/bad \
+	  $(call OWN_LAYOUT,scripts/ir_loads.tcl,$(OWN_BUILD)/ir/bad.log)
+	grep -q 'unparsed bump line' $(OWN_BUILD)/ir/bad.log
