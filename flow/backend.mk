@@ -1,0 +1,78 @@
+# Rules from the placed layout to GDS, and the ECO round on the routed
+# layout. They use the variables of flow/flow.mk and the tool command
+# lines of tools/tools.mk.
+
+SHIFT_SDC ?= constraints/shift.sdc
+BACKEND_ENV = $(LAYOUT_ENV) SHIFT_SDC=$(SHIFT_SDC)
+BACKEND_COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl flow/report.tcl \
+  flow/hierarchy.tcl flow/parasitics.tcl $(SDC_FILES)
+
+CTS_DB := $(FLOW_BUILD)/4_cts.odb
+GRT_DB := $(FLOW_BUILD)/5_1_grt.odb
+ROUTE_DB := $(FLOW_BUILD)/5_2_route.odb
+FINAL_DB := $(FLOW_BUILD)/6_final.odb
+FINAL_DEF := $(FLOW_BUILD)/6_final.def
+FINAL_GDS := $(FLOW_BUILD)/6_final.gds
+
+.PHONY: cts grt route finish gds congestion eco eco-gds
+
+# CLOCK TREE
+cts: $(CTS_DB)
+
+$(CTS_DB): $(PLACED) flow/cts.tcl flow/scan.tcl $(BACKEND_COMMON)
+	$(BACKEND_ENV) $(call LAYOUT,flow/cts.tcl,$(FLOW_BUILD)/cts.log)
+
+# GLOBAL ROUTE
+# The stage stops without writing its database while global routing
+# overflows or setup misses by more than 5% of the period.
+grt: $(GRT_DB)
+
+$(GRT_DB): $(CTS_DB) flow/grt.tcl $(BACKEND_COMMON)
+	$(BACKEND_ENV) $(call LAYOUT,flow/grt.tcl,$(FLOW_BUILD)/grt.log)
+
+# The picture is drawn from a global route of the same DEF in the open
+# router, since the layout tool draws none.
+congestion: $(FLOW_BUILD)/congestion.png
+
+$(FLOW_BUILD)/congestion.png: $(GRT_DB) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_BUILD)/5_1_grt.def HEATMAP=congestion IMAGE=$@ \
+	  openroad -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/congestion.log 2>&1
+
+# DETAILED ROUTE
+route: $(ROUTE_DB)
+
+$(ROUTE_DB): $(GRT_DB) flow/drt.tcl $(BACKEND_COMMON)
+	$(BACKEND_ENV) $(call LAYOUT,flow/drt.tcl,$(FLOW_BUILD)/drt.log)
+
+# FILL AND FINAL DATABASE
+finish: $(FINAL_DB)
+
+$(FINAL_DB): $(ROUTE_DB) flow/finish.tcl $(BACKEND_COMMON)
+	$(BACKEND_ENV) $(call LAYOUT,flow/finish.tcl,$(FLOW_BUILD)/finish.log)
+
+# GDS
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FINAL_DB) flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@ -rd top=$(TOP) \
+	  > $(FLOW_BUILD)/gds.log 2>&1
+
+# ECO ROUND
+# Repairs the final layout on sign-off's parasitics and writes a variant
+# in its own folder. ECO_SPEF names the folder of a sign-off run.
+ECO_BUILD ?= $(FLOW_BUILD)/eco
+ECO_SPEF ?= build/signoff/$(TOP)/parasitics
+ECO_DB := $(ECO_BUILD)/6_final.odb
+
+eco: $(ECO_DB)
+
+$(ECO_DB): $(FINAL_DB) $(ECO_SPEF)/SS.spef $(ECO_SPEF)/FF.spef flow/eco.tcl $(BACKEND_COMMON)
+	mkdir -p $(ECO_BUILD)
+	$(BACKEND_ENV) ECO_RESULTS=$(ECO_BUILD) SPEF_SLOW=$(ECO_SPEF)/SS.spef SPEF_FAST=$(ECO_SPEF)/FF.spef \
+	  $(call LAYOUT,flow/eco.tcl,$(ECO_BUILD)/eco.log)
+
+eco-gds: $(ECO_BUILD)/6_final.gds
+
+$(ECO_BUILD)/6_final.gds: $(ECO_DB) flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(ECO_BUILD)/6_final.def -rd gds_file=$@ -rd top=$(TOP) \
+	  > $(ECO_BUILD)/gds.log 2>&1

@@ -1,0 +1,129 @@
+# Inputs from the environment: SDC, SHIFT_SDC, RESULTS.
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/checks.tcl
+source $flow_dir/report.tcl
+set results $::env(RESULTS)
+set started [clock seconds]
+file mkdir $results/reports
+
+set_thread_count $flow_threads
+source $flow_dir/load.tcl
+
+# CORNERS
+set fast_libraries {}
+foreach {vt flavour} $vt_flavours {
+  foreach pattern {AO_%s_FF_nldm_211120.lib.gz INVBUF_%s_FF_nldm_220122.lib.gz OA_%s_FF_nldm_211120.lib.gz
+                   SIMPLE_%s_FF_nldm_211120.lib.gz SEQ_%s_FF_nldm_220123.lib} {
+    set library $lib_dir/asap7sc7p5t_[format $pattern $vt]
+    read_liberty $library
+    lappend fast_libraries $library
+  }
+}
+set slow_libraries [lmap library $fast_libraries { string map {_FF_ _SS_} $library }]
+lappend slow_libraries {*}[lmap macro $macro_masters { string cat $lib_dir/$macro.lib }]
+lappend fast_libraries {*}[lmap macro $macro_masters { string cat $lib_dir/$macro.lib }]
+
+read_db $results/4_cts.odb
+set ::clock_tree_built 1
+set_mode func
+set faults [read_sdc_strict $::env(SDC)]
+define_scene slow -mode func -liberty $slow_libraries
+define_scene fast -mode func -liberty $fast_libraries
+source $flow_dir/parasitics.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+flow_stop_on $faults "constraints"
+
+# LAYERS
+# Clock trunks stay on M5 to M7, where the tree was priced. The platform's
+# own cut of a quarter of each layer's capacity leaves the detailed router
+# room for pin access and via spacing.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+# GLOBAL ROUTE
+# Overflow is written by layer from the router's final table.
+proc route_overflow {text file} {
+  set stream [open $file w]
+  set total 0
+  set table 0
+  foreach line [split $text \n] {
+    if {[string match "*Final congestion report*" $line]} { set table 1; set total 0; continue }
+    if {$table && [regexp {^(M[0-9]+|Total)\s+([0-9]+)\s+([0-9]+)\s+([0-9.]+)%\s+([0-9]+) /\s+([0-9]+) /\s+([0-9]+)} \
+          $line -> layer resource demand usage horizontal vertical overflow]} {
+      puts $stream [format "%-6s usage %6.2f%%  overflow %d (horizontal %d, vertical %d)" \
+        $layer $usage $overflow $horizontal $vertical]
+      if {$layer eq "Total"} { set total $overflow; set table 0 }
+    }
+  }
+  close $stream
+  return $total
+}
+
+pin_access
+tee -variable routed [list global_route -allow_congestion -verbose \
+  -congestion_report_file $results/reports/congestion.rpt]
+route_overflow $routed $results/reports/overflow_first.txt
+
+# REPAIR ON GLOBAL ROUTES
+# Nets that the repairs change are routed again when the incremental
+# route closes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup
+
+# Shift hops are timed for hold, as after the tree.
+read_sdc -mode shift $::env(SHIFT_SDC)
+define_scene shift_fast -mode shift -liberty $fast_libraries
+set hold_margin 15
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+tee -variable routed [list global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $results/reports/congestion_repaired.rpt]
+set overflow [route_overflow $routed $results/reports/overflow.txt]
+check_placement -verbose
+estimate_parasitics -global_routing
+
+# ANTENNAS
+# The ASAP7 technology LEF states no antenna rules, so this check can find
+# nothing, and no diodes are inserted.
+set antennas [check_antennas -report_file $results/reports/antennas.txt]
+
+write_guides $results/route.guide
+
+# REPORTS
+set stream [open $results/reports/grt.txt w]
+report_cells $stream
+foreach {scene side} {slow max fast min shift_fast min} {
+  report_line $stream [format "%-22s %.1f ps, total %.1f ps" "${side}_slack_$scene" \
+    [worst_slack -$side -scene $scene] [total_negative_slack -$side -scene $scene]]
+}
+report_line $stream [format "%-22s %d" overflow $overflow]
+report_line $stream [format "%-22s %d" antenna_violations $antennas]
+report_line $stream [format "%-22s %d s" stage_time [expr {[clock seconds] - $started}]]
+close $stream
+report_checks -path_delay max -scenes slow -group_path_count 10 > $results/reports/grt_setup.txt
+report_checks -path_delay min -scenes {fast shift_fast} -group_path_count 10 > $results/reports/grt_hold.txt
+
+# GATE TO DETAILED ROUTING
+# Detailed routing starts only with no overflow and setup within 5% of the
+# period at SS. A layout that misses is kept under another name.
+set setup_slack [worst_slack -max -scene slow]
+set faults 0
+if {$overflow > 0} {
+  puts "FLOW-FAIL global route leaves an overflow of $overflow tracks"
+  incr faults
+}
+if {$setup_slack < -59.0} {
+  puts [format "FLOW-FAIL setup slack %.1f ps at SS is beyond the 59 ps allowed before detailed routing" $setup_slack]
+  incr faults
+}
+if {$faults} {
+  write_db $results/5_1_grt_failed.odb
+  flow_stop_on $faults "global route"
+}
+write_db $results/5_1_grt.odb
+write_def $results/5_1_grt.def
+flow_stop_on 0 "global route"
