@@ -3,7 +3,7 @@ Doorframe-CIM specification
 
 Doorframe-CIM (`cim_matcher`) is the certificate-chain indicator matcher of one 200GbE port of the TLS inspection chip. The flow classifier hands it the TLS handshake byte stream of up to 64 flows on a 256-bit AXI4-Stream. The block finds the Certificate messages, deals each certificate to one of `LANES` lanes, hashes it with SHA-1 and SHA-256, walks its DER encoding to fingerprint the serial number, issuer, subject and every subjectAltName entry with CRC-64, looks every key up in eight hash-table banks and sends one report per certificate on a 128-bit AXI4-Stream. Configuration packets on the input stream write and read the table and a few registers.
 
-The block is one flat level in ASAP7, clocked at 850 MHz (period 1.176 ns), with 12 SRAM macros, full scan in 16 chains, March C- memory BIST and an IEEE 1149.1 TAP. `LANES` is 3 (allowed 2 to 4), which sets the size at about 50,000 placed instances.
+The block is one flat level in ASAP7, clocked at 850 MHz (period 1.176 ns), with 8 + 1 + `LANES` SRAM macros, full scan in 16 chains, March C- memory BIST and an IEEE 1149.1 TAP. `LANES` was planned at 3 (allowed 2 to 4) for about 50,000 placed instances. The first synthesis gave 126,777 logic cells at three lanes and 99,966 at two, so `LANES` is 2, the count nearest the plan (runs/r02_lanes.rst). The block then has 11 macros and hashes 2 x 64 bytes every 80 cycles, 10.9 Gb/s of certificate bytes at 850 MHz.
 
 Ports, registers, record formats and the outcome of colliding requests are in the interface specification (doc/interface.rst). The TAP instruction map is in doc/tap.rst.
 
@@ -208,7 +208,7 @@ Memory BIST
 
 One March C- controller (up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), all-zero and all-one words) broadcasts operations over a registered bus to a collar at each macro. Each collar compares its own reads and keeps a sticky fail bit and the first failing address. The 64-row macro acts only on addresses below 64, which keeps the March order. The TAP starts a run across a synchronizer, and only the done bit crosses back through one. Fail bits and addresses are stable before done rises. A run takes about 2,600 `clk` cycles.
 
-Macro order in the status register: banks 0 to 7, the context SRAM, then lane rings 0 to LANES-1.
+Macro order in the status register: banks 0 to 7, the context SRAM, then lane rings 0 to LANES-1 (11 macros at two lanes).
 
 Clocks and modes
 ----------------

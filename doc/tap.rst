@@ -16,14 +16,14 @@ Code   Name            Bits   Access  Contents
 0001   IDCODE          32     R       0x1CD01001: version 1, part number 0xCD01, manufacturer field zero until the chip's JEDEC code is assigned, bit 0 one
 0010   SCAN_CONFIG     17     RW      bit 0 test mode, bits 16:1 chain bypass mask (bit i+1 bypasses chain i)
 0011   MBIST_CONTROL   2      RW      bit 0 BIST select, bit 1 run
-0100   MBIST_STATUS    109    R       bit 0 done, bits 12:1 fail flag of macros 0 to 11, bits 108:13 first failing address of macros 0 to 11 (8 bits each, macro 0 in bits 20:13)
+0100   MBIST_STATUS    100    R       bit 0 done, bits 11:1 fail flag of macros 0 to 10, bits 99:12 first failing address of macros 0 to 10 (8 bits each, macro 0 in bits 19:12)
 1111   BYPASS          1      R       a single zero-capture bit
 other  BYPASS          1      R       as 1111
 =====  ==============  =====  ======  =============================================================
 
 Registers are shifted least significant bit first. A RW register captures its current value in Capture-DR, so a read is a shift that writes the same value back.
 
-Macro order: 0 to 7 are hash-table banks 0 to 7, 8 is the context SRAM, 9 to 11 are lane rings 0 to 2.
+Macro order: 0 to 7 are hash-table banks 0 to 7, 8 is the context SRAM, 9 and 10 are lane rings 0 and 1. The register is 1 + 9 x (9 + LANES) bits long, so its length follows the lane count.
 
 Running memory BIST
 -------------------

@@ -3,7 +3,7 @@ module cim_matcher
   import cim_pkg::*;
   import cim_table_pkg::*;
 #(
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
