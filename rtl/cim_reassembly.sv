@@ -914,15 +914,19 @@ module cim_reassembly
     lane_bus.valid = lane_accept;
   end
 
+  // A lane is released when its last transfer is loaded, not when the lane
+  // takes it, so the next entry of a chain can bind to it in the next cycle.
   always_ff @(posedge clk) begin
     for (int k = 0; k < LANES; k++) begin
       if (reset_q) begin
         lane_held[k] <= 1'b0;
         abort_pending[k] <= 1'b0;
       end else begin
-        if (advance && bind_lane && lane_pick == LANE_W'(k))
+        if (advance && transfer_valid && transfer.lane == LANE_W'(k) && transfer.last)
+          lane_held[k] <= 1'b0;
+        else if (advance && bind_lane && lane_pick == LANE_W'(k))
           lane_held[k] <= 1'b1;
-        else if (lane_accept && lane_out.lane == LANE_W'(k) && (lane_out.last || lane_out.abort))
+        else if (lane_open && |abort_pending && abort_lane == LANE_W'(k))
           lane_held[k] <= 1'b0;
         if (lane_open && |abort_pending && abort_lane == LANE_W'(k))
           abort_pending[k] <= 1'b0;
