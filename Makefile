@@ -1,0 +1,81 @@
+# Doorframe-CIM block build: RTL to GDS, checks and hand-off views.
+TOP := cim_matcher
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+include flow/flow.mk
+include flow/backend.mk
+include scripts/own.mk
+include tools/sim.mk
+
+UNIT_BENCHES := hash test model reassembly lane table
+SIGNOFF_BUILD := build/signoff
+
+.PHONY: all ci test bench function mutants coverage unit unit-bad flow-ci layout signoff \
+  signoff-run own-final handoff clean
+
+all: layout
+
+# CONTINUOUS INTEGRATION
+# The test command of the README. scripts/ci.sh runs each step, prints a
+# line per step and ends with the count of passed and failed steps.
+ci test:
+	bash scripts/ci.sh
+
+# FUNCTION
+# The bench, coverage and mutants are judged by the sign-off command.
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_BUILD)/bench
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_BUILD)/function
+
+unit:
+	for bench in $(UNIT_BENCHES); do \
+	  $(MAKE) -f tests/unit/Makefile.$$bench unit-$$bench || exit 1; \
+	done
+
+unit-bad:
+	for bench in $(UNIT_BENCHES); do \
+	  $(MAKE) -f tests/unit/Makefile.$$bench unit-$$bench-negative || exit 1; \
+	done
+
+# LAYOUT
+flow-ci: place check-floorplan check-floorplan-bad check-flow-bad equiv early
+
+layout: gds picture
+
+# SIGN-OFF
+# Rebuilds every stage that changed, then runs the whole sign-off and the
+# project's own checks on the final layout.
+signoff: gds
+	$(MAKE) signoff-run own-final
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_BUILD)/$(TOP)
+
+own-final:
+	$(MAKE) own-checks OWN_STAGE=final
+
+# HAND-OFF VIEWS
+# The timing models read a copy of the constraints without set_driving_cell,
+# which would otherwise be folded into every arc from an input.
+HANDOFF := build/handoff
+HANDOFF_CORNERS := SS TT FF
+
+handoff: gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/constraints $(HANDOFF)/work/constraints
+	cp $(FINAL_GDS) $(HANDOFF)/$(TOP).gds
+	cp $(FLOW_BUILD)/bumps.csv $(HANDOFF)/$(TOP).bumps.csv
+	cp $(SDC_FILES) $(HANDOFF)/constraints/
+	cp $(SDC_FILES) $(HANDOFF)/work/constraints/
+	sed -i '/^[[:space:]]*set_driving_cell/d' $(HANDOFF)/work/constraints/*.sdc
+	$(LAYOUT_ENV) HANDOFF=$(HANDOFF) VIEW=abstract \
+	  $(call LAYOUT,flow/views.tcl,$(HANDOFF)/work/abstract.log)
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(LAYOUT_ENV) HANDOFF=$(HANDOFF) VIEW=$$corner VIEW_SDC=$(HANDOFF)/work/constraints/func.sdc \
+	    $(call LAYOUT,flow/views.tcl,$(HANDOFF)/work/$$corner.log) || exit 1; \
+	done
+
+clean:
+	rm -rf $(FLOW_BUILD) $(SIGNOFF_BUILD) build/own
