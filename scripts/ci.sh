@@ -31,7 +31,7 @@ signoff_partial() {
 }
 
 # FUNCTION, BESIDE THE LAYOUT
-step function signoff_partial build/ci/function.out --only lock,design,bench,mutants -j 4 \
+step function signoff_partial build/ci/function.out --only lock,design,bench,coverage,mutants -j 4 \
   --out build/signoff/ci_function &
 function_job=$!
 
