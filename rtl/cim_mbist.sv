@@ -11,7 +11,7 @@ module cim_mbist #(
 );
 
   // The last operation reaches the collars' fail registers four edges after
-  // it leaves the sequencer, and done rises one edge after that.
+  // it leaves the sequencer, and done rises two edges after that.
   localparam logic [2:0] DRAIN_CYCLES = 3'd4;
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
 
@@ -95,6 +95,13 @@ module cim_mbist #(
     end
   end
 
-  assign done = state == DRAIN && drain_count == DRAIN_CYCLES;
+  // DONE
+  // done crosses into tck through a synchronizer, so it comes straight from a flop.
+  always_ff @(posedge clk) begin
+    if (reset || !bist_select_sync || !bist_run_sync)
+      done <= 1'b0;
+    else
+      done <= state == DRAIN && drain_count == DRAIN_CYCLES;
+  end
 
 endmodule

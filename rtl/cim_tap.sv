@@ -125,7 +125,8 @@ module cim_tap #(
 
   // STATUS SYNCHRONIZER
   // Fail bits and addresses are stable before done rises, so only done is
-  // synchronized and the rest is captured directly.
+  // synchronized. They are captured only once done is seen, and read as zero
+  // before, so that no capture can meet them while they change.
   logic done_sync;
 
   cim_sync u_done_sync (
@@ -149,7 +150,7 @@ module cim_tap #(
       IR_IDCODE:        dr_capture[31:0] = IDCODE_VALUE;
       IR_SCAN_CONFIG:   dr_capture[SCAN_CONFIG_W-1:0] = {chain_bypass_reg, test_mode_reg};
       IR_MBIST_CONTROL: dr_capture[MBIST_CONTROL_W-1:0] = {bist_run_reg, bist_select_reg};
-      IR_MBIST_STATUS:  dr_capture[MBIST_STATUS_W-1:0] = {bist_fail_addr, bist_fail, done_sync};
+      IR_MBIST_STATUS:  dr_capture[MBIST_STATUS_W-1:0] = {bist_fail_addr & {8*MACROS{done_sync}}, bist_fail & {MACROS{done_sync}}, done_sync};
       default:          dr_capture = '0;
     endcase
   end

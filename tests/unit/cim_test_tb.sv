@@ -538,7 +538,7 @@ module cim_test_tb;
     run_mbist(status);
     $display("MBIST run took %0d clk cycles from clear to done", run_cycles);
     check(status[0] == 1'b1, "MBIST done seen");
-    check(run_cycles == 10 * 256 + 3, $sformatf("MBIST run took %0d cycles, expected 2563", run_cycles));
+    check(run_cycles == 10 * 256 + 4, $sformatf("MBIST run took %0d cycles, expected 2564", run_cycles));
     check(status[MACROS:1] == '0, $sformatf("MBIST fail bits %b on good macros", status[MACROS:1]));
     check(bank_writes == 5 * 256 && bank_reads == 5 * 256,
           $sformatf("bank macro saw %0d writes and %0d reads, expected 1280 each", bank_writes, bank_reads));
