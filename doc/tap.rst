@@ -30,7 +30,7 @@ Running memory BIST
 
 1. Load MBIST_CONTROL with select 1 and run 0. The `clk` logic is then held in reset and every macro port belongs to the BIST collars.
 2. Load MBIST_CONTROL with select 1 and run 1. The run starts on the rising edge of run, seen through a synchronizer.
-3. Read MBIST_STATUS until done is 1 (about 2,600 `clk` cycles). The fail flags and addresses are stable before done rises.
+3. Read MBIST_STATUS until done is 1 (about 2,600 `clk` cycles). The fail flags and addresses are stable before done rises, and the register reads them as zero until it has seen done.
 4. Load MBIST_CONTROL with 0. The `clk` logic then leaves reset and initializes the contexts and the table as after `rst_n`.
 
 Scan test
