@@ -95,6 +95,7 @@ package cim_tb_build_pkg;
     int     nesting;              // SEQUENCE levels inside a skipped extension value
     int     issuer_nesting;       // SEQUENCE levels inside the issuer
     bit     unique_ids;
+    bit     second_list;          // a second SEQUENCE in extensions, with a SAN, not walked
     int     form;                 // length form on the elements of the paths
     int     padding;              // signature bytes
     fault_t fault;
@@ -110,6 +111,7 @@ package cim_tb_build_pkg;
     o.nesting = 0;
     o.issuer_nesting = 0;
     o.unique_ids = 0;
+    o.second_list = 0;
     o.form = 0;
     o.padding = padding;
     o.fault = FAULT_NONE;
@@ -126,6 +128,7 @@ package cim_tb_build_pkg;
     o.nesting = random_chance(30) ? random_range(1, 12) : 0;
     o.issuer_nesting = random_chance(20) ? random_range(1, 10) : 0;
     o.unique_ids = random_chance(15);
+    o.second_list = random_chance(10);
     o.form = random_chance(15) ? random_range(1, 3) : 0;
     return o;
   endfunction
@@ -210,6 +213,9 @@ package cim_tb_build_pkg;
     // too long ends it past its parent.
     if (extension_list.size() > 0) begin
       bytes_t inner = tlv(8'h30, extension_list, o.form);
+      if (o.second_list)
+        append(inner, tlv(8'h30, extension('{8'h55, 8'h1D, 8'h11}, 0,
+                                          tlv(8'h30, tlv(8'h82, text("second.doorframe.example"))))));
       element = one(8'hA3);
       case (o.fault)
         FAULT_INDEFINITE:  element.push_back(8'h80);

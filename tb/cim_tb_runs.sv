@@ -664,7 +664,11 @@ package cim_tb_runs_pkg;
       end
       send_batch("certificates malformed", 18, 1, certs);
 
+      // A certificate early in a batch goes to lane 0 and a late one to lane 1.
       certs.delete();
+      o = plain_options(70);
+      o.second_list = 1;
+      certs.push_back(cim_tb_builder::build(o, serial++));
       foreach (nesting[i]) begin
         o = plain_options(100);
         o.nesting = nesting[i];
@@ -681,6 +685,9 @@ package cim_tb_runs_pkg;
       o = plain_options(80);
       o.unique_ids = 1;
       o.version = 0;
+      certs.push_back(cim_tb_builder::build(o, serial++));
+      o = plain_options(90);
+      o.second_list = 1;
       certs.push_back(cim_tb_builder::build(o, serial++));
       o = plain_options(80);
       o.serial_bytes = 1;
@@ -849,7 +856,11 @@ package cim_tb_runs_pkg;
       end
     endfunction
 
+    // With m_axis_tready low the lanes keep finished certificates and their descriptor
+    // queues fill, so an entry may meet no free lane. Every entry must still give one record.
     task run_backpressure();
+      checks.allow_no_lane = 1;
+
       // certificates finish while m_axis_tready is low and lookups are in flight
       begin
         flow_stream jobs[$];
@@ -898,7 +909,6 @@ package cim_tb_runs_pkg;
       begin
         flow_stream jobs[$];
         write_timeout(2000);
-        checks.allow_no_lane = 1;
         sink.ready_percent = 0;
         for (int f = 0; f < 12; f++) begin
           flow_stream s = new_stream(20 + f, 0);
@@ -1358,6 +1368,33 @@ package cim_tb_runs_pkg;
       wait_ready({stage, " exit"}, 3000);
     endtask
 
+    // A bypassed chain shows scan_in one cycle later on scan_out, and a chain that is not
+    // bypassed, being longer, does not. A value set at a rising edge reaches scan_in at the
+    // falling edge, is taken at the next rising edge and shows at the falling edge after that.
+    task check_bypass(string stage, logic [15:0] mask);
+      logic [15:0] driven = '0;
+      logic [15:0] followed = '1;
+      bus.scan_en_next = 1'b1;
+      for (int c = 0; c < 64; c++) begin
+        logic [15:0] earlier = driven;
+        @(posedge bus.clk);
+        driven = 16'(random_word());
+        bus.scan_in_next = driven;
+        @(negedge bus.clk);
+        if (c > 1) begin
+          for (int i = 0; i < 16; i++) if (bus.scan_out[i] !== earlier[i]) followed[i] = 1'b0;
+          if ((bus.scan_out & mask) !== (earlier & mask))
+            fail($sformatf("%s: scan_out %h, bypass flops should show %h", stage, bus.scan_out & mask,
+                           earlier & mask));
+        end
+      end
+      if ((followed & ~mask) != '0)
+        fail($sformatf("%s: chains %b follow scan_in one cycle later without bypass", stage, followed & ~mask));
+      @(posedge bus.clk);
+      bus.scan_en_next = 1'b0;
+      bus.scan_in_next = '0;
+    endtask
+
     task run_mbist();
       logic [31:0]  id;
       logic [127:0] value;
@@ -1420,27 +1457,16 @@ package cim_tb_runs_pkg;
 
       // test mode through SCAN_CONFIG with clocks running, bypass flops, then leaving it
       begin
-        logic [15:0] driven = '0;
+        logic [15:0] masks[3] = '{16'h5555, 16'hAAAA, 16'hFFFF};
         longint left;
-        tap.write_register(IR_SCAN_CONFIG, 17, {16'hFFFF, 1'b1});
+        tap.write_register(IR_SCAN_CONFIG, 17, {masks[0], 1'b1});
         functional_reset();
         repeat (30) @(posedge bus.clk);
         expect_held("mbist test mode", 40);
-        // A value set at a rising edge reaches scan_in at the falling edge, is taken at the
-        // next rising edge and shows on scan_out at the falling edge after that.
-        bus.scan_en_next = 1'b1;
-        for (int c = 0; c < 64; c++) begin
-          logic [15:0] earlier = driven;
-          @(posedge bus.clk);
-          driven = 16'(random_word());
-          bus.scan_in_next = driven;
-          @(negedge bus.clk);
-          if (c > 1 && bus.scan_out !== earlier)
-            fail($sformatf("mbist test mode: scan_out %h, bypass flops should show %h", bus.scan_out, earlier));
+        foreach (masks[m]) begin
+          if (m > 0) tap.write_register(IR_SCAN_CONFIG, 17, {masks[m], 1'b1});
+          check_bypass($sformatf("mbist test mode, mask %h", masks[m]), masks[m]);
         end
-        @(posedge bus.clk);
-        bus.scan_en_next = 1'b0;
-        bus.scan_in_next = '0;
         tap.read_register(IR_SCAN_CONFIG, 17, value);
         if (value[16:0] !== {16'hFFFF, 1'b1}) fail($sformatf("mbist test mode: SCAN_CONFIG reads %h", value[16:0]));
         tap.write_register(IR_SCAN_CONFIG, 17, '0);

@@ -1,0 +1,307 @@
+Doorframe-CIM verification
+==========================
+
+Reference model
+---------------
+
+The package `cim_model_pkg` (model/cim_model_pkg.sv) predicts what `cim_matcher` reports. We wrote it from the specification and the interface alone, without reading the RTL units, so it can stand as an independent check of them. It is for simulation only. It runs in Verilator 5.046 (`--binary --timing`) and in the four-state simulator, and it uses no DPI and writes no files.
+
+The model has three parts:
+
+- Hashing and the DER walk. `sha1`, `sha256` and `crc64` take a whole message. `cert_keys` walks a certificate one byte per step with an eight-level stack of end positions, as the lane does, and returns the walk status and the keys in lookup order.
+- The table. `cim_table` holds the eight banks and answers lookups way 0 first. `cert_record` combines the walk, the digests and a table into the certificate record of a lane.
+- The stream. `cim_stream_model` parses each flow's handshake bytes as reassembly does and lists the entries that must be reported, in stream order. It assumes that every entry gets a lane and that no tracker times out, so it never predicts NO_LANE, LIST_SKIPPED or TIMEOUT records. A bench that provokes those builds their records with `reassembly_record`.
+
+Records of different flows may leave in any order, so a bench compares them flow by flow. The lane field depends on timing, and `record_mask` marks it so that a comparison can leave it out.
+
+Where the specification leaves a choice open, the model takes the reading below. The test cases and the unit bench hold it to these rules.
+
+- The check that the Certificate element ends exactly at the entry's end is made at its header. A shorter Certificate element is therefore MALFORMED with no field keys.
+- A header whose bytes run past the end of its parent is malformed. So are an entry that ends inside a header and an entry of length 0.
+- Long-form lengths 0x81 to 0x83 are accepted with leading zero bytes.
+- Every Extension is examined, so a second SAN extension adds SAN keys, still at most 16 in all. Inside a SAN extension only the first OCTET STRING after extnID is walked.
+- A new connection gives an ABORTED entry only when the flow's entry has a complete header and certificate bytes still to come. An entry whose header is incomplete is dropped without a report. An entry in its TLS 1.3 extensions has already been sent in full and keeps its OK record.
+- A list that ends inside an entry header drops that entry without a report.
+- An entry of length 0 is sent to a lane, whose walk then reports MALFORMED.
+
+============================  ==================================================================================
+Name                          Use
+============================  ==================================================================================
+`bytes_t`                     queue of bytes, the type of every message and certificate
+`cert_list_t`                 queue of `bytes_t`, a certificate chain
+`sha_pad`                     SHA-1 and SHA-256 padding of a message
+`rotl`, `rotr`                32-bit rotations
+`sha1`, `sha256`              digest of a whole message
+`crc64`                       CRC-64/XZ of a whole message
+`blocks`                      SHA blocks of a certificate, padding included
+`key_t`                       key kind and 64-bit key
+`cert_keys`                   walk status and keys of one certificate
+`STACK_DEPTH`, `SAN_LOOKUPS`  walker stack levels (8) and SAN fields looked up (16)
+`level_t`, `skip_t`           walker's kinds of stack level and of skipped element
+`cim_table`                   the eight banks, with `new`, `clear`, `write`, `write_at`, `lookup` and `entry_word`
+`cim_table::write_at`         writes a word at the bank and row that a key selects
+`cert_record`                 record of a certificate that a lane hashed in full
+`record_mask`                 record bits that a comparison leaves out (the lane field)
+`reassembly_record`           certificate record with lane, digests, lookups and hits zero
+`table_record`                table read record
+`register_record`             register read record
+`entry_t`                     one expected stream entry
+`entry_record`                expected record of an `entry_t`, lane 0
+`PHASE_*`                     context phase numbers of the specification
+`OVERSIZE_LIST`               smallest list length reported as OVERSIZE (2^20)
+`cim_stream_model`            stream parser with `new`, `reset`, `push_beat` and the `entries` queue
+`be_bytes`                    an integer as 1 to 4 big-endian bytes
+`text_bytes`                  the bytes of a string
+`der_tlv`                     a DER element with the shortest length encoding
+`handshake_message`           a handshake message of a type and body
+`cert_message_tls12`          a TLS 1.2 Certificate message of a chain
+`cert_message_tls13`          a TLS 1.3 Certificate message of a chain, one request context and one extensions block for every entry
+`small_certificate`           a well-formed certificate of about 230 bytes, plus about 25 for each of N dNSName entries
+============================  ==================================================================================
+
+Test cases
+----------
+
+The certificates that the benches use are written by tests/cases/gen_cases.py, which needs only Python 3 and its standard library. It builds each certificate as DER by hand and computes the expected keys with hashlib, its own table-driven CRC-64 and its own recursive DER walker. None of this shares code with the model, so the unit bench compares two implementations. Running `python3 tests/cases/gen_cases.py` rewrites the two files below, and `--out DIR` writes them elsewhere. With `--mutants N --seed S` it writes instead N random edits (bytes changed, inserted, deleted or cut) of the smaller well-formed certificates, in the same format, which are used only in the build folder.
+
+The file certificates.hex is read by `$readmemh` into a byte array. Each certificate is a 3-byte big-endian length followed by its DER bytes, and the list ends with the length 0xFFFFFF. A comment line names each certificate.
+
+The file keys.hex is read by `$readmemh` into an array of 260-bit words. Bits 259:256 give the word's kind and bits 255:0 its value.
+
+=====  =========  ==============================================================================
+Kind   Word       Value
+=====  =========  ==============================================================================
+0xF    header     bits 63:56 walk status (0 OK, 1 MALFORMED), bits 55:48 key count N, bits 23:0 length
+0-5    key        one of the N keys in lookup order, kind as in the record's hit list, key in bits 63:0
+0x8    SHA-1      the whole SHA-1 digest in bits 159:0
+0x9    SHA-256    the whole SHA-256 digest in bits 255:0
+=====  =========  ==============================================================================
+
+Each certificate has a header, its N keys and the two digests, in the order of certificates.hex. A header with length 0xFFFFFF ends the file.
+
+=======================  ======  =========  ====  ====================================================
+Certificate              Bytes   Status     Keys  Covers
+=======================  ======  =========  ====  ====================================================
+leaf_rsa2048             1,026   OK         10    RSA 2048 leaf, five SAN names (DNS and IP)
+leaf_ec_small            382     OK         6     small ECDSA leaf, one SAN name
+root_rsa4096             1,731   OK         5     self-signed root, extensions without SAN
+issuing_ca               1,281   OK         5     intermediate CA, extensions without SAN
+legacy_v1                421     OK         5     version 1, serial as the first child of tbsCertificate
+san_kinds                602     OK         12    critical SAN with seven kinds of GeneralName
+length_mod64_55          631     OK         6     length 55 modulo 64, padding fits the last block
+length_mod64_56          632     OK         6     length 56 modulo 64, padding takes an extra block
+length_mod64_0           640     OK         6     length a multiple of 64
+san_twenty               1,365   OK         21    20 SAN names, of which 16 are looked up
+deep_extension           1,040   OK         6     non-SAN extension nested 12 deep, bad DER inside skipped contents
+length_forms             374     OK         8     long-form lengths 0x81, 0x82 and 0x83 on walked elements
+large_16k                16,559  OK         8     a 15,000-byte extension before the SAN
+bad_indefinite           364     MALFORMED  4     indefinite length on the subject
+bad_overlong             1,011   MALFORMED  6     length 0x84 on the second SAN name
+bad_child_past_parent    1,011   MALFORMED  7     third SAN name runs past GeneralNames
+bad_truncated            600     MALFORMED  2     leaf_rsa2048 cut to 600 bytes
+bad_high_tag             365     MALFORMED  5     high-tag-number identifier after subjectPublicKeyInfo
+bad_trailing             1,027   MALFORMED  2     one byte after the Certificate element
+bad_header_cut           972     MALFORMED  6     GeneralNames ends inside a child's header
+bad_empty                0       MALFORMED  2     entry of length 0
+=======================  ======  =========  ====  ====================================================
+
+The unit bench tests/unit/cim_model_tb.sv checks the model against published values (FIPS PUB 180-4 examples and the CRC-64/XZ check value), against every certificate of these files, and on handshake streams built with the message builders above. `make -f tests/unit/Makefile.model unit-model` regenerates the cases and compares them with the committed files, runs the bench in Verilator and in the four-state simulator, compares the two walkers on 400 random edits, and runs the bench once on a key file with one changed digit, which must end in BENCH FAIL.
+
+Testbench
+---------
+
+The bench `cim_tb` drives `cim_matcher` through its pins alone and checks every report record against the reference model. A run is chosen with `+test=NAME` and ends with `BENCH PASS`, or with `BENCH FAIL` and the first error. The same sources build in Verilator 5.046 (`--binary --timing`) and in the four-state simulator, both with a 1 ns/1 ps timescale, and give the same results. `clk` takes its period from `+period_ns`, `tck` runs at 20 ns with no fixed phase to `clk`, and every run starts with `rst_n` and `trst_n` low together for 30 `clk` cycles. A watchdog fails a run after 400,000 `clk` cycles (`+watchdog=N` changes the limit). `+seed=N` changes the stimulus, which comes from the bench's own generator, so a seed gives the same stimulus in every run.
+
+The bench is written for two lanes, as the plan sets them. `LANES` in tb/cim_tb_pkg.sv sets the lane count, the macro count and the length of MBIST_STATUS, and must follow the plan.
+
+Structure
+~~~~~~~~~
+
+=======================  ===========================================================================================
+File                     Contents
+=======================  ===========================================================================================
+tb/cim_tb.sv             top level with the clocks, the design, a reset monitor, the test case file and the verdict
+tb/cim_tb_if.sv          the pins, and the processes that drive them from values the classes set
+tb/cim_tb_pkg.sv         beat and record types, random numbers, error count, record printing
+tb/cim_tb_build_pkg.sv   certificates, handshake messages, configuration commands, flow streams and beat splitting
+tb/cim_tb_source.sv      input stream driver with its beat queue and a log of every transfer
+tb/cim_tb_sink.sv        report stream receiver with the ready pattern and the AXI4-Stream checks
+tb/cim_tb_tap.sv         TAP driver with resets, instruction and data scans and MBIST_STATUS polling
+tb/cim_tb_checker.sv     model feed, table and register copies, expected records
+tb/cim_tb_scoreboard.sv  expected records and their matching against the records received
+tb/cim_tb_runs.sv        one task for each run
+=======================  ===========================================================================================
+
+The components are classes that reach the pins through a virtual interface. No class writes a pin. It sets a value that a process in the interface puts on the pin, the stream inputs, `rst_n` and the scan inputs at the falling `clk` edge, and the TAP inputs at the next rising `clk` edge. We do this because Verilator did not evaluate the design's input logic again after a class wrote a pin directly, and the ingress then took stale data. The run tasks also sit in a class, because Verilator copies a module's tasks into every caller and took over five minutes to elaborate the bench as one module.
+
+The source logs each transfer with its cycle and the number of resets before it. The sink takes `m_axis_tready` high always, never, or with a given chance in each cycle. It fails a run when `m_axis_tvalid` falls, or `m_axis_tdata` or `m_axis_tlast` changes, before a transfer, when `m_axis_tlast` is missing from a second beat or set on a first one, and when an output is unknown after reset. The top fails a run when `s_axis_tready` is not low after `rst_n` has been held for six cycles, and the source when it is unknown after reset.
+
+Expected records
+~~~~~~~~~~~~~~~~
+
+The checker feeds the logged beats to the stream model in the order of transfer, and each model entry becomes an expected record. Configuration beats update the bench's copy of the table and of TIMEOUT, and reads expect their records. Counters are read only when no record is in flight, and are compared with the records the sink has counted since the last reset. The scoreboard takes each record received as the first expected record that it matches, with the lane field left out, so certificates may arrive in any order but each exactly once. A stage closes when every expected record has come, or when none has come for 6,000 cycles (30,000 for the 16 KB certificate), and it then watches 300 more cycles for extra records.
+
+- The model gives every entry a lane and never times out a tracker. Where a scenario forces a NO_LANE, LIST_SKIPPED or TIMEOUT record, the bench builds that record and drops or replaces the model's entry. These records are compared in full, with the lane field 0, except TIMEOUT whose lane is left out.
+- Every other stage lets at most `LANES` flows be inside an entry at once, and one flow sends at most 4 x `LANES` - 1 entries before its records are checked, so that a lane is always free.
+- Where the outcome depends on timing, a record has a second outcome. NO_LANE is accepted in the list of 18 entries, in the 64-flow stage and in the `backpressure` stages that hold `m_axis_tready` low, where the lanes keep finished certificates and their descriptor queues fill. Certificates in flight while table words are written may see either word, and entries of a connection that a reset ended may give their record, a NO_LANE record or none.
+
+Runs
+~~~~
+
+==============  ==============================================================================  =======  =========  ==========
+Run             Covers                                                                          Cycles   Verilator  Four-state
+==============  ==============================================================================  =======  =========  ==========
+`workload`      DR-11, DR-10: six flows with chains of three certificates of 1,000 to 1,700     16,895   0.23 s     0.68 s
+                bytes (TLS 1.2 and 1.3, some malformed), fourteen flows of other messages,
+                mostly full beats, table entries for some keys, `FIGURE block_cycles`
+`contexts`      DR-1: flows A, B, A, B beat by beat, eight flows in turn with no stall, twenty  10,768   0.08 s     0.51 s
+                flows in pairs with no stall, 64 flows in turn at two cycles a beat at most,
+                then a certificate on each of the 64 flows
+`chains`        DR-2: chains of three interleaved with another flow, every entry ending on a    18,151   0.12 s     0.63 s
+                beat boundary, TLS 1.2 and 1.3, oversize lists (2^20 and 0xFFFFFF) and the
+                largest that is not (0xFFFFF), empty list, unused message length, empty beats,
+                an entry and TLS 1.3 extensions past the list end, R2-5: 18 entries, an entry
+                of length 0
+`certificates`  DER: 0 to 25 SAN entries, critical SAN, eight faults and one inside a skipped   98,404   0.85 s     1.10 s
+                element, nesting of 8 to 20 levels off the paths (extension value, issuer,
+                GeneralName), a second list in extensions, long-form lengths, unique IDs, no
+                version, serials of 1 and 20 bytes, 20 random certificates, the 21 generator
+                cases in TLS 1.3
+`lanes`         DR-3: no free lane and the later entries inspected, every tracker held          19,482   0.21 s     0.54 s
+                (LIST_SKIPPED), a skipping flow starting a new connection. DR-6: flow ID
+                reused mid-certificate (TLS 1.3 and 1.2), inside an entry header and during
+                TLS 1.3 extensions. R2-3: two connections on one flow in flight at once
+`backpressure`  DR-4: certificates finishing with `m_axis_tready` low and lookups in flight,    68,982   0.55 s     1.01 s
+                ready low and high in runs of 1 to 400 cycles. R2-6: random ready at 50, 15
+                and 85% with table reads among the records. DR-5: ready low past the timeout
+                with every tracker stopped mid-entry, a 16 KB certificate while the other lane
+                is held
+`timeout`       DR-5: a true timeout (record 1,000 to 1,200 cycles after the last byte). R2-1:  9,900    0.08 s     0.42 s
+                flows holding every lane stop while others keep the input busy, and a later
+                chain finds the lanes free. R2-2: a resumed flow and a skipping flow each give
+                one LIST_SKIPPED. A new connection after a timeout, TIMEOUT 0
+`table`         DR-12: two writes to one word back to back, a read, lookups of both ways.       14,304   0.15 s     0.47 s
+                Registers (ID, TIMEOUT with its 24 bits, writes to read-only and unknown
+                addresses, unknown opcodes), writes and reads over every bank, writes meeting
+                lookups, a configuration beat with `tuser[1]` and no `tkeep` mid-certificate,
+                CERTS, HITS and DROPS
+`resets`        DR-7: `rst_n` for 8 cycles mid-traffic, initialization of at least 256 cycles,  123,859  0.64 s     1.04 s
+                a beat taken in the first ready cycle, old connections silent, table, TIMEOUT
+                and counters back to reset values. `trst_n` for one period mid-traffic with
+                IDCODE read right after, both resets together, `rst_n` swept over 17 `clk`
+                cycles around the update of MBIST_CONTROL
+`mbist`         TAP: IDCODE after reset, instruction capture on every scan, BYPASS and unused   45,925   0.43 s     0.84 s
+                codes, scans through Pause-DR and Pause-IR, register lengths, read-back, Test-
+                Logic-Reset by `tms`. DR-8: March C- on all 11 macros read as done is first
+                seen, traffic without `rst_n`, `trst_n` in mid-March, `rst_n` during the
+                March. R2-4: test mode with clocks running, bypass masks 0x5555, 0xAAAA and
+                0xFFFF, leaving test mode
+==============  ==============================================================================  =======  =========  ==========
+
+All ten runs together take 3.3 s in Verilator and 7.2 s in the four-state simulator, after builds of about 40 s and 10 s. All pass with seeds 1 to 5 in Verilator and 1 to 3 in the four-state simulator.
+
+Measurements
+~~~~~~~~~~~~
+
+`block_cycles` is measured from the report times. For each lane we take the cycles from its first certificate record to its last, and the blocks (`blocks(length)`, padding included) of the certificates it reported after the first. The figure is the sum of the cycles over the sum of the blocks. Only records of certificates that a lane hashed in full count (status OK or MALFORMED with lookups). The workload keeps every lane busy over these windows, because certificates larger than half a ring arrive back to back and the input stalls on full rings (12,100 of 16,600 cycles). A lane that falls idle raises the figure and never lowers it. Both lanes give 80.00 on the current RTL.
+
+The input rate is taken from the source's log. A stage first sends the message and entry headers, waits until the input has been idle for 64 cycles, and then counts the cycles from the first body beat offered to the last taken and the cycles with `s_axis_tready` low. Beats of 16 certificate bytes from eight flows in turn, and 32-byte beats of skipped messages from twenty flows in pairs, must see no low cycle. 32-byte beats from 64 flows in turn must take at most two cycles a beat, plus four.
+
+MBIST_STATUS is polled with captures five `tck` cycles apart, each shifting out the done bit alone. The capture that first shows done is shifted out in full, so the fail flags and addresses are read in the cycle in which done is first seen. Done must come within 400 polls, every fail flag must be 0, and so must every first failing address.
+
+Results
+~~~~~~~
+
+All ten runs pass on the current RTL in both simulators. The sign-off command's coverage check finds 99.5% of the RTL's lines and 98.7% of its branches reached, and its mutant check catches 27 of 30 drawn mutants and 19 of 20 in control logic. The survivors change a failing macro's first address and its compare enable, which no memory fault through the pins can show, the bypass select of a chain whose tail the RTL ties low, and a report queue count bit that a full queue never reaches.
+
+An earlier RTL failed eight runs on one fault. When a flow's entry header completed in the cycle after its previous certificate's last bytes, the lane that certificate used still counted as held, so the entry got NO_LANE whenever the other lane was bound (in `contexts`, flow 1, index 1 in cycle 504). The specification releases a lane when its tracker has sent the certificate's last byte, and the RTL now does so.
+
+Each kind of check below was seen to fail on a bad input, a changed copy of the RTL or a wrong expectation.
+
+=================================================================  =========================================================
+Bad input                                                          Failure
+=================================================================  =========================================================
+report output registers load in every cycle                        `m_axis` beat changed before it was taken
+tracker timers never stand still                                   TIMEOUT and LIST_SKIPPED records in `backpressure`
+`s_axis_tready` rises before initialization ends                   ready 5 cycles after `rst_n`, before the 256-row
+                                                                   initialization
+bench expects MBIST_STATUS one bit longer                          register length check in `mbist`
+chain 3 always shows its bypass flop                               chain 3 follows `scan_in` without bypass in `mbist`
+walker pushes every child of the extensions element                one lookup too many in `certificates`
+=================================================================  =========================================================
+
+The bench does not check the scan chains themselves, since the RTL ties each chain's tail low, nor the fail flags and addresses of a failing macro, since no memory fault can be injected through the pins.
+
+Own checks
+----------
+
+These checks cover what the sign-off command does not measure. They run from the make rules in scripts/own.mk, on the placed database by default (`OWN_STAGE=placed`) or on the routed one (`OWN_STAGE=final`), and write their logs under build/own. Figures are printed as `FIGURE name value` lines. A check that cannot run fails, and that includes a missing input, an unparsed line, a crash and a time-out of 30 minutes. `make -f scripts/own.mk own-checks` runs all of them, and `own-bad` runs each one on a bad input that it must reject.
+
+===============  ====================================  ==========================================================================
+Target           Input                                 Passes when
+===============  ====================================  ==========================================================================
+`own-scan`       netlist written from the database,    every `scan_out` matches its chain's flop count and inversion in each of
+                 chain order file                      four bypass masks
+`own-xcheck`     RTL, synthesized netlist              `s_axis_tready`, `m_axis_tvalid`, `m_axis_tlast` and `tdo` are never
+                                                       unknown after reset, and initialization ends
+`own-targets`    database                              SLVT cells are at most 32% of the standard cells, and on the routed
+                                                       database the port register skew of each clock is within 5% of its period
+`own-ir`         database, bump table                  the worst drop of each rail is within 3% of 0.63 V for each load
+===============  ====================================  ==========================================================================
+
+Scan shift
+~~~~~~~~~~
+
+The netlist is written from the layout database and runs from an unknown state with the kit's cell models, our macro models and no cell timing. The bench loads SCAN_CONFIG through the TAP with test mode set, holds `scan_en` high and shifts random bits into all 16 chains at once with `clk` at 10 ns. The script counts each chain's flops and reads its inversion at `scan_out` from the chain order file. Lockup latches add neither a cycle nor an inversion, so the inversion must equal the flop count modulo 2, or the order file is rejected. A bit driven into a chain of n flops in cycle j must leave it in cycle j + n, inverted as the file says. The bench repeats this for the bypass masks 0x0000, 0xFFFF, 0x5555 and 0xAAAA, where a bypassed chain is one flop without inversion, and compares at least 256 bits for each chain and mask.
+
+The kit's flop models are built on UDP tables. Verilator 5.046 compiles them, but it orders their updates within one clock edge freely, and five of the 16 chains of the trial layout failed there while the four-state simulator passed them all. The check therefore runs in the four-state simulator. The bench itself also builds and runs in Verilator.
+
+Unknowns after reset
+~~~~~~~~~~~~~~~~~~~~
+
+The bench starts the RTL or the synthesized netlist from an unknown state. It holds `rst_n` low for 8 `clk` cycles with `trst_n` low at the same time, releases both and runs 600 cycles at 850 MHz with both streams idle, while it reads IDCODE through the TAP. The stream outputs are sampled in every `clk` cycle from the release of `rst_n`, which is stricter than waiting for initialization to end, and `tdo` at every rising `tck` edge after the release of `trst_n`. `scan_out` is not checked. The run fails if `s_axis_tready` has not risen by the end or IDCODE reads wrong.
+
+Cell and clock targets
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The SLVT share counts standard cells whose master ends in `_SL` against all standard cells. Taps, macros, fill and decap cells are left out.
+- Utilization is the area of standard cells, taps and macros over the core area, with fill and decap cells left out.
+- A port register takes D from an input pin or drives an output pin, on `clk` (the stream ports) or on `tck` (`tms`, `tdi`, `tdo`). Its insertion delay is the propagated clock latency at its clock pin, with no derate or uncertainty, at SS and at FF. The skew is the spread of these latencies over the port registers of one clock.
+- The placed database has no clock tree, so its latencies are reported without a bar. A routed database without a clock tree fails.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The loads, supply sources and macro power are described in the IR note (Doorframe-CIM static IR drop), which also holds the results.
+
+Bad inputs
+~~~~~~~~~~
+
+==================  =============================================================  ==================================================
+Target              Bad input (tests/cases)                                        Expected failure
+==================  =============================================================  ==================================================
+`own-scan-bad`      `scan_chains_short.awk` drops the last flop of chain 5 from    chain 5 fails with masks 0x0000 and 0x5555, and no
+                    the order file and flips its inversion                         other chain fails
+`own-xcheck-bad`    `xcheck_unreset.v`, a stand-in netlist whose                   `m_axis_tvalid` is unknown after reset
+                    `m_axis_tvalid` register has no reset
+`own-targets-bad`   `targets_slvt.def`, five cells of which three are SLVT         SLVT share of 60%
+`own-ir-bad`        `ir_bumps_unparsed.csv`, a bump table with an unknown net      unparsed bump line
+==================  =============================================================  ==================================================
+
+Results on the placed design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Placed database of `cim_matcher` with 136,224 standard cells and 28,599 scan flops, before the clock tree. All four checks and their bad inputs together ran in under 30 seconds.
+
+=====================================  =================================================
+Figure                                 Value
+=====================================  =================================================
+scan shift                             passes, 16 chains of 1,787 to 1,788 flops, 4 masks
+unknowns after reset                   none in the RTL or the synthesized netlist
+initialization ends                    cycle 250 (RTL), 251 (netlist) after `rst_n` rises
+SLVT share                             3.95% (5,381 cells)
+utilization                            54.8%
+port registers                         740 on `clk`, 11 on `tck`
+port register latency, `clk`, SS       1,759 to 5,312 ps (no tree, not judged)
+IR drop                                fails for hashing and MBIST (IR note)
+=====================================  =================================================
