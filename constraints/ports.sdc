@@ -1,6 +1,11 @@
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
+# An output port has no library limit of its own, and the report stream
+# left at 431 ps. The neighbour samples these ports within one clk period,
+# so each edge is held to 100 ps at the 10 fF load, a little under a tenth
+# of the period, which one output buffer meets.
+set_max_transition 100 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 

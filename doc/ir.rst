@@ -1,33 +1,67 @@
 Doorframe-CIM static IR drop
 ============================
 
-The block takes its supply from a bump array on a 50 um pitch, with VDD and VSS in a checkerboard. Each bump feeds its rail at three points on its own M9 strap under the pad, as the floorplan writes them into its bump table, and those points are the only sources of the analysis. We solve each rail (VDD and VSS) with the power grid analysis of OpenROAD (`analyze_power_grid`) for three loads, each at 1.25 times its power.
+The block takes its supply from a bump array on a 50 um pitch, with VDD and VSS in a checkerboard. Each bump feeds every M9 strap of its own net that runs under its 16 um pad, at four points 4 um apart along each strap, as the floorplan writes them into its bump table. Those points are the only sources of the analysis. We solve each rail (VDD and VSS) with the power grid analysis of OpenROAD (`analyze_power_grid`) for three loads, each at 1.25 times its power.
 
 We analyse at SS, 0.63 V. It is the lowest supply among the signed-off corners, and the macro power is fixed in milliwatts, so the macros' drop as a share of the supply is largest there. The limit is 3% of 0.63 V, which is 18.9 mV on each rail.
 
 Results
 -------
 
-Placed database (`3_3_place_dp`) of `cim_matcher`, 136,224 standard cells and 28,775 registers, before the clock tree is built. Power is the total at 1.25 times the load, macros included.
+Databases after the clock tree (`4_cts`) of `cim_matcher` with two lanes, about 120,300 cells, 23,467 registers and 11 macros, with the grid described under Power grid in the layout flow notes. Power is the total at 1.25 times the load, macros included. The first floorplan had a core of 323.9 x 166.3 um under 7 x 3 bumps, and the present one a core of 280.7 x 192.2 um under 6 x 4 bumps.
 
-=========  ==========  ===========  ==========  ===========  ==========  ==================================
-Load       Power (mW)  VDD drop mV  VDD drop %  VSS drop mV  VSS drop %  Run
-=========  ==========  ===========  ==========  ===========  ==========  ==================================
-hashing    295.3       64.9         10.31       65.8         10.44       `own-ir-hashing`, placed, fails
-shift      76.8        16.9         2.69        17.3         2.74        `own-ir-shift`, placed, passes
-mbist      181.3       48.3         7.67        47.5         7.55        `own-ir-mbist`, placed, fails
-=========  ==========  ===========  ==========  ===========  ==========  ==================================
+=========  ==========  ======================  ======================
+Load       Power (mW)  First floorplan         Present floorplan
+                       VDD / VSS drop          VDD / VSS drop
+=========  ==========  ======================  ======================
+hashing    110.3       1.90% / 2.01%           4.39% / 4.40%, fails
+shift      19.4        0.37% / 0.34%           0.55% / 0.56%
+mbist      70.8        1.50% / 1.54%           4.18% / 4.22%, fails
+=========  ==========  ======================  ======================
 
-Each run is `make -f scripts/own.mk own-ir-LOAD`, which reads the placed database by default and the routed one with `OWN_STAGE=final`. The runs use the layout tool, which takes OpenROAD's commands and took about 5 seconds for each load. OpenROAD itself, on the DEF of the same placement, gave 74.4 mW and drops of 15.6 mV (VDD) and 15.4 mV (VSS) for the shift load, 3% less power and 8 to 11% less drop, in 9 minutes. The average drop of the hashing load is 38 mV on each rail, more than half of the worst drop, so the resistance of the grid and bumps as a whole sets most of it, not a local hot spot.
+The power on the present floorplan is within 1 mW of that on the first. Each run is `make -f scripts/own.mk own-ir-LOAD`, which reads the placed database by default, any other with `OWN_DB`, and the routed one with `OWN_STAGE=final`. A load takes 4 to 6 seconds in the layout tool at 8 threads.
+
+Both failures come from one spot. On the present floorplan the clock tree puts 15 leaf buffers (BUFx16f) within 12 x 6 um above lane ring 1, at the east end of rows that stop at the halo of bank 4. They draw 0.32 mW there, and the last M2 to M5 via on those rails lies 5 um from the rows' end, so the rails carry it alone. The drop reaches 27.7 mV there, while the average is 4.5 mV and the worst elsewhere 14.6 mV (2.31%), also at a clock buffer. The densest group on the first floorplan was 7 buffers in such an area. Core M5 straps at 2.7 um instead of 5.4 um bring the spot to 2.16%, but raise the global routing overflow from 9 to 35 tracks, mostly on M3 and M5, because each M5 strap takes a via stack at every rail. Spreading those leaf buffers is the cheaper cure, and the grid stays at 5.4 um.
+
+On the placed databases, where the clock tree and the hold buffers are missing (see Clocks and propagation), the loads read 90.1, 16.8 and 51.6 mW, and the worst drop is 1.73%, 0.47% and 0.91% on the present floorplan.
 
 Loads
 -----
 
-- Hashing: every lane hashing and the banks at their full lookup rate. Clocks run at 850 MHz with every clock gate open. We state an activity of 0.25 transitions per cycle at every register output and input port, and the timer propagates it through the logic. Every macro draws its estimate.
+- Hashing: both lanes hash without a break, every bank is read in every cycle, and a beat arrives on the input stream in every cycle. Clocks run at 850 MHz with every clock gate open, and every macro draws its estimate.
 - Scan shift: clocks at the 100 MHz shift rate with the clock gates open, and every register output and `scan_in` toggling in every cycle. The functional reset holds the macro enables low, so the macros draw only their leakage from the kit's Liberty.
-- MBIST: clocks at 850 MHz. The functional registers are held in reset and stay still, while the clock still reaches them, because reset holds the lane clock gates open. The March C- controller and the twelve collars toggle at 0.5 per cycle, and every macro draws its estimate.
+- MBIST: clocks at 850 MHz. The March C- controller and the eleven collars toggle at 0.5 per cycle, and every macro draws its estimate, since the controller sends each operation to all collars at once. All other registers are held in reset and stay still, while the clock still reaches them, because reset holds the lane clock gates open.
 
-The margin of 1.25 is applied as a clock period shortened by that factor, which scales all switching and internal power, clock nets included. Cell leakage is not scaled, and it is 0.5 mW, under 1% of every load.
+Activity of the hashing load
+----------------------------
+
+We state the activity of each group of registers, in transitions per cycle, from the most that the block can do in that group while both lanes hash. A register whose new value is unrelated to its old one toggles with a probability of one half, so 0.5 is the figure for a register loaded with fresh data in every cycle.
+
+================================================  =========  ========  =============================================================
+Registers                                         Count      Activity  Reason
+================================================  =========  ========  =============================================================
+SHA-1 and SHA-256 of each lane                    4,030      0.5       Each round replaces the working variables and shifts the message schedule. SHA-256 is idle for 16 of every 80 cycles, which we ignore.
+CRC-64 of each lane                               128        0.5       One certificate byte a cycle.
+Banks and crossbar                                4,032      0.5       Each bank read in every cycle, the most that the round robin grants. Two lanes and the configuration port can reach at most three of the eight banks in one cycle, so this bounds the real rate.
+Lane lookup and DER walker                        3,134      0.25      At most one key or one byte a cycle. Counters, the stack of end positions and queued keys change more slowly.
+Ingress and reassembly, context cache included    4,156      0.25      At most one beat a cycle. Flow and tracker state changes once per beat or less.
+Staging, block reader, lane report, report queue  7,317      0.1       Storage written once per byte, per ring word, per block or per certificate. A lane takes 64 bytes every 80 cycles, and the reader loads its 512-bit prefetch register 64 bits at a time in 8 of those cycles.
+Configuration, TAP, MBIST and reset               585        0         Still while hashing.
+Others                                            87         0.25      Scan bypass and synchronizers.
+================================================  =========  ========  =============================================================
+
+The average over all registers is 0.28. The stream ports (`s_axis_*` and `m_axis_tready`) take 0.5, and the scan, TAP and reset inputs stay still. The timer propagates these activities through the logic.
+
+Clocks and propagation
+----------------------
+
+The margin of 1.25 is applied as a clock period shortened by that factor, which scales all switching and internal power, clock nets included. Cell leakage is not scaled, and it is 0.4 mW.
+
+Every clock gate is held open (enable duty 1) in all three loads. Left to the timer, a gated clock follows its enable's probability, which gave the lanes' clocks 56% of the cycles.
+
+The timer adds up the activities at a gate's inputs, which in the adder and XOR trees of the hashes reached 20 transitions per cycle. A net switches at most once a cycle when glitches are not counted, as in sign-off's power check, so every combinational output above that is held to one transition per cycle. On the first floorplan that held 7,813 nets in the hashing load, 46,582 in shift and 2 in MBIST. The clock network is left alone.
+
+After the tree is built the clocks are propagated. Before it, each clock port drives all its clock pins through one net, and the slew of about 25 ns on that net lies far outside the flops' power tables, which the timer then extrapolates. With the clocks propagated there, a placed database read 279 mW for the hashing load under the earlier uniform activity, 214 mW of it in the flops. The analysis keeps such a clock ideal, with the 45 ps slew that the tree is built for, and says so in its log. The clock tree, its wires and the hold buffers are then missing from the placed figures, which read 3 to 21 mW less than after the tree. The grid is sized on the figures after the tree.
 
 Macro power
 -----------
@@ -42,9 +76,12 @@ Macro               Estimate (mW)       At 1.25 (mW)
 `fakeram7_64x28`    0.6                 0.75
 ==================  ==================  ==========================
 
+The eleven macros draw 35.3 mW at 1.25 in the hashing and MBIST loads.
+
 Estimates
 ---------
 
 - The macro powers are estimates, not figures of a characterized memory, and the SRAM models have a typical corner only.
-- The activities of the hashing and MBIST loads are stated, not taken from a simulation of the workload.
-- Before the clock tree is built, the clock network has no buffers, so the clock power of the placed figures is too low. The routed database must be run again.
+- The activities are stated, not taken from a simulation of the workload.
+- A flop's clock pin draws 0.86 fJ per cycle in the analysis, about the sum of the kit's VDD and VSS power tables (0.48 fJ each), so internal power is probably counted twice. We leave it, since it errs high.
+- Wire loads are estimated from the placement. The routed database with its extracted parasitics must be run again.

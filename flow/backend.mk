@@ -4,8 +4,7 @@
 
 SHIFT_SDC ?= constraints/shift.sdc
 BACKEND_ENV = $(LAYOUT_ENV) SHIFT_SDC=$(SHIFT_SDC)
-BACKEND_COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl flow/report.tcl \
-  flow/hierarchy.tcl flow/parasitics.tcl $(SDC_FILES)
+BACKEND_COMMON := $(STAGE_COMMON) flow/report.tcl flow/macros.tcl $(SDC_FILES)
 
 CTS_DB := $(FLOW_BUILD)/4_cts.odb
 GRT_DB := $(FLOW_BUILD)/5_1_grt.odb
@@ -31,11 +30,16 @@ $(GRT_DB): $(CTS_DB) flow/grt.tcl $(BACKEND_COMMON)
 	$(BACKEND_ENV) $(call LAYOUT,flow/grt.tcl,$(FLOW_BUILD)/grt.log)
 
 # The picture is drawn from a global route of the same DEF in the open
-# router, since the layout tool draws none.
+# router, since the layout tool draws none. After a failed route, give
+# GRT_DEF=$(FLOW_BUILD)/5_1_grt_failed.def.
+GRT_DEF ?= $(FLOW_BUILD)/5_1_grt.def
+
 congestion: $(FLOW_BUILD)/congestion.png
 
-$(FLOW_BUILD)/congestion.png: $(GRT_DB) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_BUILD)/5_1_grt.def HEATMAP=congestion IMAGE=$@ \
+$(FLOW_BUILD)/5_1_grt.def: $(GRT_DB)
+
+$(FLOW_BUILD)/congestion.png: $(GRT_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(GRT_DEF) HEATMAP=congestion IMAGE=$@ \
 	  openroad -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/congestion.log 2>&1
 
 # DETAILED ROUTE

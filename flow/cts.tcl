@@ -3,34 +3,21 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/report.tcl
+source $flow_dir/macros.tcl
 source $flow_dir/scan.tcl
 set results $::env(RESULTS)
 set started [clock seconds]
 
 set_thread_count $flow_threads
+# Setup is timed at SS and hold at FF.
+set flow_corners {slow fast}
 source $flow_dir/load.tcl
-
-# CORNERS
-# Setup is repaired at SS and hold at FF. The macros have a typical view
-# only, which serves in every scene.
-set fast_libraries {}
-foreach {vt flavour} $vt_flavours {
-  foreach pattern {AO_%s_FF_nldm_211120.lib.gz INVBUF_%s_FF_nldm_220122.lib.gz OA_%s_FF_nldm_211120.lib.gz
-                   SIMPLE_%s_FF_nldm_211120.lib.gz SEQ_%s_FF_nldm_220123.lib} {
-    set library $lib_dir/asap7sc7p5t_[format $pattern $vt]
-    read_liberty $library
-    lappend fast_libraries $library
-  }
-}
-set slow_libraries [lmap library $fast_libraries { string map {_FF_ _SS_} $library }]
-lappend slow_libraries {*}[lmap macro $macro_masters { string cat $lib_dir/$macro.lib }]
-lappend fast_libraries {*}[lmap macro $macro_masters { string cat $lib_dir/$macro.lib }]
 
 read_db $results/3_3_place_dp.odb
 set_mode func
 set faults [read_sdc_strict $::env(SDC)]
-define_scene slow -mode func -liberty $slow_libraries
-define_scene fast -mode func -liberty $fast_libraries
+define_scene slow -mode func -liberty $corner_libraries(slow)
+define_scene fast -mode func -liberty $corner_libraries(fast)
 source $flow_dir/parasitics.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -127,6 +114,13 @@ foreach net [$block getNets] {
   puts "cts: $driver drove $sinks clock pins directly, now through $name"
 }
 
+# CLOCK BUFFERS IN THE CHANNELS
+# Leaf buffers of a channel's registers and the macros' own clock buffers
+# join its region before any repair, since moving them later shifts the
+# clock arrivals that hold repair counted on.
+puts "cts: [channel_buffers] clock buffers joined the macro channels"
+detailed_placement
+
 # CONSTRAINTS BEHIND THE TREE
 # Port budgets count from the mean arrival at the registers, which exists
 # only now.
@@ -145,9 +139,12 @@ repair_timing -setup
 # the next scan input, often across leaf nets, and are the shortest paths
 # of the design.
 read_sdc -mode shift $::env(SHIFT_SDC)
-define_scene shift_fast -mode shift -liberty $fast_libraries
+define_scene shift_fast -mode shift -liberty $corner_libraries(fast)
 set hold_margin 20
 repair_timing -hold -hold_margin $hold_margin
+# New buffers that serve only a channel's cells join its region, or the
+# legalizer would put them outside the channel.
+puts "cts: [channel_buffers] buffers joined the macro channels"
 
 detailed_placement
 check_placement -verbose

@@ -8,30 +8,18 @@ set started [clock seconds]
 file mkdir $results/reports
 
 set_thread_count $flow_threads
+# Setup is timed at SS and hold at FF.
+set flow_corners {slow fast}
 source $flow_dir/load.tcl
-
-# CORNERS
-set fast_libraries {}
-foreach {vt flavour} $vt_flavours {
-  foreach pattern {AO_%s_FF_nldm_211120.lib.gz INVBUF_%s_FF_nldm_220122.lib.gz OA_%s_FF_nldm_211120.lib.gz
-                   SIMPLE_%s_FF_nldm_211120.lib.gz SEQ_%s_FF_nldm_220123.lib} {
-    set library $lib_dir/asap7sc7p5t_[format $pattern $vt]
-    read_liberty $library
-    lappend fast_libraries $library
-  }
-}
-set slow_libraries [lmap library $fast_libraries { string map {_FF_ _SS_} $library }]
-lappend slow_libraries {*}[lmap macro $macro_masters { string cat $lib_dir/$macro.lib }]
-lappend fast_libraries {*}[lmap macro $macro_masters { string cat $lib_dir/$macro.lib }]
 
 read_db $results/5_1_grt.odb
 set ::clock_tree_built 1
 set_mode func
 set faults [read_sdc_strict $::env(SDC)]
 read_sdc -mode shift $::env(SHIFT_SDC)
-define_scene slow -mode func -liberty $slow_libraries
-define_scene fast -mode func -liberty $fast_libraries
-define_scene shift_fast -mode shift -liberty $fast_libraries
+define_scene slow -mode func -liberty $corner_libraries(slow)
+define_scene fast -mode func -liberty $corner_libraries(fast)
+define_scene shift_fast -mode shift -liberty $corner_libraries(fast)
 source $flow_dir/parasitics.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells

@@ -4,36 +4,25 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/report.tcl
+source $flow_dir/macros.tcl
 set results $::env(RESULTS)
 set eco_results $::env(ECO_RESULTS)
 set started [clock seconds]
 file mkdir $eco_results/reports
 
 set_thread_count $flow_threads
+# Setup is timed at SS and hold at FF.
+set flow_corners {slow fast}
 source $flow_dir/load.tcl
-
-# CORNERS
-set fast_libraries {}
-foreach {vt flavour} $vt_flavours {
-  foreach pattern {AO_%s_FF_nldm_211120.lib.gz INVBUF_%s_FF_nldm_220122.lib.gz OA_%s_FF_nldm_211120.lib.gz
-                   SIMPLE_%s_FF_nldm_211120.lib.gz SEQ_%s_FF_nldm_220123.lib} {
-    set library $lib_dir/asap7sc7p5t_[format $pattern $vt]
-    read_liberty $library
-    lappend fast_libraries $library
-  }
-}
-set slow_libraries [lmap library $fast_libraries { string map {_FF_ _SS_} $library }]
-lappend slow_libraries {*}[lmap macro $macro_masters { string cat $lib_dir/$macro.lib }]
-lappend fast_libraries {*}[lmap macro $macro_masters { string cat $lib_dir/$macro.lib }]
 
 read_db $results/6_final.odb
 set ::clock_tree_built 1
 set_mode func
 set faults [read_sdc_strict $::env(SDC)]
 read_sdc -mode shift $::env(SHIFT_SDC)
-define_scene slow -mode func -liberty $slow_libraries
-define_scene fast -mode func -liberty $fast_libraries
-define_scene shift_fast -mode shift -liberty $fast_libraries
+define_scene slow -mode func -liberty $corner_libraries(slow)
+define_scene fast -mode func -liberty $corner_libraries(fast)
+define_scene shift_fast -mode shift -liberty $corner_libraries(fast)
 source $flow_dir/parasitics.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
@@ -65,6 +54,9 @@ global_route -start_incremental
 set hold_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+# New buffers that serve only a channel's cells join its region, or the
+# legalizer would put them outside the channel.
+puts "eco: [channel_buffers] buffers joined the macro channels"
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Cells that the repair left alone are locked, so that legalizing moves

@@ -8,35 +8,20 @@ set started [clock seconds]
 file mkdir $results/reports
 
 set_thread_count $flow_threads
-source $flow_dir/load.tcl
-
-# CORNERS
-# The typical scene serves only the clock slew limit, which sign-off reads
+# The typical corner serves only the clock slew limit, which sign-off reads
 # at TT.
-set fast_libraries {}
-foreach {vt flavour} $vt_flavours {
-  foreach pattern {AO_%s_FF_nldm_211120.lib.gz INVBUF_%s_FF_nldm_220122.lib.gz OA_%s_FF_nldm_211120.lib.gz
-                   SIMPLE_%s_FF_nldm_211120.lib.gz SEQ_%s_FF_nldm_220123.lib} {
-    set library $lib_dir/asap7sc7p5t_[format $pattern $vt]
-    read_liberty $library
-    lappend fast_libraries $library
-    read_liberty [string map {_FF_ _TT_} $library]
-  }
-}
-set macro_libraries [lmap macro $macro_masters { string cat $lib_dir/$macro.lib }]
-set slow_libraries [concat [lmap library $fast_libraries { string map {_FF_ _SS_} $library }] $macro_libraries]
-set typical_libraries [concat [lmap library $fast_libraries { string map {_FF_ _TT_} $library }] $macro_libraries]
-lappend fast_libraries {*}$macro_libraries
+set flow_corners {slow fast typical}
+source $flow_dir/load.tcl
 
 read_db $results/5_2_route.odb
 set ::clock_tree_built 1
 set_mode func
 set faults [read_sdc_strict $::env(SDC)]
 read_sdc -mode shift $::env(SHIFT_SDC)
-define_scene slow -mode func -liberty $slow_libraries
-define_scene fast -mode func -liberty $fast_libraries
-define_scene shift_fast -mode shift -liberty $fast_libraries
-define_scene typical -mode func -liberty $typical_libraries
+define_scene slow -mode func -liberty $corner_libraries(slow)
+define_scene fast -mode func -liberty $corner_libraries(fast)
+define_scene shift_fast -mode shift -liberty $corner_libraries(fast)
+define_scene typical -mode func -liberty $corner_libraries(typical)
 source $flow_dir/parasitics.tcl
 flow_stop_on $faults "constraints"
 

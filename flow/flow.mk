@@ -6,7 +6,12 @@ RTL_FILES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/
 FLOW_BUILD ?= build/$(TOP)
 FLOW_SDC ?= constraints/func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_SCRIPTS := $(wildcard flow/*.tcl)
+# Each stage lists the scripts it sources, so that an edit reruns the
+# stage that reads it and those after it, and no earlier one.
+STAGE_COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl flow/hierarchy.tcl flow/parasitics.tcl
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl $(STAGE_COMMON) flow/scan.tcl flow/macros.tcl flow/pins.tcl \
+  flow/bumps.tcl flow/pdn.tcl
+PLACE_SCRIPTS := flow/place.tcl $(STAGE_COMMON) flow/scan.tcl flow/macros.tcl flow/report.tcl
 
 SYNTH_DIR := $(FLOW_BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -35,13 +40,13 @@ $(HIERARCHY): $(RTL_FILES)
 # FLOORPLAN AND PLACEMENT
 floorplan: $(FLOORPLAN)
 
-$(FLOORPLAN): $(NETLIST) $(HIERARCHY) $(FLOW_SCRIPTS) $(SDC_FILES)
+$(FLOORPLAN): $(NETLIST) $(HIERARCHY) $(FLOORPLAN_SCRIPTS) $(SDC_FILES)
 	mkdir -p $(FLOW_BUILD)
 	$(LAYOUT_ENV) $(call LAYOUT,flow/floorplan.tcl,$(FLOW_BUILD)/floorplan.log)
 
 place: $(PLACED)
 
-$(PLACED): $(FLOORPLAN)
+$(PLACED): $(FLOORPLAN) $(PLACE_SCRIPTS) $(SDC_FILES)
 	$(LAYOUT_ENV) $(call LAYOUT,flow/place.tcl,$(FLOW_BUILD)/place.log)
 
 # PICTURE

@@ -3,33 +3,22 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/report.tcl
+source $flow_dir/macros.tcl
 set results $::env(RESULTS)
 set started [clock seconds]
 file mkdir $results/reports
 
 set_thread_count $flow_threads
+# Setup is timed at SS and hold at FF.
+set flow_corners {slow fast}
 source $flow_dir/load.tcl
-
-# CORNERS
-set fast_libraries {}
-foreach {vt flavour} $vt_flavours {
-  foreach pattern {AO_%s_FF_nldm_211120.lib.gz INVBUF_%s_FF_nldm_220122.lib.gz OA_%s_FF_nldm_211120.lib.gz
-                   SIMPLE_%s_FF_nldm_211120.lib.gz SEQ_%s_FF_nldm_220123.lib} {
-    set library $lib_dir/asap7sc7p5t_[format $pattern $vt]
-    read_liberty $library
-    lappend fast_libraries $library
-  }
-}
-set slow_libraries [lmap library $fast_libraries { string map {_FF_ _SS_} $library }]
-lappend slow_libraries {*}[lmap macro $macro_masters { string cat $lib_dir/$macro.lib }]
-lappend fast_libraries {*}[lmap macro $macro_masters { string cat $lib_dir/$macro.lib }]
 
 read_db $results/4_cts.odb
 set ::clock_tree_built 1
 set_mode func
 set faults [read_sdc_strict $::env(SDC)]
-define_scene slow -mode func -liberty $slow_libraries
-define_scene fast -mode func -liberty $fast_libraries
+define_scene slow -mode func -liberty $corner_libraries(slow)
+define_scene fast -mode func -liberty $corner_libraries(fast)
 source $flow_dir/parasitics.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
@@ -71,14 +60,20 @@ route_overflow $routed $results/reports/overflow_first.txt
 # route closes.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+# Sign-off extracts afresh and read about 12% more slew than the route
+# estimate on one long net across bank 3 (357 ps against the 320 ps limit
+# at SS), so the repair keeps 15% of each limit in hand.
+repair_design -slew_margin 15
 repair_timing -setup
 
 # Shift hops are timed for hold, as after the tree.
 read_sdc -mode shift $::env(SHIFT_SDC)
-define_scene shift_fast -mode shift -liberty $fast_libraries
+define_scene shift_fast -mode shift -liberty $corner_libraries(fast)
 set hold_margin 15
 repair_timing -hold -hold_margin $hold_margin
+# New buffers that serve only a channel's cells join its region, or the
+# legalizer would put them outside the channel.
+puts "grt: [channel_buffers] buffers joined the macro channels"
 detailed_placement
 tee -variable routed [list global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $results/reports/congestion_repaired.rpt]
@@ -122,6 +117,7 @@ if {$setup_slack < -59.0} {
 }
 if {$faults} {
   write_db $results/5_1_grt_failed.odb
+  write_def $results/5_1_grt_failed.def
   flow_stop_on $faults "global route"
 }
 write_db $results/5_1_grt.odb

@@ -8,15 +8,32 @@ foreach macro $macro_masters {
 }
 
 # TIMING VIEWS
-# Slow corner for the cells, typical views for the macros, which have no other.
+# A stage names the corners it times in flow_corners before it sources this
+# file, and gets the slow corner alone otherwise. The slow corner is read
+# first, since the first library sets the units. The macros have a typical
+# view only, which serves in every corner.
+if {![info exists flow_corners]} { set flow_corners {slow} }
 set lib_dir $platform_dir/lib/NLDM
-foreach {vt flavour} $vt_flavours {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+set corner_codes {slow SS fast FF typical TT}
+set cell_libraries {
+  AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+  SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib
+}
+array unset corner_libraries
+foreach corner $flow_corners {
+  if {![dict exists $corner_codes $corner]} { error "load: unknown corner $corner" }
+  set corner_libraries($corner) {}
+  foreach {vt flavour} $vt_flavours {
+    foreach pattern $cell_libraries {
+      set library $lib_dir/asap7sc7p5t_[format $pattern $vt [dict get $corner_codes $corner]]
+      read_liberty $library
+      lappend corner_libraries($corner) $library
+    }
+  }
 }
 foreach macro $macro_masters {
   read_liberty $lib_dir/$macro.lib
+  foreach corner $flow_corners {
+    lappend corner_libraries($corner) $lib_dir/$macro.lib
+  }
 }

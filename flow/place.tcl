@@ -3,6 +3,7 @@ source $flow_dir/settings.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/scan.tcl
 source $flow_dir/report.tcl
+source $flow_dir/macros.tcl
 set results $::env(RESULTS)
 
 set_thread_count $flow_threads
@@ -13,8 +14,49 @@ source $flow_dir/parasitics.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# MACRO CHANNELS
+# The logic that serves one macro of the south row stays in the channel
+# that its pins face, up to a little above the row: a bank's input and
+# read-data registers with the tag compare, and the BIST collar with its
+# read compare. Left free, the placer drew the collars' compares towards
+# the BIST controller beyond a lane ring, and their read-data nets ran under
+# the ring through the die margin, where global routing overflowed.
+set block [ord::get_db_block]
+set channels [dict create]
+set row_top 0
+foreach macro [concat [macros_of fakeram_256x128] [macros_of fakeram_256x64]] {
+  set inst [$block findInst $macro]
+  set row_top [expr {max($row_top, [[$inst getBBox] yMax])}]
+  set owner [regsub {\.[^.]+\.u_macro$} [string map {\\ {}} $macro] ""]
+  set box [macro_channel $inst $macro_channel_depth]
+  if {![dict exists $channels $box]} {
+    set region [odb::dbRegion_create $block channel_[dict size $channels]]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$box
+    dict set channels $box $region
+  }
+  set region [dict get $channels $box]
+  set cells [module_cone $owner $macro_channel_cells]
+  foreach cell $cells { $region addInst $cell }
+  puts "place: [llength $cells] cells of $owner held in [$region getName]"
+}
+
+# CROSSBAR BAND
+# The band above the macro row carries the bank buses and the table read
+# mux of all eight banks east and west to the crossbar. At the core's
+# density its cells lined up within 10 um of the row, their wires with
+# them, and global routing overflowed there on M4 and M6. A partial
+# blockage holds the band to a lower density during global placement only,
+# since legalization would take it for a hard one.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set band [create_blockage -max_density $crossbar_band_density -region [list \
+  [expr {[$core xMin] / double($dbu)}] [expr {$row_top / double($dbu)}] \
+  [expr {[$core xMax] / double($dbu)}] [expr {$row_top / double($dbu) + $crossbar_band_height}]]]
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+odb::dbBlockage_destroy $band
 write_db $results/3_1_place_gp.odb
 write_def $results/3_1_place_gp.def
 
@@ -27,12 +69,19 @@ incr faults [check_supplies]
 flow_stop_on $faults "global placement"
 
 # REPAIR
+# Every port that switches gets a buffer of its own, as the electrical
+# check asks. Clock ports are left to the tree, and scan_en, which is under
+# case analysis here, already has its root buffer.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 write_db $results/3_2_place_repair.odb
 write_def $results/3_2_place_repair.def
 
 # DETAILED PLACEMENT
+# Repair buffers that serve only a channel's cells join its region, or the
+# legalizer would put them outside the channel.
+puts "place: [channel_buffers] buffers joined the macro channels"
 detailed_placement
 improve_placement -random_seed $flow_seed
 check_placement -verbose

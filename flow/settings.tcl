@@ -17,7 +17,11 @@ set dont_use_cells {
 # FLOORPLAN
 # Utilization counts cells, taps and macros over the core, as sign-off does.
 set core_utilization 0.54
-set core_aspect 2.0
+# The plan asks for about twice as wide as deep. At 2.0 the crossbar band
+# above the macro row kept one track of overflow after timing repair, and
+# 1.8 clears it with the band's own height, where 1.5 also did but is no
+# longer about twice.
+set core_aspect 1.8
 set core_margin 4.32
 # Macro origins sit on this grid so that their M4 pins fall on M4 tracks and
 # their edges on the placement sites.
@@ -28,6 +32,15 @@ set macro_halo 1.08
 # rows get no taps.
 set channel_min 16.848
 set tap_distance 25
+
+# POWER GRID
+set bump_pitch 50.0
+set bump_pad 16.0
+# M8 and M9 carry supply only. Their straps run in VDD/VSS pairs at the
+# layers' maximum width, this many pairs to a bump pitch.
+set top_strap_width 2.0
+set top_strap_pairs 6
+set bump_feed_step 4.0
 
 # PINS
 set pin_layer_horizontal M4
@@ -45,6 +58,19 @@ set asynchronous_inputs {rst_n trst_n}
 
 # PLACEMENT
 set place_density 0.62
+# Height above the macro row up to which the logic of a macro may sit.
+set macro_channel_depth 10.8
+# Cells held in the channel of their macro, as patterns on flat names below
+# the macro's owner (a bank, or the lane of a ring): a bank's input and
+# read-data registers, and the BIST collar of either kind of macro.
+set macro_channel_cells {
+  word_q* tag_q* read_tag* read_q* wdata_q* addr_q* ce_q* we_q* init_* reset_q*
+  u_sram.u_collar.* u_ring_sram.u_collar.*
+}
+# Band above the macro row that holds the crossbar, and the cell density to
+# which global placement holds it, in percent.
+set crossbar_band_height 27
+set crossbar_band_density 25
 
 # SCAN
 set scan_chain_count 16

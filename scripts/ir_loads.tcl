@@ -18,29 +18,46 @@ set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_64x28}
 set macro_estimate_mw [dict create fakeram_256x128 3.0 fakeram_256x64 1.8 fakeram7_64x28 0.6]
 
 # LOADS
-# Period, activity of inputs and register outputs (transitions per cycle),
-# whether the macros draw their estimate, and the registers that switch.
+# Period, activity of the input stream ports, whether the macros draw their
+# estimate, and the activity of register outputs (transitions per cycle) by
+# instance pattern, where the first pattern that matches counts.
 switch -- $load {
   hashing {
     set period $functional_period
-    set input_activity 0.25
-    set register_activity 0.25
+    set stream_activity 0.5
     set macros_active 1
-    set active_registers *
+    set register_activity {
+      g_lane*.u_lane.u_sha1.*     0.5
+      g_lane*.u_lane.u_sha256.*   0.5
+      g_lane*.u_lane.u_crc.*      0.5
+      g_bank*.u_bank.*            0.5
+      u_xbar.*                    0.5
+      g_lane*.u_lane.u_lookup.*   0.25
+      g_lane*.u_lane.u_walker.*   0.25
+      u_ingress.*                 0.25
+      u_reassembly.*              0.25
+      g_lane*.u_lane.u_staging.*  0.1
+      g_lane*.u_lane.u_reader.*   0.1
+      g_lane*.u_lane.u_report.*   0.1
+      u_report.*                  0.1
+      u_config.*                  0.0
+      u_tap.*                     0.0
+      u_mbist.*                   0.0
+      u_reset.*                   0.0
+      *                           0.25
+    }
   }
   shift {
     set period $shift_period
-    set input_activity 0.0
-    set register_activity 1.0
+    set stream_activity 0.0
     set macros_active 0
-    set active_registers *
+    set register_activity {* 1.0}
   }
   mbist {
     set period $functional_period
-    set input_activity 0.0
-    set register_activity 0.5
+    set stream_activity 0.0
     set macros_active 1
-    set active_registers {u_mbist.* *.u_collar.*}
+    set register_activity {u_mbist.* 0.5 *.u_collar.* 0.5 * 0.0}
   }
   default { error "ir_loads: LOAD must be hashing, shift or mbist, not $load" }
 }
@@ -123,39 +140,100 @@ source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# ACTIVITY
+# CLOCKS
 # The margin is applied as a shorter period, which scales every switching
 # and internal power, clock nets included. Cell leakage stays as it is.
 create_clock -name clk -period [expr {$period / $margin}] [get_ports clk]
 create_clock -name tck -period [expr {$tck_period / $margin}] [get_ports tck]
-set_propagated_clock [all_clocks]
+
+# Before the clock tree is built, a clock port drives thousands of clock
+# pins through one net, whose slew of some 25 ns lies far outside the power
+# tables of the flops. The timer then extrapolates them and reads the
+# flops' clock power several times too high. Such a clock is kept ideal,
+# with the slew that the tree is built for. The tree's own buffers and wires
+# are then missing from the figures.
+set tree_slew 45.0
+foreach clock {clk tck} {
+  set loads [llength [get_pins -quiet -of_objects [get_nets -of_objects [get_ports $clock]] -filter "direction == input"]]
+  if {$loads > 100} {
+    set_clock_transition $tree_slew [get_clocks $clock]
+    puts "ir_loads: $clock drives $loads pins without a tree, taken as ideal with a $tree_slew ps slew"
+  } else {
+    set_propagated_clock [get_clocks $clock]
+  }
+}
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
 } else {
   estimate_parasitics -placement
 }
 
-set_power_activity -input -clock clk -activity $input_activity
+# ACTIVITY
+# Only the stream ports switch in any load; the scan, test and TAP inputs
+# stay still, apart from scan_in while shifting.
+set_power_activity -input -clock clk -activity 0.0
+set_power_activity -input_ports [get_ports {s_axis_* m_axis_tready}] -clock clk -activity $stream_activity
 if {$load eq "shift"} {
   set_power_activity -input_ports [get_ports {scan_in[*]}] -clock clk -activity 1.0
 }
-set active {}
-set quiet {}
+
+# Every clock gate is open in all three loads: the lanes hash without a
+# break, test mode opens the gates in shift, and reset holds them open
+# during MBIST. The timer would otherwise derive the gated clocks from the
+# enable's probability.
+set gates [get_cells -quiet -filter "ref_name =~ ICG*"]
+if {[llength $gates]} {
+  set_power_activity -pins [get_pins -of_objects $gates -filter "lib_pin_name == ENA || lib_pin_name == SE"] \
+    -clock clk -activity 0.0 -duty 1.0
+}
+
+set groups [dict create]
+set counts [dict create]
 foreach cell [get_cells *] {
   if {![regexp {^(SDF|DFF|DLL|DHL|ASYNC)} [get_property $cell ref_name]]} continue
   set name [get_full_name $cell]
-  set switching 0
-  foreach pattern $active_registers {
-    if {[string match $pattern $name]} { set switching 1 }
+  foreach {pattern activity} $register_activity {
+    if {[string match $pattern $name]} break
   }
-  if {$switching} { lappend active $cell } else { lappend quiet $cell }
+  dict lappend groups $activity $cell
+  dict incr counts $pattern
 }
-if {![llength $active]} { error "ir_loads: no register matches $active_registers" }
-set_power_activity -pins [get_pins -of_objects $active -filter "direction == output"] \
-  -clock clk -activity $register_activity
-if {[llength $quiet]} {
-  set_power_activity -pins [get_pins -of_objects $quiet -filter "direction == output"] -clock clk -activity 0.0
+dict for {activity cells} $groups {
+  set_power_activity -pins [get_pins -of_objects $cells -filter "direction == output"] \
+    -clock clk -activity $activity
 }
+set active 0
+foreach {pattern activity} $register_activity {
+  set count [expr {[dict exists $counts $pattern] ? [dict get $counts $pattern] : 0}]
+  puts [format "ir_loads: %-28s %6d registers at %.2f" $pattern $count $activity]
+  if {$activity > 0} { incr active $count }
+}
+if {!$active} { error "ir_loads: no register switches in load $load" }
+
+# The timer sums the activities at a gate's inputs, which in the adder and
+# XOR trees of the hashes reached 20 transitions a cycle. Without glitches,
+# which sign-off's power does not count either, a net switches at most once
+# a cycle, so each combinational output above that is held to it, apart
+# from the clock network. Nets below a held one can only fall, so one pass
+# suffices and a second checks.
+set once [expr {1e12 * $margin / $period}]
+set outputs [get_pins -of_objects [get_cells -quiet -filter "is_sequential == false"] -filter "direction == output"]
+set held 0
+for {set pass 0} {$pass < 2} {incr pass} {
+  set over {}
+  foreach pin $outputs {
+    lassign [get_property $pin activity] rate duty origin
+    if {$origin ne "propagated" || $rate <= 1.001 * $once} continue
+    if {![llength [get_property $pin clocks]]} { lappend over $pin $duty }
+  }
+  if {![llength $over]} break
+  if {$pass} { error "ir_loads: [expr {[llength $over] / 2}] nets still above one transition a cycle" }
+  foreach {pin duty} $over {
+    set_power_activity -pins $pin -clock clk -activity 1.0 -duty $duty
+  }
+  set held [expr {[llength $over] / 2}]
+}
+puts "ir_loads: $held combinational outputs held to one transition a cycle"
 
 sta::with_output_to_variable power_report { report_power -digits 6 }
 puts $power_report
@@ -171,13 +249,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     set macro_mw [expr {$macro_mw + ($macros_active ? $margin * [dict get $macro_estimate_mw $master] : 0.0)}]
   }
 }
-puts [format "FIGURE ir_%s_active_registers %d" $load [llength $active]]
+puts [format "FIGURE ir_%s_active_registers %d" $load $active]
 puts [format "FIGURE ir_%s_power_mw %.2f" $load [expr {1000.0 * $total_w}]]
 puts [format "FIGURE ir_%s_macro_estimate_mw %.2f" $load $macro_mw]
 
 # SOURCES
-# Each bump feeds its rail at three points on its own M9 strap under the pad,
-# as the floorplan wrote them.
+# Each bump feeds its rail at the points that the floorplan wrote along the
+# M9 straps of its own net under the pad.
 set stream [open $bumps]
 set header [gets $stream]
 if {$header ne "net,x_um,y_um,pad_um,source_layer,source_x_um,source_y_um"} {

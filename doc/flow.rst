@@ -1,0 +1,149 @@
+Power grid
+----------
+
+The grid is built at the floorplan stage by flow/pdn.tcl, and flow/bumps.tcl gives the bump sites and the feed points. The sizes of the top layers and the bumps are set in flow/settings.tcl. Each strap in the table is a VDD/VSS pair repeated at the pitch given, and the share is that of the core area that both nets take on the layer, measured on the built grid.
+
+==========  ============================  ========  ======================================================
+Layer       Straps                        Share     Joins
+==========  ============================  ========  ======================================================
+M1, M2      0.018 um rails on every row   5%        M2 to M5
+M5          0.12 um, 5.4 um pitch         5%        M6, and over the macros 2.7 um pitch to their M4 rails
+M6          0.288 um, 5.4 um pitch        11%       M7, with a 0.34 x 0.08 um cut pitch
+M7          0.544 um, 10.8 um pitch       10%       M8
+M8, M9      2.0 um, 8.333 um pitch        47%, 46%  M8 to M9, with a 0.114 um cut pitch
+==========  ============================  ========  ======================================================
+
+The cut pitches avoid the via spacing faults that the default arrays give between M6 and M7 and between M8 and M9. M6 and M7 take their widest allowed width already, and we keep M5 to M7 as they were, since signals route up to M7 and the north band from M4 to M7 is where congestion starts.
+
+Top layers
+~~~~~~~~~~
+
+The kit's wire resistances give M5 to M9 nearly the same sheet resistance, 0.34 to 0.46 ohm per square (the resistance per micron times the layer's minimum width). The top layers are thus no thicker than those below, and only width lowers their resistance. Each rail's bumps are 70.7 um apart, so the current spreads over tens of microns in M8 and M9, and their resistance per rail sets most of the drop. Signals stop at M7, so these two layers carry supply only:
+
+- 2.0 um is the widest strap that the technology LEF allows on M8 and M9.
+- Six pairs to a bump pitch (8.333 um) space all straps evenly, 2.17 um apart, and give each rail 24% of the layer. The straps end at the last crossing inside the core, so the measured share is 46 to 47% rather than 48%.
+- A pair is centred on every bump row and column, so each 16 um pad lies over two straps of its own net.
+
+The table gives the average VDD drop of the hashing load after the clock tree, on the first floorplan, that goes away when one layer's resistance is set to almost nothing. The former grid had 1.6 um pairs at 25 um on M8 and M9.
+
+==========  ===============  ===============
+Layer       Former grid mV   This grid mV
+==========  ===============  ===============
+M1, M2      1.7              0.7
+M5          3.1              1.3
+M6          3.8              1.5
+M7          7.4              2.6
+M8          9.9              3.0
+M9          12.9             3.2
+Vias        1.6              1.0
+Total       18.2             5.3
+==========  ===============  ===============
+
+M7 costs less too, because M8 straps of each net are now 8.3 um apart instead of 25 um, so current runs a third as far on M7.
+
+Core M5 stays at a 5.4 um pitch. A rail then runs up to 5.4 um past its last M2 to M5 via where its row stops at a macro halo, and a group of clock buffers there sets the worst drop (see Results in the static IR drop notes). M5 at 2.7 um halves that length, but each M5 strap takes a via stack at every rail, and on the present floorplan global routing overflow rose from 9 to 35 tracks, mostly on M3 and M5.
+
+Bumps and feed points
+~~~~~~~~~~~~~~~~~~~~~
+
+The bumps are read as one array on a 50 um pitch, centred on the die, with VDD and VSS in a checkerboard, so each rail's nearest bumps are 70.7 um apart. The count along an edge is the edge length over the pitch, rounded, which gives 6 columns and 4 rows on the present die. The floorplan writes bumps.csv with a line for each feed point: along every M9 strap of the bump's net whose centre lies under the pad, points 4 um apart, which makes two straps and eight points a bump. The points are read from the built grid, so they follow any change of pitch or offset. Note that the grid builder puts the centre of a pair's first strap, which is VSS, at the offset.
+
+Checks
+~~~~~~
+
+The floorplan stage stops if a supply pin is off its net or a grid shape does not join the rest, and writing the feed points stops if a bump has no strap of its net under the pad. The platform's KLayout rules for M5 to M9 and V4 to V9, run on a GDS of the floorplan, find no rule broken by this grid that the former one did not break. Both leave markers of the V4 to V7 rules that want a via as wide as the metal above it, which no wide strap meets. The same run without the cut pitches gives 52 V6 spacing markers.
+
+Global routing of one clock-tree database of the first floorplan with either grid gives the same first route on every layer, and after repair 82 tracks of overflow with the former grid against 84 with this one, on M2, M4, M6 and M7, mostly in the band just above the macro row. The present floorplan leaves 9 tracks. M8 and M9 carry no signal, so the grid takes no routing resource beyond that of M5 to M7, which did not change. The grid takes 0.3 s to build.
+
+Clock tree, routing and finishing
+---------------------------------
+
+The back end takes the placed database to GDS in five stages, each a script of its own that reads the previous stage's database from build/cim_matcher/ and writes its own. Make therefore starts again from the first stage whose script, constraints or input changed. The rules are in flow/backend.mk.
+
+=================  ================  ====================  ==================================================
+Stage              Script            Reads                 Writes
+=================  ================  ====================  ==================================================
+Clock tree         flow/cts.tcl      3_3_place_dp.odb      4_cts.odb
+Global route       flow/grt.tcl      4_cts.odb             5_1_grt.odb, 5_1_grt.def, route.guide
+Detailed route     flow/drt.tcl      5_1_grt.odb           5_2_route.odb, 5_2_route.def, 5_2_route.spef
+Finishing          flow/finish.tcl   5_2_route.odb         6_final.odb, 6_final.def, 6_final.v, 6_final.spef
+GDS                flow/gds.py       6_final.def           6_final.gds
+ECO round          flow/eco.tcl      6_final.odb, SPEF     eco/6_final.odb, .def, .v, .spef, .gds
+=================  ================  ====================  ==================================================
+
+Every stage times the functional mode in two scenes, SS for setup and FF for hold. The shift mode joins at FF for hold repair, because its hops from one flop's output straight into the next scan input are the shortest paths of the block. The macros have a typical view only, and it serves in every scene. Setup is never repaired in the shift mode, for the reason given under the trial run. A stage names its corners in `flow_corners` before it sources flow/load.tcl, which reads the cells at each of them, slow first, since the first library sets the units, and returns the library lists from which the stage defines its scenes.
+
+Clock tree
+~~~~~~~~~~
+
+We build one tree for `clk` and a small one for `tck`, with BUFx16f at the root and BUFx12f below it, both LVT. Clock wires are estimated with the resistance of M5, on which the trunks are routed. The platform's default of 51 ohm/um is almost three times that and would have sized the tree for wires it never gets. The tree is held to 40 ps of skew.
+
+The slew aim is 45 ps at SS. The leaves run on M2 and M3, not on M5, so their slew after extraction is higher than the estimate. An aim of 60 ps with BUFx6f leaves left 571 clock pins above the 60 ps limit at TT after routing, while 45 ps with nothing smaller than BUFx12f gave 47 ps at worst.
+
+The twelve macros come off `clk` before the tree is built, since the tree builder would give them a tree of their own and clock them well ahead of their registers. After the tree each macro hangs on the free leaf net whose driver lies nearest its clock pin, through a BUFx12f of its own at the pin. Without that buffer the macro's pin and wire slowed every other register on the leaf (165 ps at TT). The lane clock gates are balanced against the free branches by the tree builder.
+
+The placer keeps every cell that is not a member of a placement region out of it, and each bank channel is one (flow/README.rst). A leaf buffer of a channel's registers, a macro's own clock buffer and a hold buffer in front of a macro pin would therefore be legalized outside the channel. A leaf buffer of 48 registers in channel 0 landed 90 um away, and 1,313 clock pins reached 162 ps of slew at TT. After the tree, and again after each repair, a buffer or inverter whose loads all lie in channels joins the channel that holds most of them and moves to the middle of those loads before legalization.
+
+A port or clock gate that still drives register clock pins directly gets one buffer, because the tree builder can leave a clock of ten registers or fewer without a tree, which sign-off rejects. The functional constraints are then read again with `::clock_tree_built` set, so that the port budgets count from the mean clock arrival at the registers.
+
+Setup is repaired at SS and hold at FF with a margin of 20 ps. A shift hop between flops on one leaf net has about 27 ps of hold slack at FF, and less across leaves, so the margin decides how many hops get a buffer:
+
+============  ============  ===================================================
+Hold margin   Hold buffers  Result
+============  ============  ===================================================
+25 ps         11,264        repair stopped at its cap of 20% of the cells
+20 ps         5,521         hold met in both modes
+============  ============  ===================================================
+
+Global route
+~~~~~~~~~~~~
+
+Signals use M2 to M7 and the clock trunks M5 to M7. The only capacity adjustment is the platform's own cut of 25% on every layer, which leaves the detailed router room for pin access and via spacing. Overflow is written by layer to reports/overflow_first.txt after the first route and to reports/overflow.txt after repair. The north band from M4 to M7 is where we expected overflow first. `make congestion` draws congestion.png beside the databases, a heat map of the whole die from a global route of the same DEF by the open router with the same layers and capacity cut, because the layout tool draws no pictures. A failed route leaves 5_1_grt_failed.def as well, and `make congestion GRT_DEF=build/cim_matcher/5_1_grt_failed.def` draws that one.
+
+Setup and hold are repaired again on the global-route estimates, hold with a margin of 15 ps, since wire lengths are now close to final. The stage writes 5_1_grt.odb only if no overflow is left and setup slack at SS is within 59 ps (5% of the period). Otherwise it writes 5_1_grt_failed.odb and its DEF and fails, so that detailed routing never starts on a layout that cannot close.
+
+The ASAP7 technology LEF has no antenna rules. check_antennas runs but can find nothing, and no diodes are inserted.
+
+Detailed route and finishing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router runs on M2 to M7 and the result is checked again for rule violations. A database with any is saved as 5_2_route_failed.odb and the stage fails. Databases and DEF files are written before extraction, which drops the router's patches.
+
+Finishing fills every row with FILLER and FILLERxp5 cells of all three flavours, since the filler takes the flavour of its neighbours. We place no decap cells because, added after routing, they can break spacing to the wires. Taps stay. Every row is then checked for gaps, supply pins are connected, and the final database, DEF and Verilog netlist (without fillers and taps) are written. The kit's extraction rules hold one model, so one SPEF serves every corner. A TT scene is added only to report the clock slew that sign-off limits at TT.
+
+GDS
+~~~
+
+KLayout merges the final DEF with the kit's cell GDS files through the platform's layer map. The LEF paths are given in full, because the technology file names them relative to the DEF and the vias would otherwise be lost. Cells stay instances. The platform has no GDS for the fake SRAMs, so they are empty cells, which sign-off takes as black boxes with their LEF pins. Pin shapes go to datatype 251, while the KLayout deck reads metal on datatype 0 only and the router's wires reach each pin on that datatype, so no pin copy is needed (sky130's copy from datatype 16 to 20 has no counterpart here).
+
+ECO round
+~~~~~~~~~
+
+flow/eco.tcl repairs the final layout on sign-off's own parasitics (parasitics/SS.spef and FF.spef of a sign-off run). It removes the fillers, repairs setup and then hold with a 10 ps margin inside an incremental global route, and legalizes only the new and resized cells while the others are locked. Every net on a changed cell loses its wires and is routed again, the rows are filled, and the result is written to build/cim_matcher/eco/ with the same file names as the main run. `make eco eco-gds` reruns it.
+
+Trial run
+~~~~~~~~~
+
+The scripts were developed on a trial database of the full block placed on a stand-in top (50,917 cells, 11,586 flops, 12 macros). Times are wall clock on 8 threads.
+
+================  =========  ===================  ===============  ================  ==================
+Stage             Time       Setup at SS          Hold at FF       Hold at FF shift  Other
+================  =========  ===================  ===============  ================  ==================
+Clock tree        36 s       +21.5 ps, TNS 0      +18.9 ps         +3.0 ps           skew 17.5 ps
+Global route      14 s       +15.6 ps, TNS 0      +17.6 ps         -2.3 ps           overflow 0
+Detailed route    13 s       +21.0 ps, TNS 0      +19.2 ps         +12.9 ps          0 violations
+Finishing         9 s        +21.0 ps, TNS 0      +19.2 ps         +12.9 ps          clock slew 47 ps at TT
+GDS               13 s
+ECO round         13 s       +21.0 ps             +19.2 ps         +19.2 ps          30 cells changed
+================  =========  ===================  ===============  ================  ==================
+
+The shift hold miss after global routing lies on the paths from `scan_in` into the bypass flops. Their input delay counts from a reference register that the constraints pick with both corners loaded, and a fresh run after detailed routing reads +12.9 ps on the same paths.
+
+The first global route overflowed by 7,370 tracks on 4,611 edges, and the router's extra rounds cleared all of it, leaving at most 21% use on any layer. Sign-off's placement, macros, routing, drc, lvs, parasitics and clocks checks passed on the trial layout, with setup slack of +27 ps at SS in every mode but the one below and hold slack of at least +11 ps at FF. Its grid check failed because the configuration names no supply sources yet, and its electrical check because 20 ports reach logic without a buffer.
+
+One constraint was out of reach in the shift mode: the crossing bound of 1,176 ps from `tck` to `clk` also covered the paths from the TAP's bypass mask to `scan_out`, which carry a 4,000 ps output delay, and left them 3,006 ps short. The mask is loaded through the TAP before shifting and holds still while the chains shift, so constraints/shift.sdc now takes exactly those paths out of timing. Setup repair still stays away from the shift mode, whose period is 10 ns.
+
+First placement of the full block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first placement of the full block has 136,224 cells and 28,772 flops, well above the plan's estimate. The clock tree stage took 60 s and left setup at +20.2 ps and hold met in both modes, with 10,043 hold buffers. Global routing then stopped at the gate with an overflow of 77 tracks, 59 of them on M6. All of it lies at the south-east corner of lane ring 0, where about 28 read-data nets of banks 2 and 3 run east to compare logic placed beyond the ring, under the macro through the 4.32 um die margin and over it on M6. Lowering the M6 adjustment to 0.1 left 3 tracks in the same corridor and raised the share of the die above the detailed router's capacity from 0.2% to 2%. The cure belongs to placement, by keeping that logic in its banks' channel, or to the floorplan, by leaving the ring room below.
