@@ -1,4 +1,4 @@
-include = "signoff/cim_matcher.limits.toml"
+include = ["signoff/cim_matcher.limits.toml", "signoff/cim_matcher.power.toml"]
 design = "design.json"
 patience = 3
 
