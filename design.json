@@ -80,7 +80,9 @@
    "+test=timeout",
    "+test=table",
    "+test=resets",
-   "+test=mbist"
+   "+test=mbist",
+   "+test=mbist_fault +macro_sa1=90,165",
+   "+test=mbist_fault +macro_sa0=165"
   ]
  },
  "spec": "doc/plan.rst",

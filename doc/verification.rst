@@ -130,6 +130,7 @@ tb/cim_tb_tap.sv         TAP driver with resets, instruction and data scans and 
 tb/cim_tb_checker.sv     model feed, table and register copies, expected records
 tb/cim_tb_scoreboard.sv  expected records and their matching against the records received
 tb/cim_tb_runs.sv        one task for each run
+models/fakeram*.sv       simulation models of the three macros, with optional stuck-at bits
 =======================  ===========================================================================================
 
 The components are classes that reach the pins through a virtual interface. No class writes a pin. It sets a value that a process in the interface puts on the pin, the stream inputs, `rst_n` and the scan inputs at the falling `clk` edge, and the TAP inputs at the next rising `clk` edge. We do this because Verilator did not evaluate the design's input logic again after a class wrote a pin directly, and the ingress then took stale data. The run tasks also sit in a class, because Verilator copies a module's tasks into every caller and took over five minutes to elaborate the bench as one module.
@@ -196,9 +197,42 @@ Run             Covers                                                          
                 seen, traffic without `rst_n`, `trst_n` in mid-March, `rst_n` during the
                 March. R2-4: test mode with clocks running, bypass masks 0x5555, 0xAAAA and
                 0xFFFF, leaving test mode
+`mbist_fault`   DR-8 with stuck-at bits in every macro, run twice (see Memory faults).          6,855    0.05 s     0.52 s
+                MBIST_STATUS all zero in mid-March, then every fail flag and first failing
+                address as March C- finds them
 ==============  ==============================================================================  =======  =========  ==========
 
-All ten runs together take 3.3 s in Verilator and 7.2 s in the four-state simulator, after builds of about 40 s and 10 s. All pass with seeds 1 to 5 in Verilator and 1 to 3 in the four-state simulator.
+All twelve runs together take 2.4 s in Verilator, after a build of about 30 s, and 8.4 s in the four-state simulator, compiles included. All pass with seeds 1 to 5 in Verilator and 1 to 3 in the four-state simulator.
+
+Memory faults
+~~~~~~~~~~~~~
+
+A collar's fail flag and first failing address only change when a macro reads wrong, which no pin of the block can cause. The macro models in models/ therefore hold stuck-at bits when a run asks for them with the plusargs below. Without these plusargs a model behaves as before, and both fault runs also pass on the synthesized and the routed netlist in the four-state simulator.
+
+=================  =========================================================
+Plusarg            Effect in every instance of every macro
+=================  =========================================================
+`+macro_sa0=ROWS`  one bit of each listed row reads 0
+`+macro_sa1=ROWS`  one bit of each listed row reads 1
+=================  =========================================================
+
+ROWS is a list of addresses joined by commas (`90,165`). A row is taken modulo the macro's depth, so the context SRAM gets row ADDR mod 64. The stored word is left as written, and reads return the stuck value. The stuck bit is chosen by a hash of the instance path and the row, so it differs between instances and between the RTL and a netlist. The bench never depends on which bit it is.
+
+The bench reads the same plusargs and predicts each macro's first failing address by walking March C- as the controller runs it, over addresses 0 to 255, with a 64-row macro checked only below address 64. A bit stuck at 1 fails the first read of 0 that reaches it and a bit stuck at 0 the first read of 1. The first failing address is the address of the earliest such read. Every row stuck at 1 is therefore found in up(r0,w1), before any row stuck at 0, which up(r1,w0) finds.
+
+The `mbist_fault` run starts the BIST as `mbist` does. It captures MBIST_STATUS in full 1,600 `clk` cycles after run is set, when every stuck bit has already been read (up(r1,w0) ends at cycle 1,280) and done is still low (it rises near cycle 2,570). All 100 bits must be zero. The run then polls for done, and every macro must show its fail flag and exactly the predicted first failing address. It leaves the BIST and waits for `s_axis_tready`. No traffic follows, because the stuck bits would corrupt it.
+
+=======================================  =========  ===========  ======================================================
+Plusargs                                 Banks and  Context      Purpose
+                                         rings      SRAM
+=======================================  =========  ===========  ======================================================
+`+test=mbist_fault +macro_sa1=90,165`    90         26           two rows stuck at 1. The collar must keep the first,
+                                                                 although the last mismatch, in the final up(r0), is
+                                                                 at 165
+`+test=mbist_fault +macro_sa0=165`       165        37           a bit stuck at 0, found by a read of 1
+=======================================  =========  ===========  ======================================================
+
+The addresses 90 (0x5A) and 165 (0xA5) are complements, so each bit of every first failing address is seen both 0 and 1. In the context SRAM the same holds for bits 5:0 (26 and 37), and bits 7:6 are always 0.
 
 Measurements
 ~~~~~~~~~~~~
@@ -207,12 +241,26 @@ Measurements
 
 The input rate is taken from the source's log. A stage first sends the message and entry headers, waits until the input has been idle for 64 cycles, and then counts the cycles from the first body beat offered to the last taken and the cycles with `s_axis_tready` low. Beats of 16 certificate bytes from eight flows in turn, and 32-byte beats of skipped messages from twenty flows in pairs, must see no low cycle. 32-byte beats from 64 flows in turn must take at most two cycles a beat, plus four.
 
-MBIST_STATUS is polled with captures five `tck` cycles apart, each shifting out the done bit alone. The capture that first shows done is shifted out in full, so the fail flags and addresses are read in the cycle in which done is first seen. Done must come within 400 polls, every fail flag must be 0, and so must every first failing address.
+MBIST_STATUS is polled with captures five `tck` cycles apart, each shifting out the done bit alone. The capture that first shows done is shifted out in full, so the fail flags and addresses are read in the cycle in which done is first seen. Done must come within 400 polls. In every run but `mbist_fault`, every fail flag must be 0, and so must every first failing address.
 
 Results
 ~~~~~~~
 
-All ten runs pass on the current RTL in both simulators. The sign-off command's coverage check finds 99.5% of the RTL's lines and 98.7% of its branches reached, and its mutant check catches 27 of 30 drawn mutants and 19 of 20 in control logic. The survivors change a failing macro's first address and its compare enable, which no memory fault through the pins can show, the bypass select of a chain whose tail the RTL ties low, and a report queue count bit that a full queue never reaches.
+All twelve runs pass on the current RTL in both simulators. The two `mbist_fault` runs were added for two collar mutants that no earlier run could show. One held bit 6 of bank 6's first failing address at 0, and the first fault run now reports 26 for 90 there. The other held bank 1's compare enable low, and both fault runs now miss its fail flag. The walker mutant on the extensions child (rtl/cim_der_walker.sv line 296) is caught since the second list inside the extensions element was added.
+
+=============================  ==============  ==============
+Sign-off figure                Before          After
+=============================  ==============  ==============
+mutants caught, all modules    27 of 30        28 of 30
+mutants caught, control logic  19 of 20        20 of 20
+lines reached                  99.5%           99.6%
+branches reached               98.7%           98.8%
+=============================  ==============  ==============
+
+Two mutants survive, and we leave them because no run of the RTL can show them.
+
+- `u_tap.chain_bypass_reg[14]` stuck at 1 at the input of the chain select inverter (rtl/cim_scan_bypass.sv line 23). The inverter's output then stays low, which only matters when bypass is off and the chain tail drives `scan_out[14]`. In the RTL that tail is a tie-low cell, so `scan_out[14]` is 0 with or without the mutant. The layout flow connects the chain's last flop there after placement, and the scan shift check of the netlist (Own checks) covers the select with the masks 0x0000 and 0xAAAA, which leave chain 14 unbypassed.
+- `u_report.count[2]` stuck at 0 in the full compare (rtl/cim_report.sv line 36). The compare then also holds at a count of 20, but the count never exceeds the queue depth of 16, so no input gives a difference. The check's proof of equivalence does not finish within its time limit, so the mutant is counted as a survivor.
 
 An earlier RTL failed eight runs on one fault. When a flow's entry header completed in the cycle after its previous certificate's last bytes, the lane that certificate used still counted as held, so the entry got NO_LANE whenever the other lane was bound (in `contexts`, flow 1, index 1 in cycle 504). The specification releases a lane when its tracker has sent the certificate's last byte, and the RTL now does so.
 
@@ -228,9 +276,17 @@ tracker timers never stand still                                   TIMEOUT and L
 bench expects MBIST_STATUS one bit longer                          register length check in `mbist`
 chain 3 always shows its bypass flop                               chain 3 follows `scan_in` without bypass in `mbist`
 walker pushes every child of the extensions element                one lookup too many in `certificates`
+collar compare never enabled (`check_q` held 0)                    every fail flag 0 in both `mbist_fault` runs, while
+                                                                   `mbist` passes
+collar first failing address with bit 6 held 0                     address 26, not 90, for 10 macros in the first
+                                                                   `mbist_fault` run, while the second passes
+collar overwrites the first failing address                        address 165, not 90, in the first `mbist_fault` run
+TAP captures fail flags and addresses before done is seen          MBIST_STATUS not zero in mid-March in both
+                                                                   `mbist_fault` runs
+`mbist_fault` without `+macro_sa0` or `+macro_sa1`                 the run fails, naming the missing plusargs
 =================================================================  =========================================================
 
-The bench does not check the scan chains themselves, since the RTL ties each chain's tail low, nor the fail flags and addresses of a failing macro, since no memory fault can be injected through the pins.
+The bench does not check the scan chains themselves, since the RTL ties each chain's tail low. Of memory faults it models only stuck-at bits, so the collars are not tried on coupling or address decoder faults.
 
 Own checks
 ----------

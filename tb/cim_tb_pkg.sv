@@ -9,6 +9,7 @@ package cim_tb_pkg;
   localparam int LANES = 2;
   localparam int MACROS = 9 + LANES;                    // banks, context SRAM, lane rings
   localparam int STATUS_BITS = 1 + 9 * MACROS;          // MBIST_STATUS
+  localparam int CONTEXT_MACRO = 8;
 
   // INPUT BEATS
   typedef struct {

@@ -55,6 +55,7 @@ package cim_tb_runs_pkg;
         "table":        run_table();
         "resets":       run_resets();
         "mbist":        run_mbist();
+        "mbist_fault":  run_mbist_fault();
         default:        fail($sformatf("unknown test %s", test));
       endcase
     endtask
@@ -1512,6 +1513,91 @@ package cim_tb_runs_pkg;
         wait_ready("mbist rst_n exit", 3000);
         traffic_check("mbist after rst_n", 11, 12);
       end
+    endtask
+
+    // MEMORY FAULTS
+    // Rows with a bit stuck at 0 and at 1, from the plusargs that the macro models read.
+    bit stuck_row [2][256];
+
+    function bit read_faults();
+      string rows;
+      bit any = 0;
+      foreach (stuck_row[value, row]) stuck_row[value][row] = 0;
+      for (int value = 0; value < 2; value++) begin
+        int start = 0;
+        if (!$value$plusargs(value ? "macro_sa1=%s" : "macro_sa0=%s", rows)) continue;
+        for (int i = 0; i <= rows.len(); i++) begin
+          if (i == rows.len() || rows[i] == ",") begin
+            int address = rows.substr(start, i - 1).atoi();
+            if (address < 0 || address > 255) fail($sformatf("mbist_fault: row %0d is not an 8-bit address", address));
+            else stuck_row[value][address] = 1;
+            any = 1;
+            start = i + 1;
+          end
+        end
+      end
+      return any;
+    endfunction
+
+    // Address of the first March C- read that meets a stuck bit, or -1. A macro of depth
+    // rows is read only at the addresses below its depth, and row r holds the faults of
+    // every address r + k x depth.
+    function int first_failing_address(int depth);
+      bit read_value [6] = '{0, 0, 1, 0, 1, 0};
+      for (int element = 1; element < 6; element++) begin
+        for (int step = 0; step < 256; step++) begin
+          int address = element == 3 || element == 4 ? 255 - step : step;
+          if (address >= depth) continue;
+          for (int alias_row = address; alias_row < 256; alias_row += depth)
+            if (stuck_row[!read_value[element]][alias_row]) return address;
+        end
+      end
+      return -1;
+    endfunction
+
+    function string macro_name(int m);
+      if (m < CONTEXT_MACRO) return $sformatf("bank %0d", m);
+      if (m == CONTEXT_MACRO) return "context SRAM";
+      return $sformatf("lane ring %0d", m - CONTEXT_MACRO - 1);
+    endfunction
+
+    task run_mbist_fault();
+      logic [127:0] status;
+      bit done;
+      longint started;
+      if (!read_faults()) begin
+        fail("mbist_fault: no row given by +macro_sa0=ROWS or +macro_sa1=ROWS");
+        return;
+      end
+
+      // Every stuck bit has been read once up(r1,w0) ends, 1,280 cycles into the March, and
+      // done rises near cycle 2,570. A capture at 1,600 must still read all zero.
+      start_bist("mbist_fault");
+      started = bus.cycle;
+      tap.instruction(IR_MBIST_STATUS);
+      while (bus.cycle < started + 1600) @(posedge bus.clk);
+      tap.scan_dr(STATUS_BITS, '0, status);
+      if (status[STATUS_BITS-1:0] !== '0)
+        fail($sformatf("mbist_fault: MBIST_STATUS %h before done", status[STATUS_BITS-1:0]));
+
+      // flags and first failing addresses
+      tap.poll_status(400, status, done);
+      $display("%0.1f ns mbist_fault: done seen %0d cycles after run was set, status %h", $realtime, bus.cycle - started,
+               status[STATUS_BITS-1:0]);
+      if (!done) fail("mbist_fault: MBIST_STATUS done never rose");
+      else begin
+        for (int m = 0; m < MACROS; m++) begin
+          int expected = first_failing_address(m == CONTEXT_MACRO ? 64 : 256);
+          logic flag = status[1 + m];
+          logic [7:0] first = status[1 + MACROS + 8 * m +: 8];
+          if (flag !== (expected >= 0))
+            fail($sformatf("mbist_fault: %s fail flag %b", macro_name(m), flag));
+          else if (first !== (expected >= 0 ? 8'(expected) : 8'd0))
+            fail($sformatf("mbist_fault: %s first failing address %0d, not %0d", macro_name(m), first, expected));
+        end
+      end
+      tap.write_register(IR_MBIST_CONTROL, 2, 2'b00);
+      wait_ready("mbist_fault exit", 3000);
     endtask
 
   endclass
