@@ -8,22 +8,22 @@ We analyse at SS, 0.63 V. It is the lowest supply among the signed-off corners, 
 Results
 -------
 
-Databases after the clock tree (`4_cts`) of `cim_matcher` with two lanes, about 120,300 cells, 23,467 registers and 11 macros, with the grid described under Power grid in the layout flow notes. Power is the total at 1.25 times the load, macros included. The first floorplan had a core of 323.9 x 166.3 um under 7 x 3 bumps, and the present one a core of 280.7 x 192.2 um under 6 x 4 bumps.
+Routed database (`6_final`) of `cim_matcher` with two lanes, 121,563 standard cells, 23,468 registers and 11 macros, on the floorplan of the flow (core 308.8 x 175.0 um) under 6 x 3 bumps, with the extracted parasitics of the flow. Power is the total at 1.25 times the load, macros included. Run: `make own-ir OWN_STAGE=final` on the layout of commit 502bec7 (flow settings as committed there).
 
-=========  ==========  ======================  ======================
-Load       Power (mW)  First floorplan         Present floorplan
-                       VDD / VSS drop          VDD / VSS drop
-=========  ==========  ======================  ======================
-hashing    110.3       1.90% / 2.01%           4.39% / 4.40%, fails
-shift      19.4        0.37% / 0.34%           0.55% / 0.56%
-mbist      70.8        1.50% / 1.54%           4.18% / 4.22%, fails
-=========  ==========  ======================  ======================
+=========  ==========  ===========  ===========  ======
+Load       Power (mW)  VDD drop     VSS drop     Result
+=========  ==========  ===========  ===========  ======
+hashing    110.7       10.2 mV      10.3 mV      pass
+                       (1.61%)      (1.64%)
+shift      19.5        2.2 mV       2.0 mV       pass
+                       (0.34%)      (0.32%)
+mbist      70.3        7.3 mV       7.4 mV       pass
+                       (1.15%)      (1.17%)
+=========  ==========  ===========  ===========  ======
 
-The power on the present floorplan is within 1 mW of that on the first. Each run is `make -f scripts/own.mk own-ir-LOAD`, which reads the placed database by default, any other with `OWN_DB`, and the routed one with `OWN_STAGE=final`. A load takes 4 to 6 seconds in the layout tool at 8 threads.
+The heaviest load is hashing, at 1.64% on VSS against 3%. A load takes 4 to 6 seconds in the layout tool at 4 threads.
 
-Both failures come from one spot. On the present floorplan the clock tree puts 15 leaf buffers (BUFx16f) within 12 x 6 um above lane ring 1, at the east end of rows that stop at the halo of bank 4. They draw 0.32 mW there, and the last M2 to M5 via on those rails lies 5 um from the rows' end, so the rails carry it alone. The drop reaches 27.7 mV there, while the average is 4.5 mV and the worst elsewhere 14.6 mV (2.31%), also at a clock buffer. The densest group on the first floorplan was 7 buffers in such an area. Core M5 straps at 2.7 um instead of 5.4 um bring the spot to 2.16%, but raise the global routing overflow from 9 to 35 tracks, mostly on M3 and M5, because each M5 strap takes a via stack at every rail. Spreading those leaf buffers is the cheaper cure, and the grid stays at 5.4 um.
-
-On the placed databases, where the clock tree and the hold buffers are missing (see Clocks and propagation), the loads read 90.1, 16.8 and 51.6 mW, and the worst drop is 1.73%, 0.47% and 0.91% on the present floorplan.
+While the floorplan was 1.5 times as wide as deep (core 280.7 x 192.2 um), the clock tree put 15 leaf buffers within 12 x 6 um above lane ring 1, at the east end of rows that stop at the halo of bank 4, and hashing and MBIST read 4.4% and 4.2% there. The floorplan of the flow does not have that spot. runs/r03_power_grid.rst has the grid's history.
 
 Loads
 -----
