@@ -50,7 +50,11 @@ layout: gds picture
 signoff: gds
 	$(MAKE) signoff-run own-final
 
-signoff-run:
+# The supply sources in the configuration must be those of this floorplan.
+signoff-run: $(FLOORPLAN)
+	python3 scripts/power_sources.py $(FLOW_BUILD)/bumps.csv $(FLOW_BUILD)/power.toml
+	cmp $(FLOW_BUILD)/power.toml signoff/$(TOP).power.toml || \
+	  { echo "signoff/$(TOP).power.toml is stale: copy $(FLOW_BUILD)/power.toml over it"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_BUILD)/$(TOP)
 
 own-final:
