@@ -147,3 +147,20 @@ First placement of the full block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first placement of the full block has 136,224 cells and 28,772 flops, well above the plan's estimate. The clock tree stage took 60 s and left setup at +20.2 ps and hold met in both modes, with 10,043 hold buffers. Global routing then stopped at the gate with an overflow of 77 tracks, 59 of them on M6. All of it lies at the south-east corner of lane ring 0, where about 28 read-data nets of banks 2 and 3 run east to compare logic placed beyond the ring, under the macro through the 4.32 um die margin and over it on M6. Lowering the M6 adjustment to 0.1 left 3 tracks in the same corridor and raised the share of the die above the detailed router's capacity from 0.2% to 2%. The cure belongs to placement, by keeping that logic in its banks' channel, or to the floorplan, by leaving the ring room below.
+
+Two lanes
+~~~~~~~~~
+
+At two lanes the same overflow came back, 20 tracks at the bottom corners of the rings and banks. Its cause and cure are in runs/r04: the logic of each macro is held in its channel, the crossbar band above the macro row is placed at lower density, the core is 1.5 times as wide as deep, and buffers that serve a channel join it. The block then went through every stage (runs/r04b_aspect15_gds.rst; the flow now uses 1.8, runs/r04_global_route.rst):
+
+==============  ======  ===================  ===========  ================  ==================================
+Stage           Time    Setup at SS          Hold at FF   Hold at FF shift  Other
+==============  ======  ===================  ===========  ================  ==================================
+Clock tree      45 s    +26.1 ps, TNS 0      +20.0 ps     +6.8 ps           9,836 hold buffers
+Global route    25 s    +26.3 ps, TNS 0      +17.2 ps     +11.4 ps          overflow 0
+Detailed route  22 s    +28.4 ps, TNS 0      +17.7 ps     +17.7 ps          0 violations
+Finishing       13 s    +28.4 ps, TNS 0      +17.7 ps     +17.7 ps          clock slew 51.4 ps at TT
+GDS             19 s
+==============  ======  ===================  ===========  ================  ==================================
+
+Sign-off's slack and clocks checks passed on that layout, with +37.5 ps of setup at SS and +17.1 ps of hold at FF. Its electrical check found one net at 357 ps of slew against 320 ps, which the flow's own extraction had read under the limit, so the repair at global route now keeps 15% of each slew limit in hand.

@@ -10,7 +10,7 @@ r01    2026-12-22  placement     -45.7    -70.3     n/a       n/a         n/a   
 r02    2026-12-22  placement     +24.0    0         n/a       n/a         n/a    16,216    `LANES` set to 2
 r03    2026-12-23  clock tree    n/a      n/a       n/a       n/a         n/a    n/a       M8/M9 at 2 um, six pairs a bump pitch, load model corrected
 r04    2026-12-23  global route  +29.6    0         +17.9     0           n/a    16,185    channel regions, crossbar band at 25%, aspect 1.8
-r05    2026-12-23  GDS           +34.5    0         +19.0     0           0      AREA05    first whole sign-off run
+r05    2026-12-23  GDS           +34.5    0         +19.0     0           0      n/a       first whole sign-off run
 =====  ==========  ============  =======  ========  ========  ==========  =====  ========  ============================================================
 
-The WNS and hold of r05 are the flow's own at the final stage. The sign-off figures of that run are in r05_first_signoff.rst.
+The WNS and hold of r05 are the flow's own at the final stage. Its sign-off verdict was FAIL (gatesim, electrical, record), with every slack item passing; r05_first_signoff.rst has the classes. r04b is the routed run at aspect 1.5 whose slew finding led to the margin at global route.

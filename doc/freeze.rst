@@ -1,0 +1,28 @@
+RTL freeze
+==========
+
+The RTL of `cim_matcher` is frozen at the files under rtl/ as of commit 1ffe4a5, which later commits leave unchanged, and the whole sign-off run of the routed block of that RTL is recorded in runs/r05_first_signoff.rst. From here an RTL change needs a reason from a report, a review or a failing test, and the run that shows it.
+
+The frozen design has two lanes, 11 macros, 23,468 registers and 100,462 logic cells after synthesis.
+
+North-edge pin order
+--------------------
+
+The pins of both streams are fixed from this freeze on, so the flow classifier on our west side and the report aggregator on our east side can route to them. Pins are spread evenly along their stretch of the north edge, on M5, from west to east:
+
+=====================  ====================================================================================
+Stretch                Pins, west to east
+=====================  ====================================================================================
+Input stream           `s_axis_tready`, `s_axis_tvalid`, `s_axis_tlast`, `s_axis_tuser[0]` to `[2]`, `s_axis_tid[0]` to `[5]`, then for each byte k from 0 to 31 `s_axis_tdata[8k]` to `[8k+7]` followed by `s_axis_tkeep[k]`
+Middle                 `clk`, `rst_n`
+Report stream          `m_axis_tready`, `m_axis_tvalid`, `m_axis_tlast`, `m_axis_tdata[0]` to `[127]`
+=====================  ====================================================================================
+
+The input stream takes the core's west edge to 4 um west of the die's middle, the middle pins the next 8 um, and the report stream the rest up to the core's east edge.
+
+West-edge pin order
+-------------------
+
+On M4, from north to south, above the macro band: `tck`, `trst_n`, `tms`, `tdi`, `tdo`, `scan_en`, then `scan_in[i]` and `scan_out[i]` for chain i from 0 to 15.
+
+The single source of this order is flow/pins.tcl.
