@@ -71,3 +71,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_block_cycles"
 max = 80
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 58400
