@@ -1,9 +1,23 @@
 RTL freeze
 ==========
 
-The RTL of `cim_matcher` is frozen at the files under rtl/ as of commit 1ffe4a5, which later commits leave unchanged, and the whole sign-off run of the routed block of that RTL is recorded in runs/r05_first_signoff.rst. From here an RTL change needs a reason from a report, a review or a failing test, and the run that shows it.
+The RTL of `cim_matcher` is frozen at the files under rtl/ as of commit 1ffe4a5, changed since only as listed below, and the whole sign-off run of the routed block of that RTL is recorded in runs/r05_first_signoff.rst. From here an RTL change needs a reason from a report, a review or a failing test, and the run that shows it.
 
 The frozen design has two lanes, 11 macros, 23,468 registers and 100,462 logic cells after synthesis.
+
+Changes after the freeze
+------------------------
+
+======================================  ====================================================================================
+Change                                  Reason
+======================================  ====================================================================================
+`s_axis_tready` and `m_axis_tvalid`     Sign-off's gate-level run of the bench's mbist test failed on the final netlist only
+forced low while test mode or BIST      (run r05, 110 errors from 24,718 ns). While the bench shifts random data with test
+select is set (`cim_matcher`)           mode set, the stream registers are scan flops (`u_report.m_axis_tvalid` is element
+                                        988 of chain 0), so the port showed beats of scan data, and the bench's record
+                                        framing stayed out of step until `rst_n`. The RTL has no scan chains and passed.
+                                        The handshakes are now gated by the unscanned test synchronizers (run r06).
+======================================  ====================================================================================
 
 North-edge pin order
 --------------------

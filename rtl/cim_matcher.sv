@@ -116,13 +116,14 @@ module cim_matcher
   logic  payload_ready;
   beat_t config_beat;
   logic  config_ready;
+  logic  ingress_ready;
 
   cim_ingress u_ingress (
     .clk           (clk),
     .reset         (reset),
     .init_done     (init_done),
     .s_axis_tvalid (s_axis_tvalid),
-    .s_axis_tready (s_axis_tready),
+    .s_axis_tready (ingress_ready),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tkeep  (s_axis_tkeep),
     .s_axis_tid    (s_axis_tid),
@@ -226,6 +227,7 @@ module cim_matcher
   end
 
   // REPORT AND CONFIGURATION
+  logic report_valid;
   logic cert_sent;
   logic hit_sent;
   logic drop_sent;
@@ -237,7 +239,7 @@ module cim_matcher
     .reset         (reset),
     .record        (record),
     .record_ready  (record_ready),
-    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tvalid (report_valid),
     .m_axis_tready (m_axis_tready),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tlast  (m_axis_tlast),
@@ -245,6 +247,13 @@ module cim_matcher
     .hit_sent      (hit_sent),
     .drop_sent     (drop_sent)
   );
+
+  // HANDSHAKE OUTPUTS IN TEST
+  // Scan shift and capture load arbitrary data into the stream registers and
+  // toggle the functional reset, so the handshakes are forced low from the
+  // unscanned test synchronizers while test mode or BIST select is set.
+  assign s_axis_tready = ingress_ready && !reset_hold;
+  assign m_axis_tvalid = report_valid && !reset_hold;
 
   cim_config u_config (
     .clk            (clk),
