@@ -40,16 +40,17 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set cell_area [expr {$cell_area + [scan_swap_area $candidates]}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 set row [macro_row]
-set width [expr {max(sqrt($core_area * $core_aspect), [macro_row_width $row])}]
-lassign [macro_row_places $row $width] places row_end channel
-set core_width [snap_up $row_end 0.054]
-set core_height [snap_up [expr {$core_area / $core_width}] 2.16]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, channels %.2f um" \
+if {[macro_row_width $row] > $core_width} {
+  error "floorplan: the macro row needs [macro_row_width $row] um, the frozen core has $core_width um"
+}
+lassign [macro_row_places $row $core_width] places row_end channel
+if {$row_end > $core_width + 1e-6} {
+  error "floorplan: the macro row ends at $row_end um, past the frozen core's $core_width um"
+}
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, channels %.2f um" \
   $cell_area $macro_area $core_width $core_height $channel]
 
 initialize_floorplan -site $site_name \
@@ -92,6 +93,12 @@ puts $floorplan [format "cell_area_um2 %.1f\nmacro_area_um2 %.1f\ncore_um %.2f %
   $cell_area $macro_area $core_width $core_height $die_width $die_height $channel \
   [expr {100 * $used / ($core_width * $core_height)}]]
 close $floorplan
+set utilization [expr {$used / ($core_width * $core_height)}]
+if {abs($utilization - $core_utilization) > $utilization_tolerance} {
+  puts [format "FLOW-FAIL starting utilization %.1f%%, frozen at %.0f%% within %.0f point" \
+    [expr {100 * $utilization}] [expr {100 * $core_utilization}] [expr {100 * $utilization_tolerance}]]
+  incr faults
+}
 
 flow_stop_on $faults floorplan
 write_db $results/2_floorplan.odb

@@ -59,14 +59,21 @@ $(FLOW_BUILD)/placed.png: $(PLACED) flow/picture.tcl
 # CHECKS
 FLOORPLAN_CHECK = openroad -no_init -exit scripts/check_floorplan.tcl
 
+PIN_TABLE := flow/pins_frozen.tsv
+
 check-floorplan: $(PLACED)
-	FLOORPLAN_DEF=$(FLOW_BUILD)/2_floorplan.def PLACED_DEF=$(PLACED) \
+	FLOORPLAN_DEF=$(FLOW_BUILD)/2_floorplan.def PLACED_DEF=$(PLACED) PIN_TABLE=$(PIN_TABLE) \
 	  CHAINS=$(FLOW_BUILD)/scan_chains.tsv $(FLOORPLAN_CHECK)
+
+# The frozen pin table is written once from the floorplan of the freeze and
+# committed. Rewriting it moves the pins that the neighbouring blocks route to.
+pin-table:
+	DEF=$(FLOW_BUILD)/2_floorplan.def TABLE=$(PIN_TABLE) openroad -no_init -exit scripts/pin_table.tcl
 
 # The check must reject the case in tests/cases, for the reasons it lists.
 check-floorplan-bad:
 	mkdir -p build/flow
-	! FLOORPLAN_DEF=tests/cases/floorplan_bad.def PLACED_DEF=tests/cases/floorplan_bad.def \
+	! FLOORPLAN_DEF=tests/cases/floorplan_bad.def PLACED_DEF=tests/cases/floorplan_bad.def PIN_TABLE=$(PIN_TABLE) \
 	  CHAINS=tests/cases/floorplan_bad_chains.tsv $(FLOORPLAN_CHECK) > build/flow/check_floorplan_bad.log 2>&1
 	grep -v '^#' tests/cases/floorplan_bad.expected | while read -r fault; do \
 	  grep -qF -- "$$fault" build/flow/check_floorplan_bad.log || { echo "missed: $$fault"; exit 1; }; \

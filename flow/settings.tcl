@@ -15,14 +15,16 @@ set dont_use_cells {
 }
 
 # FLOORPLAN
-# Utilization counts cells, taps and macros over the core, as sign-off does.
-set core_utilization 0.54
-# The plan asks for about twice as wide as deep. At 2.0 the crossbar band
-# above the macro row kept one track of overflow after timing repair, and
-# 1.8 clears it with the band's own height, where 1.5 also did but is no
-# longer about twice.
-set core_aspect 1.8
+# The outline is frozen, so the pins, bumps and supply sources stay where
+# the neighbouring blocks expect them while the netlist changes in closure.
+# The die is 317.412 x 183.600 um with a core 4.32 um inside it. The cells,
+# taps and macros filled 54% of the core when it was frozen, and the
+# floorplan checks hold the starting utilization within a point of that.
+set die_width 317.412
+set die_height 183.600
 set core_margin 4.32
+set core_utilization 0.54
+set utilization_tolerance 0.01
 # Macro origins sit on this grid so that their M4 pins fall on M4 tracks and
 # their edges on the placement sites.
 set macro_grid_x 0.432

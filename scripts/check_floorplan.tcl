@@ -4,7 +4,8 @@ source $root/flow/pins.tcl
 
 # TARGETS
 set target_utilization 0.54
-set utilization_tolerance 0.02
+set utilization_tolerance 0.01
+set frozen_die {317.412 183.600}
 set channel_required 16.0
 set top_layer_allowed M7
 
@@ -55,9 +56,15 @@ if {[[$tech findLayer $max_routing_layer] getRoutingLevel] > $allowed_level} {
   fault "settings: signals may route up to $max_routing_layer, above $top_layer_allowed"
 }
 
-# UTILIZATION AT THE FLOORPLAN
+# OUTLINE AND UTILIZATION AT THE FLOORPLAN
 odb::read_def $tech $::env(FLOORPLAN_DEF)
 set block [[$floorplan_db getChip] getBlock]
+set outline [$block getDieArea]
+set die_um [list [format %.3f [um [$outline dx]]] [format %.3f [um [$outline dy]]]]
+puts "die at floorplan [join $die_um { x }] um"
+if {$die_um ne $frozen_die} {
+  fault "outline: die [join $die_um { x }] um, frozen at [join $frozen_die { x }] um"
+}
 lassign [core_box $block] x0 y0 x1 y1
 set used 0.0
 foreach inst [$block getInsts] {
@@ -67,7 +74,7 @@ foreach inst [$block getInsts] {
 set utilization [expr {$used / (double($x1 - $x0) * ($y1 - $y0))}]
 puts [format "utilization at floorplan %.1f%%" [expr {100 * $utilization}]]
 if {abs($utilization - $target_utilization) > $utilization_tolerance} {
-  fault [format "utilization at floorplan %.1f%%, target %.0f%% within %.0f points" \
+  fault [format "utilization at floorplan %.1f%%, target %.0f%% within %.0f point" \
     [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
 }
 
@@ -191,6 +198,36 @@ foreach {group side half} [list $pins_input_stream north west $pins_middle north
     }
   }
 }
+
+# FROZEN PIN POSITIONS
+# Every pin sits where the freeze put it, on the same layer.
+set frozen_pins [dict create]
+set stream [open $::env(PIN_TABLE)]
+foreach line [split [read $stream] \n] {
+  if {$line eq "" || [string match #* $line]} continue
+  set fields [split $line \t]
+  if {[llength $fields] != 4} { fault "pin table: unparsed line '$line'"; continue }
+  dict set frozen_pins [lindex $fields 0] [lrange $fields 1 3]
+}
+close $stream
+if {[dict size $frozen_pins] == 0} { fault "pin table: no pins in $::env(PIN_TABLE)" }
+set moved 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![dict exists $frozen_pins $name]} { fault "pin $name: not in the frozen pin table"; continue }
+  set pins [$bterm getBPins]
+  if {![llength $pins]} continue
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set place [list [[$box getTechLayer] getName] \
+    [format %.3f [expr {([$box xMin] + [$box xMax]) / 2.0 / 1000}]] \
+    [format %.3f [expr {([$box yMin] + [$box yMax]) / 2.0 / 1000}]]]
+  if {$place ne [dict get $frozen_pins $name] && [incr moved] <= 10} {
+    fault "pin $name: at [join $place { }], frozen at [join [dict get $frozen_pins $name] { }]"
+  }
+  dict unset frozen_pins $name
+}
+set absent [dict size $frozen_pins]
+if {$absent} { fault "pins: $absent of the frozen pin table are not in the layout, first [lindex [dict keys $frozen_pins] 0]" }
 
 # WIRES
 foreach net [$block getNets] {

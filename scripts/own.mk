@@ -68,18 +68,19 @@ own-xcheck-bad:
 # CELL AND CLOCK TARGETS
 own-targets: $(OWN_DB)
 	mkdir -p $(OWN_BUILD)
-	DESIGN=$(OWN_DB) STAGE=$(OWN_STAGE) SPEF=$(OWN_SPEF) \
+	DESIGN=$(OWN_DB) STAGE=$(OWN_STAGE) SPEF=$(OWN_SPEF) FLOORPLAN=$(FLOW_BUILD)/2_floorplan.def \
 	  timeout $(OWN_TIMEOUT) $(call OWN_LAYOUT,scripts/targets.tcl,$(OWN_BUILD)/targets.log) \
 	  || { grep -E '^(TARGETS|Error)' $(OWN_BUILD)/targets.log; exit 1; }
 	grep '^FIGURE' $(OWN_BUILD)/targets.log
 	grep -qx 'TARGETS PASS' $(OWN_BUILD)/targets.log
 
-# Three of the five standard cells are SLVT.
+# Three of the five standard cells are SLVT, and the cells fill a few percent of the core.
 own-targets-bad:
 	mkdir -p $(OWN_BUILD)
-	! DESIGN=tests/cases/targets_slvt.def STAGE=placed \
+	! DESIGN=tests/cases/targets_slvt.def STAGE=placed FLOORPLAN=tests/cases/targets_slvt.def \
 	  $(call OWN_LAYOUT,scripts/targets.tcl,$(OWN_BUILD)/targets_bad.log)
 	grep -q '^TARGETS-FAIL SLVT cells are 60.00%' $(OWN_BUILD)/targets_bad.log
+	grep -q '^TARGETS-FAIL starting utilization' $(OWN_BUILD)/targets_bad.log
 
 # STATIC IR DROP
 own-ir: $(addprefix own-ir-,$(IR_LOADS))

@@ -86,6 +86,36 @@ figure tap_cells [dict get $counts taps]
 figure macros [dict get $counts macros]
 figure fill_decap_cells_excluded [dict get $counts physical]
 figure utilization_pct [format %.2f [expr {100.0 * $used / $core_area}]]
+# STARTING UTILIZATION
+# Cells, taps and macros of the floorplan, before placement added buffers,
+# over the frozen core.
+set start_target_pct 54.0
+set start_tolerance_pct 1.0
+if {![info exists ::env(FLOORPLAN)] || ![file exists $::env(FLOORPLAN)]} {
+  error "targets: FLOORPLAN must name the floorplan DEF of this layout"
+}
+set start_db [odb::dbDatabase_create]
+odb::read_lef $start_db $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  odb::read_lef $start_db $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  odb::read_lef $start_db $platform_dir/lef/$macro.lef
+}
+odb::read_def [$start_db getTech] $::env(FLOORPLAN)
+set start_block [[$start_db getChip] getBlock]
+set start_used 0.0
+foreach inst [$start_block getInsts] {
+  set master [$inst getMaster]
+  set start_used [expr {$start_used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set start_core [$start_block getCoreArea]
+set start_pct [expr {100.0 * $start_used / ([$start_core dx] * double([$start_core dy]) / $dbu / $dbu)}]
+figure starting_utilization_pct [format %.2f $start_pct]
+if {abs($start_pct - $start_target_pct) > $start_tolerance_pct} {
+  miss [format "starting utilization %.2f%%, frozen at %.0f%% within %.0f point" $start_pct $start_target_pct $start_tolerance_pct]
+}
+
 if {$slvt_pct > $slvt_limit_pct} {
   miss [format "SLVT cells are %.2f%% of standard cells, above %.0f%%" $slvt_pct $slvt_limit_pct]
 }
