@@ -94,23 +94,36 @@ set start_tolerance_pct 1.0
 if {![info exists ::env(FLOORPLAN)] || ![file exists $::env(FLOORPLAN)]} {
   error "targets: FLOORPLAN must name the floorplan DEF of this layout"
 }
-set start_db [odb::dbDatabase_create]
-odb::read_lef $start_db $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach flavour {R L SL} {
-  odb::read_lef $start_db $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-foreach macro $macro_masters {
-  odb::read_lef $start_db $platform_dir/lef/$macro.lef
-}
-odb::read_def [$start_db getTech] $::env(FLOORPLAN)
-set start_block [[$start_db getChip] getBlock]
+# The floorplan DEF is read as text, since one session holds one database.
+set stream [open $::env(FLOORPLAN)]
+set in_components 0
 set start_used 0.0
-foreach inst [$start_block getInsts] {
-  set master [$inst getMaster]
-  set start_used [expr {$start_used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+set start_rows {}
+set db [ord::get_db]
+while {[gets $stream line] >= 0} {
+  set line [string trim $line]
+  if {[regexp {^COMPONENTS } $line]} { set in_components 1; continue }
+  if {$line eq "END COMPONENTS"} { set in_components 0; continue }
+  if {$in_components && [string match "- *" $line]} {
+    if {![regexp {^- (\S+) (\S+)} $line -> name master_name]} { error "targets: unparsed component line '$line'" }
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} { error "targets: floorplan cell $name has unknown master $master_name" }
+    set start_used [expr {$start_used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  } elseif {[regexp {^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0} $line -> site x y count step]} {
+    lappend start_rows [list $site $x $y [expr {$x + $count * $step}]]
+  }
 }
-set start_core [$start_block getCoreArea]
-set start_pct [expr {100.0 * $start_used / ([$start_core dx] * double([$start_core dy]) / $dbu / $dbu)}]
+close $stream
+if {$start_used == 0.0 || ![llength $start_rows]} { error "targets: no cells or rows in $::env(FLOORPLAN)" }
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set x0 1e18; set y0 1e18; set x1 -1e18; set y1 -1e18
+foreach row $start_rows {
+  lassign $row site x y right
+  set height $row_height
+  set x0 [expr {min($x0, $x)}]; set x1 [expr {max($x1, $right)}]
+  set y0 [expr {min($y0, $y)}]; set y1 [expr {max($y1, $y + $height)}]
+}
+set start_pct [expr {100.0 * $start_used / (($x1 - $x0) * double($y1 - $y0) / $dbu / $dbu)}]
 figure starting_utilization_pct [format %.2f $start_pct]
 if {abs($start_pct - $start_target_pct) > $start_tolerance_pct} {
   miss [format "starting utilization %.2f%%, frozen at %.0f%% within %.0f point" $start_pct $start_target_pct $start_tolerance_pct]
