@@ -45,8 +45,14 @@ foreach inst [$block getInsts] {
 # under the 60 ps that sign-off allows at TT.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+# A leaf cluster spans less than a bank and its two halos. No leaf then
+# serves registers in two channels, where its buffer belonged to neither
+# region, and none runs up a whole channel, where a leaf of 47 registers
+# over 60 um reached 85 ps of slew at TT.
+set cluster_diameter [expr {[macro_width fakeram_256x128] + 2 * $macro_halo - 1.0}]
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -tree_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_skew 40 -max_slew 45
+  -buf_list {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_skew 40 -max_slew 45 \
+  -sink_clustering_max_diameter $cluster_diameter
 
 # MACROS ON THE REGISTER TREE
 # Each macro takes the free clk leaf whose driver is nearest its clock pin,

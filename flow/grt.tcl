@@ -77,6 +77,24 @@ puts "grt: [channel_buffers] buffers joined the macro channels"
 detailed_placement
 tee -variable routed [list global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $results/reports/congestion_repaired.rpt]
+route_overflow $routed $results/reports/overflow_repaired.txt
+
+# SECOND REPAIR
+# Hold buffers and resizing change loads after the first electrical repair,
+# and scan_en, under case analysis in func, is seen only in shift. Slew,
+# capacitance and fanout are repaired once more on the new routes in both
+# modes at SS.
+define_scene shift_slow -mode shift -liberty $corner_libraries(slow)
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 15 -case_ports
+# The new buffers and sizes took up to 20 ps of hold margin off shift hops
+# at FF, so hold is repaired again.
+repair_timing -hold -hold_margin $hold_margin
+puts "grt: [channel_buffers] buffers joined the macro channels"
+detailed_placement
+tee -variable routed [list global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $results/reports/congestion_final.rpt]
 set overflow [route_overflow $routed $results/reports/overflow.txt]
 check_placement -verbose
 estimate_parasitics -global_routing
