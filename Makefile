@@ -51,11 +51,15 @@ signoff: gds
 	$(MAKE) signoff-run own-final
 
 # The supply sources in the configuration must be those of this floorplan.
+# SIGNOFF_FLAGS takes --record after a change that moves the main figures,
+# and --release for a release.
+SIGNOFF_FLAGS ?=
+
 signoff-run: $(FLOORPLAN)
 	python3 scripts/power_sources.py $(FLOW_BUILD)/bumps.csv $(FLOW_BUILD)/power.toml
 	cmp $(FLOW_BUILD)/power.toml signoff/$(TOP).power.toml || \
 	  { echo "signoff/$(TOP).power.toml is stale: copy $(FLOW_BUILD)/power.toml over it"; exit 1; }
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_BUILD)/$(TOP)
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD)/$(TOP)
 
 own-final:
 	$(MAKE) own-checks OWN_STAGE=final

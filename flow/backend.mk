@@ -18,7 +18,9 @@ FINAL_GDS := $(FLOW_BUILD)/6_final.gds
 # CLOCK TREE
 cts: $(CTS_DB)
 
-$(CTS_DB): $(PLACED) flow/cts.tcl flow/scan.tcl $(BACKEND_COMMON)
+$(eval $(call content_stamp,cts,$(PLACED) flow/cts.tcl flow/scan.tcl $(BACKEND_COMMON)))
+
+$(CTS_DB): $(STAMPS)/cts.sha256
 	$(BACKEND_ENV) $(call LAYOUT,flow/cts.tcl,$(FLOW_BUILD)/cts.log)
 
 # GLOBAL ROUTE
@@ -26,7 +28,9 @@ $(CTS_DB): $(PLACED) flow/cts.tcl flow/scan.tcl $(BACKEND_COMMON)
 # overflows or setup misses by more than 5% of the period.
 grt: $(GRT_DB)
 
-$(GRT_DB): $(CTS_DB) flow/grt.tcl $(BACKEND_COMMON)
+$(eval $(call content_stamp,grt,$(CTS_DB) flow/grt.tcl $(BACKEND_COMMON)))
+
+$(GRT_DB): $(STAMPS)/grt.sha256
 	$(BACKEND_ENV) $(call LAYOUT,flow/grt.tcl,$(FLOW_BUILD)/grt.log)
 
 # The picture is drawn from a global route of the same DEF in the open
@@ -45,19 +49,25 @@ $(FLOW_BUILD)/congestion.png: $(GRT_DEF) flow/picture.tcl
 # DETAILED ROUTE
 route: $(ROUTE_DB)
 
-$(ROUTE_DB): $(GRT_DB) flow/drt.tcl $(BACKEND_COMMON)
+$(eval $(call content_stamp,route,$(GRT_DB) flow/drt.tcl $(BACKEND_COMMON)))
+
+$(ROUTE_DB): $(STAMPS)/route.sha256
 	$(BACKEND_ENV) $(call LAYOUT,flow/drt.tcl,$(FLOW_BUILD)/drt.log)
 
 # FILL AND FINAL DATABASE
 finish: $(FINAL_DB)
 
-$(FINAL_DB): $(ROUTE_DB) flow/finish.tcl $(BACKEND_COMMON)
+$(eval $(call content_stamp,finish,$(ROUTE_DB) flow/finish.tcl $(BACKEND_COMMON)))
+
+$(FINAL_DB): $(STAMPS)/finish.sha256
 	$(BACKEND_ENV) $(call LAYOUT,flow/finish.tcl,$(FLOW_BUILD)/finish.log)
 
 # GDS
 gds: $(FINAL_GDS)
 
-$(FINAL_GDS): $(FINAL_DB) flow/gds.py
+$(eval $(call content_stamp,gds,$(FINAL_DB) flow/gds.py))
+
+$(FINAL_GDS): $(STAMPS)/gds.sha256
 	klayout -zz -r flow/gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@ -rd top=$(TOP) \
 	  > $(FLOW_BUILD)/gds.log 2>&1
 

@@ -21,32 +21,56 @@ PLACED := $(FLOW_BUILD)/3_3_place_dp.def
 LAYOUT_ENV = THREADS=$(LAYOUT_THREADS) SDC=$(FLOW_SDC) NETLIST=$(NETLIST) \
   HIERARCHY=$(HIERARCHY) RESULTS=$(FLOW_BUILD)
 
-.PHONY: synth floorplan place picture check-floorplan check-floorplan-bad check-flow-bad equiv early
+# CONTENT STAMPS
+# A stage depends on a stamp that holds the checksums of its inputs and is
+# rewritten only when one of them changes. A stage is then redone when the
+# content of an input changes and not when only its date does, as after a
+# fresh checkout next to an existing build folder.
+STAMPS = $(FLOW_BUILD)/stamps
+# $(1) stage, $(2) input files
+define content_stamp
+$(STAMPS)/$(1).sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+endef
+
+# A stage that fails loses its half-written database.
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+FORCE:
+
+.PHONY: synth floorplan place picture pin-table check-floorplan check-floorplan-bad check-flow-bad equiv early
 
 # SYNTHESIS
 synth: $(NETLIST) $(HIERARCHY)
 
-$(SYNTH_DIR)/rtl.f: $(RTL_FILES)
+$(eval $(call content_stamp,synth,$(RTL_FILES) tools/synth.tcl $(SDC_FILES)))
+$(eval $(call content_stamp,hierarchy,$(RTL_FILES)))
+
+$(NETLIST): $(STAMPS)/synth.sha256
 	mkdir -p $(SYNTH_DIR)
-	printf '%s\n' $(RTL_FILES) > $@
+	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/rtl.f
+	$(call SYNTHESIZE,$(TOP),$(SYNTH_DIR)/rtl.f,$(FLOW_SDC),$(SYNTH_DIR))
 
-$(NETLIST): $(SYNTH_DIR)/rtl.f tools/synth.tcl $(SDC_FILES)
-	$(call SYNTHESIZE,$(TOP),$<,$(FLOW_SDC),$(SYNTH_DIR))
-
-$(HIERARCHY): $(RTL_FILES)
+$(HIERARCHY): $(STAMPS)/hierarchy.sha256
 	mkdir -p $(SYNTH_DIR)
 	$(call ELABORATE,$(TOP),$(RTL_FILES),$@)
 
 # FLOORPLAN AND PLACEMENT
 floorplan: $(FLOORPLAN)
 
-$(FLOORPLAN): $(NETLIST) $(HIERARCHY) $(FLOORPLAN_SCRIPTS) $(SDC_FILES)
+$(eval $(call content_stamp,floorplan,$(NETLIST) $(HIERARCHY) $(FLOORPLAN_SCRIPTS) $(SDC_FILES)))
+
+$(FLOORPLAN): $(STAMPS)/floorplan.sha256
 	mkdir -p $(FLOW_BUILD)
 	$(LAYOUT_ENV) $(call LAYOUT,flow/floorplan.tcl,$(FLOW_BUILD)/floorplan.log)
 
 place: $(PLACED)
 
-$(PLACED): $(FLOORPLAN) $(PLACE_SCRIPTS) $(SDC_FILES)
+$(eval $(call content_stamp,place,$(FLOORPLAN) $(PLACE_SCRIPTS) $(SDC_FILES)))
+
+$(PLACED): $(STAMPS)/place.sha256
 	$(LAYOUT_ENV) $(call LAYOUT,flow/place.tcl,$(FLOW_BUILD)/place.log)
 
 # PICTURE
