@@ -58,7 +58,7 @@ Global routing of one clock-tree database of the first floorplan with either gri
 Clock tree, routing and finishing
 ---------------------------------
 
-The back end takes the placed database to GDS in five stages, each a script of its own that reads the previous stage's database from build/cim_matcher/ and writes its own. Make therefore starts again from the first stage whose script, constraints or input changed. The rules are in flow/backend.mk.
+The back end takes the placed database to GDS in five stages, each a script of its own that reads the previous stage's database from build/cim_matcher/ and writes its own. Every stage, from synthesis on, depends on a stamp in build/cim_matcher/stamps/ that holds the checksums of its inputs and is rewritten only when one of them changes. Make therefore starts again from the first stage whose script, constraints or input changed in content, a fresh checkout beside an existing build folder redoes nothing, and a stage whose database comes out byte for byte the same stops the chain. The flow repeats exactly at a fixed thread count: two runs at 8 threads from the same netlist wrote identical databases at every stage. The rules are in flow/flow.mk and flow/backend.mk.
 
 =================  ================  ====================  ==================================================
 Stage              Script            Reads                 Writes
@@ -78,7 +78,7 @@ Clock tree
 
 We build one tree for `clk` and a small one for `tck`, with BUFx16f at the root and BUFx12f below it, both LVT. Clock wires are estimated with the resistance of M5, on which the trunks are routed. The platform's default of 51 ohm/um is almost three times that and would have sized the tree for wires it never gets. The tree is held to 40 ps of skew.
 
-The slew aim is 45 ps at SS. The leaves run on M2 and M3, not on M5, so their slew after extraction is higher than the estimate. An aim of 60 ps with BUFx6f leaves left 571 clock pins above the 60 ps limit at TT after routing, while 45 ps with nothing smaller than BUFx12f gave 47 ps at worst.
+The slew aim is 45 ps at SS. A leaf cluster spans at most a bank's width and its two halos (17.9 um), so no leaf serves registers in two channels, where its buffer would belong to neither region, and none runs up a whole channel. The leaves run on M2 and M3, not on M5, so their slew after extraction is higher than the estimate. An aim of 60 ps with BUFx6f leaves left 571 clock pins above the 60 ps limit at TT after routing, while 45 ps with nothing smaller than BUFx12f gave 47 ps at worst.
 
 The twelve macros come off `clk` before the tree is built, since the tree builder would give them a tree of their own and clock them well ahead of their registers. After the tree each macro hangs on the free leaf net whose driver lies nearest its clock pin, through a BUFx12f of its own at the pin. Without that buffer the macro's pin and wire slowed every other register on the leaf (165 ps at TT). The lane clock gates are balanced against the free branches by the tree builder.
 
@@ -100,7 +100,7 @@ Global route
 
 Signals use M2 to M7 and the clock trunks M5 to M7. The only capacity adjustment is the platform's own cut of 25% on every layer, which leaves the detailed router room for pin access and via spacing. Overflow is written by layer to reports/overflow_first.txt after the first route and to reports/overflow.txt after repair. The north band from M4 to M7 is where we expected overflow first. `make congestion` draws congestion.png beside the databases, a heat map of the whole die from a global route of the same DEF by the open router with the same layers and capacity cut, because the layout tool draws no pictures. A failed route leaves 5_1_grt_failed.def as well, and `make congestion GRT_DEF=build/cim_matcher/5_1_grt_failed.def` draws that one.
 
-Setup and hold are repaired again on the global-route estimates, hold with a margin of 15 ps, since wire lengths are now close to final. The stage writes 5_1_grt.odb only if no overflow is left and setup slack at SS is within 59 ps (5% of the period). Otherwise it writes 5_1_grt_failed.odb and its DEF and fails, so that detailed routing never starts on a layout that cannot close.
+Setup and hold are repaired again on the global-route estimates, hold with a margin of 15 ps, since wire lengths are now close to final. Slew, capacitance and fanout are then repaired a second time on the new routes, because the hold buffers load nets that the first repair had left just inside their limits (9 pins at up to 351 ps against 320 ps in run r05). This pass also times the shift mode at SS and buffers nets of ports under case analysis, since `scan_en` is held at 0 in the functional mode and its tree was never seen by the repair. Hold is repaired once more after it, as it took up to 20 ps off the shift hops at FF. The stage writes 5_1_grt.odb only if no overflow is left and setup slack at SS is within 59 ps (5% of the period). Otherwise it writes 5_1_grt_failed.odb and its DEF and fails, so that detailed routing never starts on a layout that cannot close.
 
 The ASAP7 technology LEF has no antenna rules. check_antennas runs but can find nothing, and no diodes are inserted.
 
