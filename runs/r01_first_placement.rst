@@ -1,7 +1,7 @@
 r01: first synthesis and placement of the whole block
 =====================================================
 
-The first complete RTL (three lanes) went through synthesis, floorplan, scan swap, placement and stitching with the flow's default settings. Scratch folder: build/flow/final. RTL: the units as committed up to 53cec6f, with the lane files of the working tree at that time.
+The first complete RTL (three lanes) went through synthesis, floorplan, scan swap, placement and stitching with the flow's default settings. The RTL was the units as committed up to 53cec6f with the lane files of the working tree, which were committed later in daa2747. To repeat the run, check out daa2747, set `LANES` to 3 in rtl/cim_matcher.sv and run `make place`. The settings are those of flow/settings.tcl at 624677f, the commit that added this record (`core_utilization` 0.54, `core_aspect` 2.0, `place_density` 0.62, 16 scan chains, 8 threads). The lane files may have changed between the run and their commit, so a repeat is not certain to give the same figures.
 
 Figures
 -------

@@ -20,4 +20,4 @@ Each lane costs about 26,800 logic cells. Two lanes come nearest the plan, so `L
 
 Two lanes also leave room for the whole sign-off run on this machine, which took 36 GB at 90,000 cells and ran out of memory at 150,000 according to the machine's notes.
 
-Not checked here: routing of either count. Scratch folders build/flow/final (three lanes) and build/lanes2/run (two lanes).
+Not checked here: routing of either count. Both runs repeat from commit daa2747 with `make place` and the settings of r01, the three-lane one with `LANES` set to 3 in rtl/cim_matcher.sv.

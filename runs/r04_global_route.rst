@@ -73,13 +73,13 @@ Not checked
 Aspect back towards the plan
 ----------------------------
 
-The plan asks for a core about twice as wide as deep, which 1.5 is not. With the regions, the band at 25% and the channel buffers in place, we ran the same stages at 2.0 and at 1.8 (scratch folder /var/cache/cim/aspect2).
+The plan asks for a core about twice as wide as deep, which 1.5 is not. With the regions, the band at 25% and the channel buffers in place, we ran the same stages at 2.0 and at 1.8. They repeat from commit 502bec7 with `make grt`, `core_aspect` at 2.0 or at the committed 1.8 in flow/settings.tcl, and `-slew_margin 15` taken out of the repair in flow/grt.tcl, which these runs did not have.
 
-=======  ==============  =============  =========  =========  ============
-Aspect   Core (um)       Final overflow Setup SS   Hold FF    Hold FF shift
-=======  ==============  =============  =========  =========  ============
-2.0      323.9 x 166.3   1              +25.0      +17.5      +17.5
-1.8      308.8 x 175.0   0              +29.6      +17.9      +8.9
-=======  ==============  =============  =========  =========  ============
+=======  ==============  ==============  =========  =========  =============
+Aspect   Core (um)       Final overflow  Setup SS   Hold FF    Hold FF shift
+=======  ==============  ==============  =========  =========  =============
+2.0      323.9 x 166.3   1               +25.0      +17.5      +17.5
+1.8      308.8 x 175.0   0               +29.6      +17.9      +8.9
+=======  ==============  ==============  =========  =========  =============
 
 At 2.0 one gcell edge above the rings, at (133.4, 50.7) um, stayed one track over its adjusted capacity with free tracks left. At 1.8 (core 1.76 times as wide as deep) nothing overflows, and the run went on to detailed routing with no violations, setup +34.5 ps at SS, hold +19.0 ps at FF and +10.8 ps in shift. The flow now uses 1.8.

@@ -1,7 +1,7 @@
 r04b Two-lane block from RTL to GDS at aspect 1.5
 =================================================
 
-The two-lane block went through every stage of the flow to GDS with the fixes of r04, and sign-off's slack and clocks checks passed on the final layout. Its electrical check failed on one net whose slew at SS reads 357 ps against the limit of 320. All stages ran with `make` in build/cim_matcher on 8 threads, on the RTL with the TAP and MBIST changes.
+The two-lane block went through every stage of the flow to GDS with the fixes of r04, and sign-off's slack and clocks checks passed on the final layout. Its electrical check failed on one net whose slew at SS reads 357 ps against the limit of 320. All stages ran with `make gds` on 8 threads, on the RTL with the TAP and MBIST changes (that of commit 1ffe4a5). The run came before the commit of its flow. The nearest is 502bec7 with `core_aspect` set to 1.5 in flow/settings.tcl and `-slew_margin 15` taken out of the repair in flow/grt.tcl, since that margin is this run's finding.
 
 Stages
 ------
