@@ -1,12 +1,230 @@
 Doorframe-CIM integration notes
 ===============================
 
-`cim_matcher` is the certificate-chain indicator matcher of one 200GbE port of the TLS inspection chip. It takes the handshake byte stream of up to 64 flows on a 256-bit AXI4-Stream and sends one report per certificate on a 128-bit AXI4-Stream. It is a single flat hard block in ASAP7 at 850 MHz, with a die of 332.5 x 175.0 um. It holds two lanes and 11 SRAM macros: eight 256x128 hash-table banks, one 64x28 context SRAM and two 256x64 lane rings. Ports and registers are given in the interface specification (Doorframe-CIM interface, sections Ports and Registers).
+`cim_matcher` is the certificate-chain indicator matcher of one 200GbE port of the TLS inspection chip. It takes the handshake byte stream of up to 64 flows on a 256-bit AXI4-Stream and sends one report per certificate on a 128-bit AXI4-Stream. It is one flat hard block in ASAP7 at 850 MHz, with two lanes and 11 SRAM macros: eight 256x128 hash-table banks, one 64x28 context SRAM and two 256x64 lane rings. Ports, registers and records are given in the interface specification (Doorframe-CIM interface, sections Ports and Registers), and the TAP in the TAP instruction map.
+
+Outline
+-------
+
+The outline is frozen, so the pins, bumps and supply sources stay where the neighbouring blocks expect them while the netlist changes in closure.
+
+=====================  ===============================================
+Item                   Value
+=====================  ===============================================
+Die                    317.412 x 183.600 um (58,277 um2), origin at the lower left corner
+Core                   308.772 x 174.960 um, 4.32 um inside the die on every side, from (4.320, 4.320) to (313.092, 179.280)
+Macro band             the south edge of the core up to y = 88.320 um (the banks are 84 um tall)
+Signal layers          M2 to M7. M8 and M9 carry supply only.
+=====================  ===============================================
+
+The macros and their channel logic fill the south band and the crossbar band lies above them. Ingress and reassembly sit under the input pins, the report queue and output registers under the report pins, and the TAP and MBIST controller near the test pins. The floorplan checks hold the starting utilization within a point of the 54% at which the outline was frozen.
+
+Pins
+----
+
+Every signal pin lies on the north or the west edge. Along a stretch from a to b that holds n pins, pin k (counted from 0 at the stretch's west or south end) is placed at a + (k + 1/2)(b - a)/n and moved to the nearest track of its layer (x = 0.012 + 0.048 j on M5, y = 0.012 + 0.048 j on M4). The middle of the die is x = 158.706 um.
+
+===============  ==========  ============  ============  =====  ========  ====================================================================
+Stretch          Edge        From (um)     To (um)       Pins   Pitch     Order
+===============  ==========  ============  ============  =====  ========  ====================================================================
+Input stream     north, M5   x = 4.320     x = 154.706   300    0.501 um  west to east: `s_axis_tready`, `s_axis_tvalid`, `s_axis_tlast`, `s_axis_tuser[0]` to `[2]`, `s_axis_tid[0]` to `[5]`, then for each byte b from 0 to 31 `s_axis_tdata[8b]` to `[8b+7]` followed by `s_axis_tkeep[b]`
+Middle           north, M5   x = 154.706   x = 162.706   2      4.000 um  west to east: `clk`, `rst_n`
+Report stream    north, M5   x = 162.706   x = 313.092   131    1.148 um  west to east: `m_axis_tready`, `m_axis_tvalid`, `m_axis_tlast`, `m_axis_tdata[0]` to `[127]`
+Test             west, M4    y = 92.640    y = 179.280   38     2.280 um  north to south: `tck`, `trst_n`, `tms`, `tdi`, `tdo`, `scan_en`, then `scan_in[i]` and `scan_out[i]` for chain i from 0 to 15
+===============  ==========  ============  ============  =====  ========  ====================================================================
+
+The north stretches run from the core's west edge to 4 um west of the middle, over the next 8 um, and on to the core's east edge. The test stretch runs from 4.32 um above the macro band to the core's north edge, so its southernmost pin is `scan_out[15]` and its northernmost `tck`. The single source of this order is flow/pins.tcl.
+
+A north pin is a 0.024 x 0.084 um rectangle on M5 that touches the die edge, and a west pin the same turned on M4. flow/pins_frozen.tsv holds the centre of every pin as the frozen floorplan placed it, and the floorplan check compares each pin with it. The pins at the ends of the stretches are:
+
+===================  ====================
+Pin                  Centre (um)
+===================  ====================
+`s_axis_tready`      (4.572, 183.558)
+`s_axis_tkeep[31]`   (154.476, 183.558)
+`clk`                (156.684, 183.558)
+`rst_n`              (160.716, 183.558)
+`m_axis_tready`      (163.260, 183.558)
+`m_axis_tdata[127]`  (312.540, 183.558)
+`tck`                (0.042, 178.140)
+`scan_out[15]`       (0.042, 93.804)
+===================  ====================
+
+Bumps and supply
+----------------
+
+The block has one supply pair, VDD and VSS, which the macros share. We read the chip's bumps as one array on a 50 um pitch, centred on the die, with VDD and VSS in a checkerboard. On this die that is 6 columns by 4 rows, 12 VDD and 12 VSS bumps with 16 um pads, and each rail's nearest bumps are 70.7 um apart:
+
+=============  ========  ========  =========  =========  =========  =========
+y (um)         x 33.706  x 83.706  x 133.706  x 183.706  x 233.706  x 283.706
+=============  ========  ========  =========  =========  =========  =========
+166.800        VSS       VDD       VSS        VDD        VSS        VDD
+116.800        VDD       VSS       VDD        VSS        VDD        VSS
+66.800         VSS       VDD       VSS        VDD        VSS        VDD
+16.800         VDD       VSS       VDD        VSS        VDD        VSS
+=============  ========  ========  =========  =========  =========  =========
+
+The M8 straps run east to west and the M9 straps north to south, both in VDD and VSS pairs of 2.0 um, six pairs to the bump pitch (8.333 um). A pair is centred on every bump row and column, so each pad lies over two M9 straps of its own net. The abstract's VDD and VSS pins are those M9 straps.
+
+The floorplan writes the bump table (cim_matcher.bumps.csv in the views) with one line per feed point: net, bump centre, pad size, then the layer and position of the point. Each bump feeds both of its M9 straps at four points 4 um apart, which gives eight lines a bump and 192 in all. These points are the supply sources of every drop analysis of the block. Static drop is analysed at SS for three loads at 1.25 times their power, against 3% of the supply (18.9 mV). The results are in Doorframe-CIM static IR drop (section Results). They were measured on the routed layout of r05, whose core was 308.8 x 175.0 um. The drop of the frozen outline awaits RUN_PENDING.
+
+Clocks and resets
+-----------------
+
+==========  ======================  =============================================================
+Clock       Period                  Notes
+==========  ======================  =============================================================
+`clk`       1.176 ns (850 MHz)      10 ns in scan shift, 1.176 ns in capture and MBIST
+`tck`       20 ns (50 MHz)          asynchronous to `clk`
+==========  ======================  =============================================================
+
+Setup uncertainty is 35 ps and hold uncertainty 8 ps on both clocks. Every path between `clk` and `tck` either passes a synchronizer or is held still while the other side reads it, and each such crossing is bounded at 1,176 ps without hold checks.
+
+=========  ========  ==============  ====================================================================
+Reset      Domain    Minimum length  Effect
+=========  ========  ==============  ====================================================================
+`rst_n`    `clk`     8 `clk` cycles  asserted asynchronously and released through a two-flop synchronizer. Clears the `clk` logic, after which the contexts and the table are initialized (256 cycles) before `s_axis_tready` rises.
+`trst_n`   `tck`     1 `tck` period  TAP to Test-Logic-Reset, IDCODE selected, TAP registers cleared. It leaves the `clk` logic alone unless test mode or BIST select was set.
+=========  ========  ==============  ====================================================================
+
+`rst_n` does not touch the TAP. Both inputs carry only a wire bound (1,176 ps for `rst_n`, 10 ns for `trst_n`) and no hold check.
+
+Port budgets by mode
+--------------------
+
+The constraints are one file per mode (func.sdc, shift.sdc, capture.sdc, mbist.sdc), each of which reads clocks.sdc, ports.sdc and derates.sdc. The budgets are the time outside the block. They count from the mean clock arrival at the block's registers, so the top balances its own registers against the block's, with the edge at the `clk` pin ahead by the block's insertion delay.
+
+=====================================  ==========  ===============  ================================================
+Ports                                  Clock       Outside, max     Inside the block
+=====================================  ==========  ===============  ================================================
+`s_axis_*` inputs                      `clk`       470 ps           straight into registers
+`s_axis_tready`                        `clk`       470 ps           straight from a register
+`m_axis_tready`                        `clk`       530 ps           load enable of the output registers, 611 ps before derate
+`m_axis_*` outputs                     `clk`       530 ps           straight from registers
+`tms`, `tdi`                           `tck`       8 ns             into the controller at the rising edge
+`tdo`                                  `tck`       8 ns             launched at the falling edge, so 2 ns are left inside
+`scan_in`, `scan_en`, `scan_out`       `clk`       4 ns             timed in shift mode only
+=====================================  ==========  ===============  ================================================
+
+Every minimum delay is 0. The constraints assume a BUFx4_ASAP7_75t_R at each input and 10 fF at each output, and hold every output to a 100 ps transition. ports.sdc sources the port-budget procedure of the sign-off environment (`at_mean_arrival`), which must be present where the constraints are read.
+
+=========  ========  ==============================================  ====================================================
+Mode       `clk`     Held by case analysis                           Left out of timing
+=========  ========  ==============================================  ====================================================
+func       1.176 ns  test mode 0, BIST select 0, `scan_en` 0         `scan_in`, `scan_out`
+shift      10 ns     test mode 1                                     the bypass mask's paths to `scan_out`
+capture    1.176 ns  test mode 1, `scan_en` 0                        `scan_in`, `scan_out`
+mbist      1.176 ns  BIST select 1                                   `scan_en`, `scan_in`, `scan_out`
+=========  ========  ==============================================  ====================================================
+
+Each mode times the streams and the TAP with the budgets above. The case analysis on test mode and BIST select sits on the named drivers `u_tap.test_mode_drv` and `u_tap.bist_select_drv`.
+
+Timing model
+------------
+
+The models are for the functional mode only, one Liberty file per corner, and the top uses them to time its paths to the block's stream ports and TAP pins:
+
+=======  ========  ===========  =================================
+Corner   Supply    Temperature  Use at the block
+=======  ========  ===========  =================================
+SS       0.63 V    100 C        setup and hold
+TT       0.70 V    25 C         clock slew
+FF       0.77 V    0 C          hold
+=======  ========  ===========  =================================
+
+- They were written from a copy of the functional constraints without `set_driving_cell`, which would otherwise be folded into every arc from an input. The top gives its own drivers.
+- They hold no on-chip variation. The top derates the block's arcs as it derates its own cells (5% early and late).
+- They hold the block's clock insertion delay as minimum and maximum clock tree paths from `clk` and `tck`, and the top's tree must allow for it.
+- The macros have a typical view only, and it serves in every corner.
+- The layout tool leaves out exceptions with -to or -through, so the models time `scan_out` from `clk` and `tck`, which the functional constraints leave untimed. The top should ignore those arcs.
+- The shift, capture and mbist modes have no model. The top times them with the netlist and the SPEF, or leaves them to the block's own sign-off.
+
+We saw the missing on-chip variation (a late derate of 1.5 left the models unchanged), the clock tree paths and the `scan_out` arcs on a trial database with an outline of 294.948 x 146.880 um. The models of the frozen outline have not been written yet.
+
+Test access
+-----------
+
+The test pins sit on the west edge, where the chip's test rail runs. Scan runs in 16 chains from `scan_in[i]` to `scan_out[i]`, each of which can be bypassed through a single flop. The TAP sets test mode and the bypass mask and runs memory BIST. Its instructions, registers and sequences are in the TAP instruction map.
+
+Scan chains
+~~~~~~~~~~~
+
+Every `clk` flop is a scan flop apart from the TAP, the synchronizers, the test reset stages in `cim_reset` and the per-chain bypass flops. The two functional reset stages are scanned so that capture can control the reset. A lockup latch (DLLx1), which adds no shift cycle, stands wherever a chain moves between clock-gate branches or clock domains. The chains of RUN_PENDING are:
+
+.. Written by scripts/chain_table.py from scan_chains.tsv.
+
+=====  =====  ==============  ==========================================================  ========================================================
+Chain  Flops  Lockup latches  First element (at scan_in)                                  Last element (before scan_out)
+=====  =====  ==============  ==========================================================  ========================================================
+0      1,457  0               ``g_lane[1].u_lane.u_sha256.w[5][22]$_DFFE_PP_``            ``g_lane[1].u_lane.u_sha256.w[11][9]$_DFFE_PP_``
+1      1,457  0               ``u_report.m_axis_tdata[9]$_DFFE_PP_``                      ``u_report.m_axis_tdata[124]$_DFFE_PP_``
+2      1,457  0               ``u_report.m_axis_tdata[117]$_DFFE_PP_``                    ``u_reassembly.u_context_cache.word[40]$_DFFE_PP_``
+3      1,457  0               ``u_reassembly.u_context_cache.word[30]$_DFFE_PP_``         ``u_report.entry[14][141]$_DFFE_PP_``
+4      1,457  0               ``u_report.entry[15][141]$_DFFE_PP_``                       ``u_report.entry[12][224]$_DFFE_PP_``
+5      1,457  0               ``g_lane[1].u_lane.u_sha1.w[10][9]$_DFFE_PP_``              ``g_lane[1].u_lane.u_walker.copy[394]$_DFFE_PP_``
+6      1,457  0               ``u_report.entry[13][224]$_DFFE_PP_``                       ``u_reassembly.lane_out[65]$_DFFE_PP_``
+7      1,456  0               ``u_reassembly.lane_out[187]$_DFFE_PP_``                    ``g_lane[1].u_lane.u_staging.slot[4][61]$_DFFE_PP_``
+8      1,456  0               ``g_lane[1].u_lane.u_staging.slot[3][61]$_DFFE_PP_``        ``u_config.hits[8]$_DFFE_PP_``
+9      1,457  1               ``g_lane[1].u_lane.u_reader.prefetch[6][10]$_DFFE_PP_``     ``u_report.entry[6][142]$_DFFE_PP_``
+10     1,456  0               ``g_lane[0].u_lane.u_lookup.sha256_slot[0][29]$_DFFE_PP_``  ``g_lane[0].u_lane.u_sha1.w[1][23]$_DFFE_PP_``
+11     1,456  0               ``u_config.hits[7]$_DFFE_PP_``                              ``g_bank[5].u_bank.wdata_q[25]$_DFFE_PP_``
+12     1,456  0               ``g_bank[5].u_bank.wdata_q[0]$_DFFE_PP_``                   ``g_bank[1].u_bank.read_tag[42]$_DFFE_PP_``
+13     1,456  0               ``g_lane[0].u_lane.u_sha256.w[0][27]$_DFFE_PP_``            ``g_lane[0].u_lane.u_sha256.w[6][28]$_DFFE_PP_``
+14     1,456  0               ``g_bank[1].u_bank.read_tag[41]$_DFFE_PP_``                 ``g_bank[1].u_bank.word_q[90]$_DFFE_PP_``
+15     1,456  1               ``g_bank[1].u_bank.tag_q[10]$_DFFE_PP_``                    ``g_lane[0].u_lane.u_lookup.queue_key[3][37]$_DFFE_PP_``
+=====  =====  ==============  ==========================================================  ========================================================
+
+scripts/chain_table.py writes the table from the chain order file. The chains hold 23,304 scan flops and 2 lockup latches in all.
+
+The scan flops have only an inverted output, so the bit inverts at each flop and its polarity alternates along a chain. Lockup latches do not invert. The chain order file gives the polarity of every element, one line each, with tab-separated fields:
+
+============  ======================================================================
+Field         Contents
+============  ======================================================================
+chain         chain number, 0 to 15
+index         position from `scan_in`, from 0
+kind          flop, lockup (a DLLx1 latch between clock branches) or output (the last line of the chain, at `scan_out`)
+cell          library cell in the final netlist, or - for the output
+instance      flat instance name as in the netlist, or the `scan_out` bit
+inverted      1 where the bit at this element is the complement of the bit shifted in
+============  ======================================================================
+
+A pattern goes as follows:
+
+1. Load SCAN_CONFIG with test mode 1 and the bypass mask. Test mode opens every clock gate and holds the functional reset.
+2. Shift with `scan_en` high and `clk` at 10 ns, driving and sampling the scan ports 4 ns after the rising edge. A chain whose bypass bit is set is one flop long and does not invert.
+3. Capture with `scan_en` low at the functional period.
+4. Clear test mode. The `clk` logic is then reset and the memories are initialized as after `rst_n`.
+
+Memory BIST
+~~~~~~~~~~~
+
+March C- runs over all 11 macros at once. The tester loads MBIST_CONTROL with select, then with select and run, polls MBIST_STATUS for done, reads the fail flags and first failing addresses in the same scan, and clears MBIST_CONTROL. The sequences and the register layout are in the TAP instruction map (sections Memory BIST and Registers). The March takes 2,567 `clk` cycles from the start seen in `clk` to done.
+
+Test time
+~~~~~~~~~
+
+On the chip's test rails the blocks are daisy-chained, and a block whose test is done, or that waits its turn, is bypassed while the others go on (A Novel Test Time Reduction Algorithm for Test Architecture Design for Core-Based System Chips, section 2, Prior Work, and section 4, Experimental Results). Our 16 chains take 16 rail wires. While the block is tested a pattern takes as many shift cycles as its longest chain, and while it is bypassed each wire passes through one bypass flop.
+
+scripts/test_time.py reads the chain order file and the MBIST cycle count and prints the figures. For RUN_PENDING::
+
+  python3 scripts/test_time.py build/handoff/cim_matcher.scan_chains.tsv --mbist-cycles 2567
+
+===========================================  ===========  =====================
+Figure                                       Cycles       Time
+===========================================  ===========  =====================
+Shift per pattern, block tested              1,457        14.570 us at 100 MHz
+Shift per pattern, every chain bypassed      1            0.010 us at 100 MHz
+MBIST, March C- from start to done           2,567        3.020 us at 850 MHz
+MBIST as the bench's `mbist` run drives it   4,981        5.860 us at 850 MHz
+===========================================  ===========  =====================
+
+Capture cycles come on top of the shift cycles. The March figure is counted from the controller's sequence (TAP instruction map, section Duration). The last row is the `mbist` run of the r05 sign-off, whose count holds the TAP scans at 20 ns, the polls and the reading of MBIST_STATUS.
 
 Hand-off views
 --------------
 
-`make handoff` writes the views from the final database into build/handoff/. Each timing corner gets a layout-tool session of its own, because with several corners loaded every model takes the slow corner's clock-to-output.
+`make handoff` builds the GDS and then writes the views from the final database into build/handoff/. The abstract, the netlist and the chain order come from one layout-tool session, and each timing corner from a session of its own, because with several corners loaded every model takes the slow corner's clock-to-output.
 
 ===================================  ==========================================================================
 File                                 Contents
@@ -17,127 +235,23 @@ cim_matcher.v                        final netlist, flat, without fillers and ta
 lib/cim_matcher_{SS,TT,FF}.lib       timing model of the functional mode, one corner each
 spef/cim_matcher_{SS,TT,FF}.spef     parasitics of the final netlist
 constraints/\*.sdc                   the block's constraints: func, shift, capture and mbist, which read clocks, ports and derates
-cim_matcher.scan_chains.tsv          scan chain order
+cim_matcher.scan_chains.tsv          scan chain order, with the cells of the final netlist
 cim_matcher.bumps.csv                bump sites and the feed points of the drop analysis
 work/                                logs, the tool's own abstract, and the constraints from which the models were written
 ===================================  ==========================================================================
 
 The abstract has the signal pins on their own layers (M4 on the west edge, M5 on the north edge) and the VDD and VSS pins on their M9 straps, where the bumps land. Obstructions cover the whole block on M1 to M7, since signals are routed up to M7, and follow the drawn straps on M8. The top must not route signals over the block.
 
-The netlist and the SPEF use the same flat names, and the SPEF reads onto the netlist with every driver that has a load annotated. ASAP7 has one RC set, so the three SPEF files are the same extraction and differ only in rounding, from the fifth significant digit on.
+The netlist and the SPEF use the same flat names. ASAP7 has one RC set, so the three SPEF files are the same extraction. `make handoff` does not copy the TAP instruction map or the static IR drop notes, which go to integration with the repository's documents.
 
-=======  ========  ===========  =================================
-Corner   Supply    Temperature  Use at the block
-=======  ========  ===========  =================================
-SS       0.63 V    100 C        setup and hold
-TT       0.70 V    25 C         clock slew
-FF       0.77 V    0 C          hold
-=======  ========  ===========  =================================
+Checked and not checked
+-----------------------
 
-Notes on the timing models:
-
-- The macros have a typical view only, and it serves in every corner.
-- The models were written from a copy of the functional constraints without `set_driving_cell`, which would otherwise be folded into every arc from an input. The top gives its own drivers.
-- They hold no on-chip variation. We checked this by raising the late derate to 1.5, which left them unchanged. The top derates the block's arcs as it derates its cells (5% early and late).
-- They hold the block's clock insertion delay as min and max clock tree paths from `clk` and `tck`. The top's tree must allow for it.
-- The tool leaves out exceptions with -to or -through. The models therefore time `scan_out` from `clk` and `tck`, which the block's functional constraints leave untimed. Scan ports have no arcs otherwise.
-- The shift, capture and mbist modes have no model. The top times them with the netlist and SPEF, or leaves them to the block's own sign-off.
-
-Pins
-----
-
-Pins are spread evenly along each stretch. The north edge carries the streams and the clock, from west to east:
-
-=================  =====  ==================================================================================
-Stretch            Layer  Order
-=================  =====  ==================================================================================
-West half          M5     `s_axis_tready`, `s_axis_tvalid`, `s_axis_tlast`, `s_axis_tuser[0:2]`, `s_axis_tid[0:5]`, then for each byte b from 0 to 31 `s_axis_tdata[8b:8b+7]` followed by `s_axis_tkeep[b]`
-Middle, 8 um       M5     `clk`, `rst_n`
-East half          M5     `m_axis_tready`, `m_axis_tvalid`, `m_axis_tlast`, `m_axis_tdata[0:127]`
-=================  =====  ==================================================================================
-
-The west edge carries the test pins on M4, above the macro band, from north to south: `tck`, `trst_n`, `tms`, `tdi`, `tdo`, `scan_en`, then `scan_in[i]` and `scan_out[i]` in pairs for chains 0 to 15. The south and east edges have no pins.
-
-Clocks and budgets
-------------------
-
-==========  ======================  =============================================================
-Clock       Period                  Notes
-==========  ======================  =============================================================
-`clk`       1.176 ns (850 MHz)      10 ns in scan shift
-`tck`       20 ns (50 MHz)          asynchronous to `clk`
-==========  ======================  =============================================================
-
-Setup uncertainty is 35 ps and hold uncertainty 8 ps on both clocks. Port budgets are the time outside the block. They count from the mean clock arrival at the block's registers, so the top balances its own registers against the block's, with the edge at the `clk` pin ahead by the block's insertion delay.
-
-=====================================  ==========  ===============  ================================================
-Ports                                  Clock       Outside, max     Inside the block
-=====================================  ==========  ===============  ================================================
-`s_axis_*` inputs                      `clk`       470 ps           straight into registers
-`s_axis_tready`                        `clk`       470 ps           straight from a register
-`m_axis_tready`                        `clk`       530 ps           load enable of the output registers, 611 ps
-`m_axis_*` outputs                     `clk`       530 ps           straight from registers
-`tms`, `tdi`, `tdo`                    `tck`       8 ns             `tdo` changes on the falling edge
-`scan_in`, `scan_en`, `scan_out`       `clk`       4 ns             timed in shift mode only
-=====================================  ==========  ===============  ================================================
-
-Every minimum delay is 0. The block's constraints assume a BUFx4_ASAP7_75t_R at each input and 10 fF at each output. `ports.sdc` sources the port-budget helper of the sign-off environment (`at_mean_arrival`), which must be present where the constraints are read.
-
-Resets
-------
-
-=========  ========  ==============  ====================================================================
-Reset      Domain    Minimum length  Effect
-=========  ========  ==============  ====================================================================
-`rst_n`    `clk`     8 `clk` cycles  asserted asynchronously and released through a two-flop synchronizer. Clears the `clk` logic, then the contexts and the table are initialized before `s_axis_tready` rises.
-`trst_n`   `tck`     1 `tck` period  TAP to Test-Logic-Reset, IDCODE selected, TAP registers cleared.
-=========  ========  ==============  ====================================================================
-
-`rst_n` does not touch the TAP. Both inputs carry only a wire bound (1,176 ps for `rst_n` and 10 ns for `trst_n`) and no hold check.
-
-Test access
------------
-
-The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary-scan register. Its instructions are IDCODE (0001), SCAN_CONFIG (0010), MBIST_CONTROL (0011), MBIST_STATUS (0100) and BYPASS, with their bit layouts in the TAP instruction map (section Instructions).
-
-Scan runs in 16 chains of 1,456 to 1,458 elements. A shift pattern goes as follows:
-
-1. Load SCAN_CONFIG with test mode 1 and the bypass mask. Test mode opens every clock gate and holds the functional reset.
-2. Shift with `scan_en` high and `clk` at 10 ns, driving and sampling the scan ports 4 ns after the rising edge.
-3. Capture with `scan_en` low at the functional period.
-4. Clear test mode. The `clk` logic is then reset and the memories are initialized as after `rst_n`.
-
-A chain whose bypass bit is set shows a single flop between `scan_in[i]` and `scan_out[i]`. The scan flops have only an inverted output, so the bit inverts along a chain. The chain order file gives the polarity of every element, one line each, with tab-separated fields:
-
-============  ======================================================================
-Field         Contents
-============  ======================================================================
-chain         chain number, 0 to 15
-index         position from `scan_in`, from 0
-kind          flop, lockup (a DLLx1 latch between clock branches) or output (the last line, at `scan_out`)
-cell          library cell in the final netlist, or - for the output
-instance      flat instance name as in the netlist, or the `scan_out` bit
-inverted      1 where the bit at this element is the complement of the bit shifted in
-============  ======================================================================
-
-Memory BIST runs March C- over all 11 macros at once:
-
-1. Load MBIST_CONTROL with select 1 and run 0. The `clk` logic is held in reset.
-2. Load MBIST_CONTROL with select 1 and run 1.
-3. Read MBIST_STATUS until done is 1, about 2,600 `clk` cycles later. The register is 100 bits: done, a fail flag for each macro, then the first failing address of each.
-4. Load MBIST_CONTROL with 0. The `clk` logic leaves reset and initializes as after `rst_n`.
-
-Power
------
-
-The block has one supply pair, VDD and VSS, which the macros share. We read the chip's bumps as one array on a 50 um pitch, centred on the die, with VDD and VSS in a checkerboard: 7 columns by 3 rows, 11 VDD and 10 VSS. The M8 and M9 straps run in VDD and VSS pairs of 1.6 um on every bump line and halfway between, so each bump lands on a strap of its own net. The bump file gives each bump's net, centre and pad size, with three feed points on its M9 strap.
-
-Static drop is analysed at SS for three loads at 1.25 times their power, against a limit of 3% (18.9 mV). The results are in Doorframe-CIM static IR drop (section Results).
-
-Not signed off yet
-------------------
-
-- Static drop on the placed database exceeds the limit for the hashing load (10.4% on the worse rail) and the MBIST load (7.7%). Only scan shift passes (2.7%). The routed database has not been analysed.
+- The TAP sequences, the bypass masks and memory BIST passed in the bench's `mbist` and `resets` runs on the RTL in the r05 sign-off. The two `mbist_fault` runs were not part of that sign-off. They pass on the RTL in the testbench's own runs (Doorframe-CIM verification, section Results).
+- The scan shift check passed through all 16 chains under the masks 0x0000, 0xFFFF, 0x5555 and 0xAAAA on the routed netlist of r05.
+- The mbist run failed in gate-level simulation of the final netlist of r05, because scan data reached `m_axis_tvalid` while test mode was set. The stream handshakes are now forced low in test mode (RTL freeze, section Changes after the freeze). The gate-level result on the final netlist of RUN_PENDING is not known yet.
+- The views have been built only on the trial database of 294.948 x 146.880 um. They have not been built or read back on the frozen outline, so the abstract, the models and the SPEF of RUN_PENDING are not checked.
+- No top has read the abstract or the models, and the models have not been compared with the netlist and SPEF.
+- The static drop was analysed on the routed layout of r05, not yet on the frozen outline.
 - The SRAMs are the kit's stand-in macros. They have a typical view only, and the GDS holds them as empty cells with their LEF pins.
 - There is a single RC corner, so the SPEF files carry no RC spread.
-- The timing models cover the functional mode only, and time `scan_out` as noted above.

@@ -177,9 +177,31 @@ Configuration beats are decoded in stream order, one at a time. Table reads and 
 Reports
 -------
 
-Every certificate entry gets exactly one report, and so do an oversize list, a skipped rest of a list and an entry that runs past its list. Reports of one source (one lane, reassembly, configuration) leave in the order that source finished them. Between sources the order is free, so certificates leave in completion order. Each report carries the flow, connection number, chain index and list bytes left, so the aggregator can put a chain back in order and tell connections on one flow ID apart. The connection number is eight bits, more than the certificates that can be in flight at once (at most 4 x LANES in the lanes, 8 trackers and 16 queued records).
+Every certificate entry gets exactly one report, and so do an oversize list, a skipped rest of a list and an entry that runs past its list. Reports of one source (one lane, reassembly, configuration) leave in the order that source finished them. Between sources the order is free, so certificates leave in completion order. Each report carries the flow, connection number, chain index and list bytes left, so the aggregator can put a chain back in order and tell connections on one flow ID apart. The connection number is eight bits, more than the certificates that can be in flight at once (at most five a lane, four in its descriptor queue and one held for the report unit, then 8 trackers, 4 records queued in reassembly and 16 in the report queue, 38 in all at two lanes).
 
-`m_axis_tready` low first fills the report queue, then holds finished certificates in the lanes, which then fill their rings, which stalls the input stream. The queue never drops a record.
+Report queue
+~~~~~~~~~~~~
+
+The report unit (`cim_report`) takes records from `LANES` + 2 sources (each lane, reassembly and configuration) into a queue of 16 records of 256 bits and sends each record as two 128-bit beats. A round-robin arbiter takes at most one record a cycle, starting from the source after the one taken last, and only while the queue has room. Its ready depends only on the queue's registered count, never on `m_axis_tready`. While `m_axis_tready` is high a record leaves every two cycles.
+
+Every source holds its records until the queue takes them:
+
+==============  ========================  ==============================================================
+Source          Records held              While they wait
+==============  ========================  ==============================================================
+Lane            one finished certificate  no lookup of the next certificate is issued, and bytes go on into the ring until it is full
+Reassembly      four, in its own queue    the parser stops once all four wait, and the input stream stalls
+Configuration   one read record           no further command is taken
+==============  ========================  ==============================================================
+
+`m_axis_tready` low therefore first fills the queue, then the sources hold their records, the lanes fill their rings and the input stream stalls. No record is dropped at any depth.
+
+The depth of 16 is not derived from a burst, and no burst requires it. At one instant the sources can hold at most `LANES` + 4 + 1 records ready (7 at two lanes), and those wait safely in any case. Over time it is the rates that count:
+
+- A lane finishes a hashed certificate at most once every 80 cycles, since each takes at least one block. At two lanes that is one record in 40 cycles, a twentieth of the drain rate. With only the lanes reporting, 16 records cover 640 cycles (0.75 us) of `m_axis_tready` low before a lane has to hold its record.
+- Reassembly can make a record in every parser cycle. A TLS 1.2 entry of length 0 that finds no free lane is one segment and gives one NO_LANE record. That is twice the drain rate, so no depth could absorb a long run of such entries, and the input stalls through reassembly's own queue whatever the depth.
+
+The queue's 4,096 flops are the largest register array of the block. A shallower queue would lose no record either. It would only make the sources wait sooner.
 
 Reset and initialization
 ------------------------
