@@ -74,3 +74,26 @@ NETLIST_COPY = tclsh tools/remove_port.tcl scan_out $(1) $(2)
 # The checker refuses paths through links, so it runs in the real folder.
 # $(1) folder
 EQUIVALENCE = cd "$$(realpath $(1))" && $(EQCHECK) --config job.yaml > run.log 2>&1
+
+# TOOL CHECK
+# The commands that the flow, the benches and CI call, the sign-off command
+# among them. The targets below must not become the default goal of a
+# makefile that includes this one, so the goal is put back afterwards.
+POPPY ?= poppy
+REQUIRED_TOOLS = $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) signoff openroad verilator klayout tclsh python3
+tools_default_goal := $(.DEFAULT_GOAL)
+
+.PHONY: tools-check tools-check-bad
+tools-check:
+	bash tools/check_tools.sh $(REQUIRED_TOOLS)
+
+# With an empty PATH the check must fail and name the first tool.
+tools-check-bad:
+	@shell=$$(command -v bash); \
+	output=$$(PATH=/nonexistent "$$shell" tools/check_tools.sh $(REQUIRED_TOOLS) 2>&1) \
+	  && { echo "tools-check-bad: the check passed with an empty PATH"; exit 1; }; \
+	printf '%s\n' "$$output" | grep -qx "missing tool: $(firstword $(REQUIRED_TOOLS))" \
+	  || { echo "tools-check-bad: the check did not name $(firstword $(REQUIRED_TOOLS))"; exit 1; }; \
+	echo "tools-check-bad: the check failed as it must: $$(printf '%s\n' "$$output" | tail -n 1)"
+
+.DEFAULT_GOAL := $(tools_default_goal)
