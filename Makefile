@@ -13,6 +13,7 @@ SIGNOFF_BUILD := build/signoff
 .PHONY: all ci test bench function mutants coverage unit unit-bad flow-ci layout signoff \
   signoff-run own-final handoff clean
 
+.DEFAULT_GOAL := all
 all: layout
 
 # CONTINUOUS INTEGRATION
@@ -65,12 +66,20 @@ own-final:
 	$(MAKE) own-checks OWN_STAGE=final
 
 # HAND-OFF VIEWS
+# handoff brings the layout up to date, then writes and checks the views.
+# handoff-views and check-views take the final layout as it stands, so
+# FLOW_BUILD may also name a folder that holds only the final files.
 # The timing models read a copy of the constraints without set_driving_cell,
 # which would otherwise be folded into every arc from an input.
 HANDOFF := build/handoff
 HANDOFF_CORNERS := SS TT FF
 
+.PHONY: handoff-views check-views check-views-bad
+
 handoff: gds
+	$(MAKE) handoff-views check-views
+
+handoff-views:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/constraints $(HANDOFF)/work/constraints
 	cp $(FINAL_GDS) $(HANDOFF)/$(TOP).gds
@@ -79,11 +88,44 @@ handoff: gds
 	cp $(SDC_FILES) $(HANDOFF)/work/constraints/
 	sed -i '/^[[:space:]]*set_driving_cell/d' $(HANDOFF)/work/constraints/*.sdc
 	$(LAYOUT_ENV) HANDOFF=$(HANDOFF) VIEW=abstract \
-	  $(call LAYOUT,flow/views.tcl,$(HANDOFF)/work/abstract.log)
+	  $(call LAYOUT,flow/views.tcl,$(HANDOFF)/work/abstract.log) \
+	  || { grep -E '^(FLOW-FAIL|Error)' $(HANDOFF)/work/abstract.log; exit 1; }
 	for corner in $(HANDOFF_CORNERS); do \
 	  $(LAYOUT_ENV) HANDOFF=$(HANDOFF) VIEW=$$corner VIEW_SDC=$(HANDOFF)/work/constraints/func.sdc \
-	    $(call LAYOUT,flow/views.tcl,$(HANDOFF)/work/$$corner.log) || exit 1; \
+	    $(call LAYOUT,flow/views.tcl,$(HANDOFF)/work/$$corner.log) \
+	    || { grep -E '^(FLOW-FAIL|Error)' $(HANDOFF)/work/$$corner.log; exit 1; }; \
 	done
+
+# Each view is read once against the final layout: the abstract, netlist
+# and chain order in one session, each corner's model and SPEF in one of
+# its own. work/arcs_<corner>.tsv lists every arc compared.
+check-views:
+	status=0; \
+	for check in abstract $(HANDOFF_CORNERS); do \
+	  $(LAYOUT_ENV) HANDOFF=$(HANDOFF) CHECK=$$check \
+	    $(call LAYOUT,scripts/check_views.tcl,$(HANDOFF)/work/check_$$check.log); \
+	  grep -E '^(VIEWS|FIGURE|Error)' $(HANDOFF)/work/check_$$check.log; \
+	  grep -qx "VIEWS PASS $$check" $(HANDOFF)/work/check_$$check.log || status=1; \
+	done; \
+	exit $$status
+
+# An abstract with pin clk moved and a model with one setup arc 5 ps late
+# must each fail on that alone.
+VIEWS_BAD := $(HANDOFF)/work/bad
+
+check-views-bad:
+	mkdir -p $(VIEWS_BAD)
+	awk -v pin=clk -f tests/cases/lef_pin_moved.awk $(HANDOFF)/$(TOP).lef > $(VIEWS_BAD)/$(TOP).lef
+	! $(LAYOUT_ENV) HANDOFF=$(HANDOFF) CHECK=abstract LEF_VIEW=$(VIEWS_BAD)/$(TOP).lef \
+	  $(call LAYOUT,scripts/check_views.tcl,$(VIEWS_BAD)/check_lef.log)
+	grep -q '^VIEWS-FAIL lef pin clk:' $(VIEWS_BAD)/check_lef.log
+	test "$$(grep -c '^VIEWS-FAIL' $(VIEWS_BAD)/check_lef.log)" -eq 1
+	awk -v pin=s_axis_tvalid -v type=setup_rising -v shift=5 -f tests/cases/lib_arc_shifted.awk \
+	  $(HANDOFF)/lib/$(TOP)_SS.lib > $(VIEWS_BAD)/$(TOP)_SS.lib
+	! $(LAYOUT_ENV) HANDOFF=$(HANDOFF) CHECK=SS LIB_VIEW=$(VIEWS_BAD)/$(TOP)_SS.lib ARCS=$(VIEWS_BAD)/arcs_SS.tsv \
+	  $(call LAYOUT,scripts/check_views.tcl,$(VIEWS_BAD)/check_lib.log)
+	grep -q '^VIEWS-FAIL liberty s_axis_tvalid setup_rising ' $(VIEWS_BAD)/check_lib.log
+	test "$$(grep -c '^VIEWS-FAIL' $(VIEWS_BAD)/check_lib.log)" -eq 2
 
 clean:
 	rm -rf $(FLOW_BUILD) $(SIGNOFF_BUILD) build/own
