@@ -230,18 +230,31 @@ set absent [dict size $frozen_pins]
 if {$absent} { fault "pins: $absent of the frozen pin table are not in the layout, first [lindex [dict keys $frozen_pins] 0]" }
 
 # WIRES
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [odb::getWireShapes $wire] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getRoutingLevel] > $allowed_level} {
-      fault "net [$net getName]: wire on [[$shape getTechLayer] getName], above $top_layer_allowed"
-      break
+# Signal routes are read from the DEF's NETS section, since the database
+# gives no layer of a wire segment to Tcl.
+set stream [open $::env(PLACED_DEF)]
+set in_nets 0
+set net ""
+set wired_nets 0
+set high 0
+while {[gets $stream line] >= 0} {
+  if {!$in_nets} {
+    if {[regexp {^NETS \d+ ;} $line]} { set in_nets 1 }
+    continue
+  }
+  if {[string match "END NETS*" $line]} break
+  if {[regexp {^\s*- (\S+)} $line -> net]} continue
+  if {[regexp {^\s*\+?\s*(?:ROUTED|NEW) (\S+)} [string map {"+ " ""} $line] -> layer_name]} {
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} { fault "net $net: route on unknown layer $layer_name"; continue }
+    if {[$layer getRoutingLevel] > $allowed_level && [incr high] <= 10} {
+      fault "net $net: wire on $layer_name, above $top_layer_allowed"
     }
+    incr wired_nets
   }
 }
+close $stream
+puts "route segments read: $wired_nets"
 
 # SCAN CHAINS
 set stream [open $::env(CHAINS)]
@@ -296,24 +309,31 @@ if {[llength $lengths]} {
 
 # Every scan flop of the layout is in a chain, and each chain's links are
 # wired as the file says: scan_in, then each element's output to the next
-# element's scan input, through buffers only.
+# element's scan input, through buffers and pairs of inverters only, which
+# the timing repair puts in after placement.
 proc source_of {iterm} {
   set net [$iterm getNet]
+  set inverted 0
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] { return "port:[$bterm getName]" }
+    foreach bterm [$net getBTerms] { return "port:[$bterm getName][expr {$inverted ? " inverted" : ""}]" }
     set driver ""
     foreach other [$net getITerms] {
       if {[$other isOutputSignal]} { set driver $other }
     }
     if {$driver eq ""} { return "open" }
     set inst [$driver getInst]
-    if {![regexp {^BUF} [[$inst getMaster] getName]]} { return "inst:[$inst getName]" }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master]} {
+      return "inst:[$inst getName][expr {$inverted ? " inverted" : ""}]"
+    }
+    if {[string match INV* $master]} { set inverted [expr {!$inverted}] }
     set net [[$inst findITerm A] getNet]
   }
   return "open"
 }
 proc source_of_port {block name} {
   set net [[$block findBTerm $name] getNet]
+  set inverted 0
   for {set depth 0} {$depth < 16} {incr depth} {
     set driver ""
     foreach other [$net getITerms] {
@@ -321,7 +341,11 @@ proc source_of_port {block name} {
     }
     if {$driver eq ""} { return "open" }
     set inst [$driver getInst]
-    if {![regexp {^BUF} [[$inst getMaster] getName]]} { return "inst:[$inst getName]" }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master]} {
+      return "inst:[$inst getName][expr {$inverted ? " inverted" : ""}]"
+    }
+    if {[string match INV* $master]} { set inverted [expr {!$inverted}] }
     set net [[$inst findITerm A] getNet]
   }
   return "open"

@@ -219,6 +219,8 @@ END PINS
 NETS 3 ;
     - s_axis_tvalid ( PIN s_axis_tvalid ) ;
     - clk ( PIN clk ) ;
-    - scan_en ( PIN scan_en ) ;
+    - scan_en ( PIN scan_en )
+      + ROUTED M5 ( 30000 56160 ) ( * 50000 )
+      NEW M8 ( 30000 50000 ) ( 40000 * ) ;
 END NETS
 END DESIGN
