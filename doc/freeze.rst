@@ -17,6 +17,11 @@ select is set (`cim_matcher`)           mode set, the stream registers are scan 
                                         988 of chain 0), so the port showed beats of scan data, and the bench's record
                                         framing stayed out of step until `rst_n`. The RTL has no scan chains and passed.
                                         The handshakes are now gated by the unscanned test synchronizers (run r06).
+Handshake gate taken from the reset     The capture-then-exit check on the final netlist of run r06 saw `m_axis_tvalid` high
+source, not from the test hold          for one cycle after test mode fell in 3 of 8 seeds: the capture had left the scanned
+(`cim_reset`, `cim_matcher`)            reset stages and the report's local reset register at 0, and the synchronized hold
+                                        fell before they had cleared the valid register. The gate now follows the unscanned
+                                        reset source, which stays active through the 8-cycle exit stretch (run r07).
 ======================================  ====================================================================================
 
 North-edge pin order

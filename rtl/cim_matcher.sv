@@ -46,6 +46,7 @@ module cim_matcher
   logic                reset;
   logic                test_reset;
   logic                reset_hold;
+  logic                reset_pending;
   logic                bist_select_sync;
   logic                bist_run_sync;
   bist_bus_t           bist;
@@ -76,6 +77,7 @@ module cim_matcher
     .reset            (reset),
     .test_reset       (test_reset),
     .hold             (reset_hold),
+    .reset_pending    (reset_pending),
     .bist_select_sync (bist_select_sync),
     .bist_run_sync    (bist_run_sync)
   );
@@ -250,10 +252,11 @@ module cim_matcher
 
   // HANDSHAKE OUTPUTS IN TEST
   // Scan shift and capture load arbitrary data into the stream registers and
-  // toggle the functional reset, so the handshakes are forced low from the
-  // unscanned test synchronizers while test mode or BIST select is set.
-  assign s_axis_tready = ingress_ready && !reset_hold;
-  assign m_axis_tvalid = report_valid && !reset_hold;
+  // the scanned reset stages, so the handshakes are forced low while the
+  // unscanned reset source is active. It stays active for the exit stretch,
+  // long enough for the reset stages to clear the registers after a capture.
+  assign s_axis_tready = ingress_ready && !reset_pending;
+  assign m_axis_tvalid = report_valid && !reset_pending;
 
   cim_config u_config (
     .clk            (clk),

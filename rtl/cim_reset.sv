@@ -8,6 +8,7 @@ module cim_reset (
   output logic reset,
   output logic test_reset,
   output logic hold,
+  output logic reset_pending,
   output logic bist_select_sync,
   output logic bist_run_sync
 );
@@ -72,7 +73,8 @@ module cim_reset (
   logic [1:0] reset_stage;
   logic [1:0] test_reset_stage;
 
-  assign reset_source = !rst_sync_n || hold || stretch_count != '0;
+  assign reset_source  = !rst_sync_n || hold || stretch_count != '0;
+  assign reset_pending = reset_source;
 
   always_ff @(posedge clk) begin
     reset_stage      <= {reset_stage[0], reset_source};
