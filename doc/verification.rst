@@ -330,6 +330,30 @@ Static IR drop
 
 The loads, supply sources and macro power are described in the IR note (Doorframe-CIM static IR drop), which also holds the results.
 
+Exit from test mode
+~~~~~~~~~~~~~~~~~~~
+
+`own-exit` checks the exit rule of the plan (Reset and initialization) on the netlist written from the database, where scan data can reach every flop. The bench tb/exit/scan_exit_tb.sv is a new top around the main bench's interface, TAP driver, source, sink, checker and model, and it runs in the four-state simulator with zero delays. After the usual power-up it loads SCAN_CONFIG with test mode set and no chain bypassed, raises `scan_en` and shifts random bits into all 16 chains for the longest chain's length plus 256 cycles. The bits that leave at `scan_out` are compared with the chain order file, so we know that the chains were loaded. It then drops `scan_en` and gives exactly one capture edge. The `clk` pin stops after that edge while the TAP clears SCAN_CONFIG, and it restarts after the update, so the exit is counted in `clk` cycles from the update.
+
+After `s_axis_tready` has risen, four flows send chains of three certificates of 1,000 to 1,700 bytes (TLS 1.2 and 1.3, some malformed) among two flows of other messages, with table entries for some keys, three table reads, an ID read and the three counters. The records are matched against the model's as in the main bench.
+
+A run fails when any of these is seen:
+
+- `m_axis_tvalid` high or unknown at any time from power-up until `s_axis_tready` rises after the exit, or a record that was not expected,
+- `s_axis_tready` not low in test mode, or rising less than 264 cycles after the update (the 8-cycle exit reset and the 256-row initialization),
+- an expected record still missing 20,000 cycles after the last beat was taken, or a lane that hashed no certificate,
+- a wrong chain bit while loading, or a capture of more than one edge.
+
+On the RTL, where the chains are not stitched, the same sequence gives 271 cycles from the update to `s_axis_tready`: two synchronizer stages, the stretch of 8, two reset stages, the 256 rows and the registers behind them. The `mbist` run of the main bench prints 263 for the same exit because it counts from the end of the TAP scan, with `clk` running, half a `tck` period (eight cycles) after the update.
+
+scripts/scan_exit.py runs the bench with seeds 1 to 8 (`OWN_EXIT_SEEDS`), each with other scan data and another workload. It prints `FIGURE exit_*` lines, the faults of each seed and a last line `EXIT PASS` or `EXIT FAIL` with the first fault. A missing or unparsed result line, a simulator exit other than 0 and a time-out are faults. Several seeds are needed because the state that scan leaves decides whether a fault shows at all.
+
+`own-exit-bad` runs tests/cases/exit_stretch_cut.awk over the netlist. It ties the outputs of the stretch counter `u_reset.stretch_count` high, so the counter reads zero and the functional reset ends two cycles after the test hold. The awk script fails unless it finds all four counter bits. With seed 1 the check must then report::
+
+  scan_exit: FAIL seed 1: s_axis_tready rose 263 cycles after the TAP update, before the 8-cycle exit reset and the 256-row initialization (264)
+
+On the routed block with the handshake gating, seeds 2, 4 and 8 fail and the other five pass. In each failing seed `m_axis_tvalid` is high for one cycle right after the synchronized hold falls, and the sink takes that beat as the first of a record. `u_reset.reset_stage` and the report queue's local reset `u_report.reset_q` are scan flops, so after the capture they can hold 0, and the report logic then runs for two cycles on scan data. The hold falls after the second edge, one cycle before `reset_q` clears the valid register. A netlist routed before the gating fails every seed in test mode, with `m_axis_tvalid` high or unknown in 1,253 to 1,800 cycles of test mode, in which the sink took 224 to 498 records.
+
 Bad inputs
 ~~~~~~~~~~
 
@@ -361,3 +385,50 @@ port registers                         740 on `clk`, 11 on `tck`
 port register latency, `clk`, SS       1,759 to 5,312 ps (no tree, not judged)
 IR drop                                fails for hashing and MBIST (IR note)
 =====================================  =================================================
+
+Unknowns in the equivalence reference
+-------------------------------------
+
+The equivalence check proves the placed netlist against a reference written from the RTL. That reference lists two kinds of open value, x constants and a read past the end of an array, and while either is listed the job lets an x of the reference take any value. Neither can be reached from the pins, so the frozen RTL stays as it is. The RTL itself assigns no x. No literal in rtl/ has an x bit, a lint run of synthesis that refuses such literals passes, and Verilator's lint with `-Wall` gives no width or range warning on rtl/.
+
+x constants
+~~~~~~~~~~~
+
+The reference writes an if/else-if chain or a case in a clocked block as a parallel mux ahead of the register's load mux. Where no branch writes the register, the parallel mux has an x on its no-match input, and in exactly that case the load mux keeps the register's own value, so the x reaches no register. The 2-lane reference has 21 of them, 9 outside the lanes and 6 in each lane:
+
+===========================================================  =================================
+Register                                                     Place
+===========================================================  =================================
+`u_tap.ir_shift`                                             rtl/cim_tap.sv lines 108 to 115
+`u_tap.ir`                                                   rtl/cim_tap.sv lines 117 to 124
+`u_tap.dr_shift`                                             rtl/cim_tap.sv lines 170 to 177
+`u_tap.test_mode_reg`, `chain_bypass_reg`, `bist_run_reg`    rtl/cim_tap.sv lines 180 to 197
+`u_mbist.state`                                              rtl/cim_mbist.sv lines 48 to 81
+`u_config.access_valid`                                      rtl/cim_config.sv lines 101 to 136
+`u_config.record_word`                                       rtl/cim_config.sv lines 161 to 169
+`u_reader.active` of each lane                               rtl/cim_lane_reader.sv lines 73 to 101
+`u_reader.first`, `u_reader.left` of each lane               rtl/cim_lane_reader.sv lines 103 to 116
+`u_lookup.issue` of each lane                                rtl/cim_lane_lookup.sv lines 156 to 187
+`u_lookup.req_key`, `u_lookup.req_kind` of each lane         rtl/cim_lane_lookup.sv lines 194 to 207
+===========================================================  =================================
+
+Read past the end
+~~~~~~~~~~~~~~~~~
+
+The read past an end appears only at 3 lanes, which the first equivalence run still had. It is `timeout_by_lane[abort_lane]` in rtl/cim_reassembly.sv line 894, which sets the status of an abort transfer. The RTL widens `abort_timeout` to four entries with zeros (line 881), but the reference drops that pad and reads the 3-bit `abort_timeout` with the 2-bit `abort_lane`, which leaves index 3 open. `abort_lane` comes from the priority encoder at lines 886 to 889, which gives only 0 to LANES-1, so index 3 never occurs. At 2 and 4 lanes the index fits the array, and the reference has no such read. The other padded read, `ready_by_lane[lane_out.lane]` at line 882, keeps its pad in the reference.
+
+Check with strict unknowns
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We checked both arguments with the job in its strict setting, in which the netlist must agree whatever value an x of the reference takes. The netlist is the synthesized one, without scan chains, against the reference of the same RTL, and the job is otherwise that of the flow.
+
+=============================================================  ======================  =========  ======
+RTL                                                            Setting                 Result     Time
+=============================================================  ======================  =========  ======
+commit ed1a874, 2 lanes                                        strict                  proved     23 s
+commit ed1a874, 3 lanes                                        strict                  proved     26 s
+copy with `s_axis_tready` x while `reset_hold` is set          strict                  no proof   382 s
+the same copy                                                  any value for an x      proved     26 s
+=============================================================  ======================  =========  ======
+
+The last two rows show that the lenient setting passes an x that the pins can reach, while the strict one ends without a proof (exit 2), which counts as a failure. The placed netlist has not been checked in the strict setting, and the flow's job still uses the lenient one.

@@ -20,10 +20,10 @@ OWN_NETLIST := $(OWN_BUILD)/netlist/$(TOP).v
 IR_LOADS := hashing shift mbist
 
 .PHONY: own-checks own-bad own-scan own-xcheck own-xcheck-rtl own-xcheck-netlist own-targets own-ir \
-  $(addprefix own-ir-,$(IR_LOADS)) own-scan-bad own-xcheck-bad own-targets-bad own-ir-bad
+  $(addprefix own-ir-,$(IR_LOADS)) own-exit own-scan-bad own-xcheck-bad own-targets-bad own-ir-bad own-exit-bad
 
-own-checks: own-scan own-xcheck own-targets own-ir
-own-bad: own-scan-bad own-xcheck-bad own-targets-bad own-ir-bad
+own-checks: own-scan own-xcheck own-targets own-ir own-exit
+own-bad: own-scan-bad own-xcheck-bad own-targets-bad own-ir-bad own-exit-bad
 
 # SCAN SHIFT
 $(OWN_NETLIST): $(OWN_DB) scripts/scan_shift.tcl
@@ -45,6 +45,25 @@ own-scan-bad: $(OWN_NETLIST)
 	grep -q 'FAIL mask 0000 chain 5:' $(OWN_BUILD)/scan_bad/check.log
 	grep -q 'FAIL mask 5555 chain 5:' $(OWN_BUILD)/scan_bad/check.log
 	test "$$(grep -c 'FAIL mask' $(OWN_BUILD)/scan_bad/check.log)" -eq 2
+
+# EXIT FROM TEST MODE
+OWN_EXIT_SEEDS ?= 8
+
+own-exit: $(OWN_NETLIST)
+	python3 scripts/scan_exit.py --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) --out $(OWN_BUILD)/exit \
+	  --seeds $(OWN_EXIT_SEEDS) --timeout $(OWN_TIMEOUT) --simulate "$(call OWN_SIMULATE,scan_exit_tb)"
+
+# The stretch counter reads zero, so the exit reset ends with the test hold
+# and s_axis_tready rises eight cycles early.
+own-exit-bad: $(OWN_NETLIST)
+	mkdir -p $(OWN_BUILD)/exit_bad
+	awk -f tests/cases/exit_stretch_cut.awk $(OWN_NETLIST) > $(OWN_BUILD)/exit_bad/$(TOP).v
+	! python3 scripts/scan_exit.py --netlist $(OWN_BUILD)/exit_bad/$(TOP).v --chains $(OWN_CHAINS) \
+	  --out $(OWN_BUILD)/exit_bad --seeds 1 --timeout $(OWN_TIMEOUT) --simulate "$(call OWN_SIMULATE,scan_exit_tb)" \
+	  > $(OWN_BUILD)/exit_bad/check.log 2>&1
+	grep -q '^scan_exit: FAIL seed 1: s_axis_tready rose 2[0-9][0-9] cycles after the TAP update' \
+	  $(OWN_BUILD)/exit_bad/check.log
+	grep -q '^EXIT FAIL' $(OWN_BUILD)/exit_bad/check.log
 
 # UNKNOWNS AFTER RESET
 own-xcheck: own-xcheck-rtl own-xcheck-netlist
