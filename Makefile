@@ -11,7 +11,7 @@ UNIT_BENCHES := hash test model reassembly lane table
 SIGNOFF_BUILD := build/signoff
 
 .PHONY: all ci test bench function mutants coverage unit unit-bad flow-ci layout signoff \
-  signoff-run own-final handoff clean
+  signoff-run own-final check-floorplan-final handoff clean
 
 .DEFAULT_GOAL := all
 all: layout
@@ -62,8 +62,14 @@ signoff-run: $(FLOORPLAN)
 	  { echo "signoff/$(TOP).power.toml is stale: copy $(FLOW_BUILD)/power.toml over it"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD)/$(TOP)
 
-own-final:
+own-final: check-floorplan-final
 	$(MAKE) own-checks OWN_STAGE=final
+
+# The floorplan check on the final layout adds its wires to the layer check
+# and the chains as routed, with the repair's buffers and inverters.
+check-floorplan-final: $(FINAL_GDS)
+	FLOORPLAN_DEF=$(FLOW_BUILD)/2_floorplan.def PLACED_DEF=$(FINAL_DEF) PIN_TABLE=$(PIN_TABLE) \
+	  CHAINS=$(FLOW_BUILD)/scan_chains.tsv $(FLOORPLAN_CHECK)
 
 # HAND-OFF VIEWS
 # handoff brings the layout up to date, then writes and checks the views.
