@@ -3,6 +3,7 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 source $flow_dir/checks.tcl
+source $flow_dir/scan.tcl
 set results $::env(RESULTS)
 set handoff $::env(HANDOFF)
 set view $::env(VIEW)
@@ -40,9 +41,9 @@ proc rect_lines {layer_name rects indent} {
 }
 
 # The tool's abstract puts the whole grid into the supply ports and
-# obstructs every layer and implant. We keep the supply pins on the M9
-# straps, where the bumps land, the whole-block obstructions up to M7, and
-# the M8 straps as drawn.
+# obstructs every layer and implant. We keep the supply pins on the M8 and
+# M9 straps, where the top's grid and bumps land, and the whole-block
+# obstructions of the signal layers up to M7.
 proc trim_abstract {raw_file lef_file} {
   set stream [open $raw_file]
   set lines [split [read $stream] \n]
@@ -72,9 +73,13 @@ proc trim_abstract {raw_file lef_file} {
         continue
       }
       {^  END (VDD|VSS)$} {
-        set straps [strap_rects $net M9]
-        if {![llength $straps]} { error "views: $net has no strap on M9" }
-        lappend kept "    PORT" {*}[rect_lines M9 $straps "      "] "    END"
+        lappend kept "    PORT"
+        foreach strap_layer {M8 M9} {
+          set straps [strap_rects $net $strap_layer]
+          if {![llength $straps]} { error "views: $net has no strap on $strap_layer" }
+          lappend kept {*}[rect_lines $strap_layer $straps "      "]
+        }
+        lappend kept "    END"
         set section macro
         incr rewritten
       }
@@ -88,7 +93,6 @@ proc trim_abstract {raw_file lef_file} {
       }
       {^  END$} {
         if {$section eq "obstruction"} {
-          lappend kept {*}[rect_lines M8 [concat [strap_rects VDD M8] [strap_rects VSS M8]] "    "]
           set section macro
           incr rewritten
         }
@@ -116,35 +120,174 @@ proc trim_abstract {raw_file lef_file} {
   close $stream
 }
 
-# Copies the chain order of the placement, with the library cell of each
-# flop and latch as the final database has it, since timing repair may have
-# resized them since.
-proc copy_chains {from to} {
-  set block [ord::get_db_block]
-  set in [open $from]
-  set out [open $to w]
-  set missing 0
-  set resized 0
-  while {[gets $in line] >= 0} {
-    set fields [split $line \t]
-    if {[string match #* $line] || [lindex $fields 2] eq "output"} {
-      puts $out $line
-      continue
-    }
-    set inst [$block findInst [lindex $fields 4]]
-    if {$inst eq "NULL"} {
-      puts "FLOW-FAIL chain [lindex $fields 0] has no instance [lindex $fields 4]"
-      incr missing
-      continue
-    }
-    set cell [[$inst getMaster] getName]
-    if {$cell ne [lindex $fields 3]} { incr resized }
-    puts $out [join [lreplace $fields 3 3 $cell] \t]
+# CHAIN ORDER
+# The chains are traced in the final database from each scan_in port to
+# its scan_out port, since repair has put buffers into the chains and may
+# have resized their flops since placement.
+proc plain_name {object} { string map {\\ {}} [$object getName] }
+
+proc clock_edge {master} {
+  switch -glob $master {
+    SDFH* { return rise }
+    SDFL* { return fall }
+    DLL* { return low }
+    DHL* { return high }
   }
-  close $in
-  close $out
-  puts "views: chain order copied, $resized cells resized since placement"
-  return $missing
+  error "views: no clock edge known for $master"
+}
+
+# Chain pins that a net reaches through buffers and inverters, each as
+# {iterm inversions}: the scan input of a scan flop, the data input of a
+# lockup latch or the chain input of a bypass mux.
+proc chain_sinks {net} {
+  set found {}
+  set queue [list [list $net 0]]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item net inversions
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {([string match SDF* $master] && $pin eq "SI") ||
+          ([string match scan_lockup_* [$inst getName]] && $pin eq "D") ||
+          ([string match *chain_mux [$inst getName]] && $pin eq "B2")} {
+        lappend found [list $iterm $inversions]
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        set step [regexp {INV} $master]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [list [$output getNet] [expr {$inversions + $step}]]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Output port that a net reaches through buffers, or "".
+proc chain_port {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { return [$bterm getName] }
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isInputSignal] && [string match BUF* $master]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal]} { set next [$output getNet] }
+        }
+      }
+    }
+    if {$next eq "NULL"} break
+    set net $next
+  }
+  return ""
+}
+
+# Returns {faults lines summary} for one chain.
+proc trace_chain {chain} {
+  set block [ord::get_db_block]
+  set scan_in "scan_in\[$chain\]"
+  set bterm [$block findBTerm $scan_in]
+  if {$bterm eq "NULL"} { return [list 1 {} {}] }
+  set net [$bterm getNet]
+  set inverted 0
+  set index 0
+  set flops 0
+  set lockups 0
+  set lines {}
+  while 1 {
+    set sinks [chain_sinks $net]
+    if {[llength $sinks] != 1} {
+      puts "FLOW-FAIL chain $chain: [llength $sinks] chain pins follow element $index, not one"
+      return [list 1 $lines {}]
+    }
+    lassign [lindex $sinks 0] iterm inversions
+    set inverted [expr {($inverted + $inversions) % 2}]
+    set inst [$iterm getInst]
+    if {[string match *chain_mux [$inst getName]]} break
+    set master [[$inst getMaster] getName]
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {[string match SDF* $master]} {
+      set kind flop
+      set output QN
+      incr flops
+    } else {
+      set kind lockup
+      set output Q
+      incr lockups
+    }
+    lappend lines [join [list $chain $index $kind $master [plain_name $inst] $inverted \
+      [plain_name $clock_net] [string map {\\ {}} [scan_clock_branch $clock_net]] [clock_edge $master]] \t]
+    if {$output eq "QN"} { set inverted [expr {!$inverted}] }
+    set net [[$inst findITerm $output] getNet]
+    incr index
+  }
+
+  set scan_out [chain_port [[$inst findITerm Y] getNet]]
+  if {$scan_out ne "scan_out\[$chain\]"} {
+    puts "FLOW-FAIL chain $chain ends at port '$scan_out', not scan_out\[$chain\]"
+    return [list 1 $lines {}]
+  }
+  lappend lines [join [list $chain $index output - $scan_out $inverted - - -] \t]
+  return [list 0 $lines [join [list chain $chain $scan_in $scan_out $flops $lockups $inverted] \t]]
+}
+
+# Element lines of a chain order file, by chain, as {kind instance inverted}.
+proc chain_elements {lines} {
+  set chains [dict create]
+  foreach line $lines {
+    set fields [split $line \t]
+    if {[string match #* $line] || ![string is integer -strict [lindex $fields 0]]} continue
+    dict lappend chains [lindex $fields 0] [list [lindex $fields 2] [lindex $fields 4] [lindex $fields 5]]
+  }
+  return $chains
+}
+
+proc write_chains {placed_file out_file source} {
+  set faults 0
+  set summaries {}
+  set elements {}
+  for {set chain 0} {$chain < $::scan_chain_count} {incr chain} {
+    lassign [trace_chain $chain] failed lines summary
+    incr faults $failed
+    lappend summaries $summary
+    lappend elements {*}$lines
+  }
+
+  # Against the placement's order
+  set stream [open $placed_file]
+  set placed [chain_elements [split [read $stream] \n]]
+  close $stream
+  set traced [chain_elements $elements]
+  for {set chain 0} {$chain < $::scan_chain_count} {incr chain} {
+    set before [expr {[dict exists $placed $chain] ? [dict get $placed $chain] : {}}]
+    set after [expr {[dict exists $traced $chain] ? [dict get $traced $chain] : {}}]
+    if {$before eq $after} continue
+    for {set index 0} {[lindex $before $index] eq [lindex $after $index]} {incr index} {}
+    puts "FLOW-FAIL chain $chain differs from the placement's order at element $index:\
+      [lindex $before $index] there, [lindex $after $index] here"
+    incr faults
+  }
+
+  set stream [open $out_file w]
+  puts $stream "# Scan chains of $::top_module, traced in $source by flow/views.tcl"
+  puts $stream "# chain\tscan_in\tscan_out\tlength\tlockups\tinverted"
+  puts $stream [join $summaries \n]
+  puts $stream "# chain\tindex\tkind\tcell\tinstance\tinverted\tclock_net\tclock_branch\tclock_edge"
+  puts $stream [join $elements \n]
+  close $stream
+  set flops [llength [lsearch -all -regexp $elements {\tflop\t}]]
+  set lockups [llength [lsearch -all -regexp $elements {\tlockup\t}]]
+  puts "views: $::scan_chain_count chains traced, $flops flops and $lockups lockup latches"
+  return $faults
 }
 
 # ABSTRACT, NETLIST AND CHAIN ORDER
@@ -164,7 +307,8 @@ if {$view eq "abstract"} {
   }
   write_verilog -remove_cells $physical $handoff/$top_module.v
 
-  flow_stop_on [copy_chains $results/scan_chains.tsv $handoff/$top_module.scan_chains.tsv] "views abstract"
+  set chain_file $handoff/$top_module.scan_chains.tsv
+  flow_stop_on [write_chains $results/scan_chains.tsv $chain_file $results/6_final.odb] "views abstract"
   exit 0
 }
 
@@ -191,6 +335,55 @@ set ::clock_tree_built 1
 flow_stop_on [read_sdc_strict $::env(VIEW_SDC)] "views constraints"
 
 # TIMING MODEL
-write_timing_model -library_name ${top_module}_$view -cell_name $top_module \
-  $handoff/lib/${top_module}_$view.lib
+# The tool drops exceptions with -to or -through, and so times scan_out,
+# which this mode leaves untimed. The arcs of every port that the block
+# does not time here are taken out of the model.
+proc untimed_ports {} {
+  set untimed {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {[llength [get_clocks -quiet $name]]} continue
+    if {[get_property $port direction] eq "input"} {
+      set path_end [find_timing_paths -from $port]
+    } else {
+      set path_end [find_timing_paths -to $port]
+    }
+    if {$path_end eq "" || [$path_end is_unconstrained]} { lappend untimed $name }
+  }
+  return $untimed
+}
+
+proc drop_arcs {file ports} {
+  set stream [open $file]
+  set lines [split [read $stream] \n]
+  close $stream
+  set kept {}
+  set pin ""
+  set skip 0
+  set dropped 0
+  foreach line $lines {
+    regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{} $line -> pin
+    if {!$skip && $pin in $ports && [regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
+      set skip 1
+      set depth 0
+      incr dropped
+    }
+    if {$skip} {
+      incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+      if {$depth <= 0} { set skip 0 }
+      continue
+    }
+    lappend kept $line
+  }
+  set stream [open $file w]
+  puts -nonewline $stream [join $kept \n]
+  close $stream
+  return $dropped
+}
+
+set lib_file $handoff/lib/${top_module}_$view.lib
+write_timing_model -library_name ${top_module}_$view -cell_name $top_module $lib_file
+set untimed [untimed_ports]
+set dropped [drop_arcs $lib_file $untimed]
+puts "views: $dropped arcs left out of the model at [llength $untimed] untimed ports: [join [lsort -dictionary $untimed] { }]"
 puts [format "views: %s written in %d s" $view [expr {[clock seconds] - $started}]]
