@@ -1,36 +1,65 @@
 Doorframe-CIM static IR drop
 ============================
 
-The block takes its supply from a bump array on a 50 um pitch, with VDD and VSS in a checkerboard. Each bump feeds every M9 strap of its own net that runs under its 16 um pad, at four points 4 um apart along each strap, as the floorplan writes them into its bump table. Those points are the only sources of the analysis. We solve each rail (VDD and VSS) with the power grid analysis of OpenROAD (`analyze_power_grid`) for three loads, each at 1.25 times its power.
+The block takes its supply from a bump array above it. Each bump feeds the M9 straps of its own net that run under its pad, and those feed points are the only sources of the analysis. We solve each rail (VDD and VSS) with the power grid analysis of OpenROAD (`analyze_power_grid`) for three loads, each at 1.25 times its power, on the routed database with its extracted parasitics.
 
 We analyse at SS, 0.63 V. It is the lowest supply among the signed-off corners, and the macro power is fixed in milliwatts, so the macros' drop as a share of the supply is largest there. The limit is 3% of 0.63 V, which is 18.9 mV on each rail.
+
+Bump sources
+------------
+
+The floorplan writes the bump table (`bumps.csv` in the build folder), and the analysis reads it as it stands. There are 24 bumps on a 50 um pitch, 6 columns (x from 33.7 to 283.7 um) by 4 rows (y from 16.8 to 166.8 um), with VDD and VSS in a checkerboard, 12 of each. Every bump has a 16 um pad. Under each pad run two M9 straps of the bump's net, 8.33 um apart, and the bump feeds each of them at four points 4 um apart. That gives 8 feed points a bump and 96 a rail, each a source at the full supply (VDD) or at 0 V (VSS).
 
 Results
 -------
 
-Routed database (`6_final`) of `cim_matcher` with two lanes, 121,563 standard cells, 23,468 registers and 11 macros, on the floorplan of the flow (core 308.8 x 175.0 um) under 6 x 3 bumps, with the extracted parasitics of the flow. Power is the total at 1.25 times the load, macros included. Run: `make own-ir OWN_STAGE=final` on the layout of commit 502bec7 (flow settings as committed there).
+Routed database (`6_final`) of `cim_matcher` with two lanes: 120,363 standard cells, 23,470 registers and 11 macros on a die of 317.4 x 183.6 um, with the flow's extracted SPEF. Power is the total at 1.25 times the load, macros included. The drop is the largest difference from the source voltage at any cell supply pin. Figures of the hashing and MBIST loads rest on the macros' estimated power and are estimates.
 
-=========  ==========  ===========  ===========  ======
-Load       Power (mW)  VDD drop     VSS drop     Result
-=========  ==========  ===========  ===========  ======
-hashing    110.7       10.2 mV      10.3 mV      pass
-                       (1.61%)      (1.64%)
-shift      19.5        2.2 mV       2.0 mV       pass
-                       (0.34%)      (0.32%)
-mbist      70.3        7.3 mV       7.4 mV       pass
-                       (1.15%)      (1.17%)
-=========  ==========  ===========  ===========  ======
+=========  ==========  ================  ================  ======  ============
+Load       Power (mW)  VDD drop          VSS drop          Result  Macro power
+=========  ==========  ================  ================  ======  ============
+hashing    111.1       9.35 mV (1.48%)   10.93 mV (1.73%)  pass    estimate
+shift      19.5        2.05 mV (0.32%)   2.06 mV (0.33%)   pass    kit leakage
+mbist      71.0        7.07 mV (1.12%)   6.72 mV (1.07%)   pass    estimate
+=========  ==========  ================  ================  ======  ============
 
-The heaviest load is hashing, at 1.64% on VSS against 3%. A load takes 4 to 6 seconds in the layout tool at 4 threads.
+The worst pin of each rail, with its distance to the nearest feed point of the rail:
 
-While the floorplan was 1.5 times as wide as deep (core 280.7 x 192.2 um), the clock tree put 15 leaf buffers within 12 x 6 um above lane ring 1, at the east end of rows that stop at the halo of bank 4, and hashing and MBIST read 4.4% and 4.2% there. The floorplan of the flow does not have that spot. runs/r03_power_grid.rst has the grid's history.
+=========  ====  ============  =========================  ==========================================================================
+Load       Rail  Place (um)    Pin of                     Where
+=========  ====  ============  =========================  ==========================================================================
+hashing    VDD   7.2, 172.0    `clkbuf_leaf_232_clk`      north-west corner, a leaf buffer of 64 reassembly registers, 53 um
+hashing    VSS   289.2, 176.0  `clkbuf_leaf_55__024649_`  north-east corner, a leaf buffer of lane 1's gated clock (SHA-256 and SHA-1), 49 um
+shift      VDD   7.2, 172.0    `clkbuf_leaf_232_clk`      as for hashing
+shift      VSS   299.5, 163.6  `clkbuf_leaf_70__024649_`  north-east corner, a leaf buffer of lane 1 (walker and reader), 42 um
+mbist      VDD   126.8, 178.5  `macro_clock_1111432`      north edge, the clock buffer of the context SRAM, 41 um
+mbist      VSS   46.9, 88.0    `macro_clock_211423`       top edge of bank 1, the clock buffer of its SRAM, 17 um
+=========  ====  ============  =========================  ==========================================================================
+
+The heaviest load is hashing, at 1.73% on VSS against 3%. Its drop is highest in the two northern corners, which lie outside the bump array (the top bump row is at y = 166.8 um and the outer columns at x = 33.7 and 283.7 um), and above lane 1, where the hashes switch most. The mean drop over all pins is 4.1 mV on VDD and 4.2 mV on VSS. Every worst pin is that of a clock buffer (BUFx16f at the leaves, BUFx12f at the macros), which switches in every cycle. In the MBIST load the registers are still and the clock tree is most of the logic's power, so the worst pins are the macros' clock buffers.
+
+.. image:: images/ir_hashing.png
+   :width: 636
+
+The picture shows the hashing load, VDD above VSS, with the die's north edge at the top of each panel. The colour gives the worst drop among the pins in each square micron, on one scale from no drop (dark blue) to 10.93 mV (red), as the bar below shows. Grey squares hold no cell: the ten macros of the south row with their halos, and the context SRAM at the north edge. The black dots are the feed points of the rail, and the white ring marks its worst pin.
+
+Commands: `make own-ir OWN_STAGE=final` runs the three loads (about 8 seconds each at 4 threads on the routed database). The picture is drawn from the pin voltages of the hashing load with::
+
+  python3 scripts/ir_map.py build/own/final/ir/hashing --bumps build/cim_matcher/bumps.csv \
+    --image doc/images/ir_hashing.png
+
+It prints the worst pin of each rail and its distance to the nearest feed point for any load, and writes the picture only when given --image.
+
+While the floorplan was 1.5 times as wide as deep (core 280.7 x 192.2 um), the clock tree put 15 leaf buffers within 12 x 6 um above lane ring 1, at the east end of rows that stop at the halo of bank 4, and hashing and MBIST read 4.4% and 4.2% there on the placed database. The floorplan of the flow does not have that spot. runs/r03_power_grid.rst has the grid's history.
 
 Loads
 -----
 
-- Hashing: both lanes hash without a break, every bank is read in every cycle, and a beat arrives on the input stream in every cycle. Clocks run at 850 MHz with every clock gate open, and every macro draws its estimate.
-- Scan shift: clocks at the 100 MHz shift rate with the clock gates open, and every register output and `scan_in` toggling in every cycle. The functional reset holds the macro enables low, so the macros draw only their leakage from the kit's Liberty.
+- Hashing: both lanes hash without a break, every bank is read in every cycle, and a beat arrives on the input stream in every cycle. Clocks run at 850 MHz with every clock gate open, and every macro draws its estimate. The activity of each group of registers is stated below.
+- Scan shift: clocks at the 100 MHz shift rate with the clock gates open, and every register output and `scan_in` toggling in every cycle, which is the most that shifting can do. The functional reset holds the macro enables low, so the macros draw only their leakage from the kit's Liberty (1.8 mW at 1.25).
 - MBIST: clocks at 850 MHz. The March C- controller and the eleven collars toggle at 0.5 per cycle, and every macro draws its estimate, since the controller sends each operation to all collars at once. All other registers are held in reset and stay still, while the clock still reaches them, because reset holds the lane clock gates open.
+
+In none of the loads is the activity taken from a simulation. Each is stated from what the block can do at most in that mode.
 
 Activity of the hashing load
 ----------------------------
@@ -46,7 +75,7 @@ Banks and crossbar                                4,032      0.5       Each bank
 Lane lookup and DER walker                        3,134      0.25      At most one key or one byte a cycle. Counters, the stack of end positions and queued keys change more slowly.
 Ingress and reassembly, context cache included    4,156      0.25      At most one beat a cycle. Flow and tracker state changes once per beat or less.
 Staging, block reader, lane report, report queue  7,317      0.1       Storage written once per byte, per ring word, per block or per certificate. A lane takes 64 bytes every 80 cycles, and the reader loads its 512-bit prefetch register 64 bits at a time in 8 of those cycles.
-Configuration, TAP, MBIST and reset               585        0         Still while hashing.
+Configuration, TAP, MBIST and reset               586        0         Still while hashing.
 Others                                            87         0.25      Scan bypass and synchronizers.
 ================================================  =========  ========  =============================================================
 
@@ -59,9 +88,9 @@ The margin of 1.25 is applied as a clock period shortened by that factor, which 
 
 Every clock gate is held open (enable duty 1) in all three loads. Left to the timer, a gated clock follows its enable's probability, which gave the lanes' clocks 56% of the cycles.
 
-The timer adds up the activities at a gate's inputs, which in the adder and XOR trees of the hashes reached 20 transitions per cycle. A net switches at most once a cycle when glitches are not counted, as in sign-off's power check, so every combinational output above that is held to one transition per cycle. On the first floorplan that held 7,813 nets in the hashing load, 46,582 in shift and 2 in MBIST. The clock network is left alone.
+The timer adds up the activities at a gate's inputs, which in the adder and XOR trees of the hashes reached 20 transitions per cycle. A net switches at most once a cycle when glitches are not counted, as in sign-off's power check, so every combinational output above that is held to one transition per cycle. On the routed database that held 7,720 nets in the hashing load, 46,163 in shift and none in MBIST. The clock network is left alone.
 
-After the tree is built the clocks are propagated. Before it, each clock port drives all its clock pins through one net, and the slew of about 25 ns on that net lies far outside the flops' power tables, which the timer then extrapolates. With the clocks propagated there, a placed database read 279 mW for the hashing load under the earlier uniform activity, 214 mW of it in the flops. The analysis keeps such a clock ideal, with the 45 ps slew that the tree is built for, and says so in its log. The clock tree, its wires and the hold buffers are then missing from the placed figures, which read 3 to 21 mW less than after the tree. The grid is sized on the figures after the tree.
+The clocks are propagated through the routed tree. On a database from before the tree, a clock port drives all its clock pins through one net whose slew of about 25 ns lies far outside the flops' power tables. The analysis then keeps that clock ideal, with the 45 ps slew that the tree is built for, and says so in its log.
 
 Macro power
 -----------
@@ -76,12 +105,11 @@ Macro               Estimate (mW)       At 1.25 (mW)
 `fakeram7_64x28`    0.6                 0.75
 ==================  ==================  ==========================
 
-The eleven macros draw 35.3 mW at 1.25 in the hashing and MBIST loads.
+The eleven macros draw 35.25 mW at 1.25 in the hashing and MBIST loads, which is 32% and 50% of those loads.
 
 Estimates
 ---------
 
-- The macro powers are estimates, not figures of a characterized memory, and the SRAM models have a typical corner only.
+- The macro powers are estimates, not figures of a characterized memory, and the SRAM models have a typical corner only. The hashing and MBIST figures rest on them.
 - The activities are stated, not taken from a simulation of the workload.
 - A flop's clock pin draws 0.86 fJ per cycle in the analysis, about the sum of the kit's VDD and VSS power tables (0.48 fJ each), so internal power is probably counted twice. We leave it, since it errs high.
-- Wire loads are estimated from the placement. The routed database with its extracted parasitics must be run again.
