@@ -93,6 +93,13 @@ repair_design -slew_margin 15 -case_ports
 repair_timing -hold -hold_margin $hold_margin
 puts "grt: [channel_buffers] buffers joined the macro channels"
 detailed_placement
+# A buffer that joins a channel moves to the middle of its loads, up to
+# 100 um from its driver, and in run r06 that left 14 driver nets over the
+# slew limit at SS. They are repaired once more where they now lie, and the
+# buffers of this last repair stay near their drivers.
+estimate_parasitics -global_routing
+repair_design -slew_margin 15
+detailed_placement
 tee -variable routed [list global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $results/reports/congestion_final.rpt]
 set overflow [route_overflow $routed $results/reports/overflow.txt]
