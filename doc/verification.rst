@@ -300,10 +300,16 @@ Target           Input                                 Passes when
                  chain order file                      four bypass masks
 `own-xcheck`     RTL, synthesized netlist              `s_axis_tready`, `m_axis_tvalid`, `m_axis_tlast` and `tdo` are never
                                                        unknown after reset, and initialization ends
-`own-targets`    database                              SLVT cells are at most 32% of the standard cells, and on the routed
-                                                       database the port register skew of each clock is within 5% of its period
+`own-targets`    database, floorplan DEF               SLVT cells are at most 32% of the standard cells, the starting
+                                                       utilization is within a point of 54%, and on the routed database the
+                                                       port register skew of each clock is within 5% of its period
 `own-ir`         database, bump table                  the worst drop of each rail is within 3% of 0.63 V for each load
+`own-exit`       netlist written from the database,    after random scan data, one capture and the exit from test mode, no
+                 chain order file                      beat leaves early, ready waits for the exit reset and initialization,
+                                                       and a certificate workload gives every expected report (8 seeds)
 ===============  ====================================  ==========================================================================
+
+`make signoff` runs them on the final layout, after the floorplan check (`check-floorplan-final`), which there adds the routed wires to its layer check and follows each scan link through the repair's buffers and inverter pairs.
 
 Scan shift
 ~~~~~~~~~~
@@ -352,7 +358,7 @@ scripts/scan_exit.py runs the bench with seeds 1 to 8 (`OWN_EXIT_SEEDS`), each w
 
   scan_exit: FAIL seed 1: s_axis_tready rose 263 cycles after the TAP update, before the 8-cycle exit reset and the 256-row initialization (264)
 
-On the routed block with the handshake gating, seeds 2, 4 and 8 fail and the other five pass. In each failing seed `m_axis_tvalid` is high for one cycle right after the synchronized hold falls, and the sink takes that beat as the first of a record. `u_reset.reset_stage` and the report queue's local reset `u_report.reset_q` are scan flops, so after the capture they can hold 0, and the report logic then runs for two cycles on scan data. The hold falls after the second edge, one cycle before `reset_q` clears the valid register. A netlist routed before the gating fails every seed in test mode, with `m_axis_tvalid` high or unknown in 1,253 to 1,800 cycles of test mode, in which the sink took 224 to 498 records.
+On the routed block with the handshake gating, seeds 2, 4 and 8 fail and the other five pass. In each failing seed `m_axis_tvalid` is high for one cycle right after the synchronized hold falls, and the sink takes that beat as the first of a record. `u_reset.reset_stage` and the report queue's local reset `u_report.reset_q` are scan flops, so after the capture they can hold 0, and the report logic then runs for two cycles on scan data. The hold falls after the second edge, one cycle before `reset_q` clears the valid register. The gate now follows the unscanned reset source, which stays active through the exit stretch (RTL freeze, section Changes after the freeze), and on the routed block of commit 5195388 all 8 seeds pass: `s_axis_tready` rises 271 cycles after the update, nothing leaves in test mode, 32,832 chain bits and 152 reports were checked. A netlist routed before the gating fails every seed in test mode, with `m_axis_tvalid` high or unknown in 1,253 to 1,800 cycles of test mode, in which the sink took 224 to 498 records.
 
 Bad inputs
 ~~~~~~~~~~
@@ -364,8 +370,10 @@ Target              Bad input (tests/cases)                                     
                     the order file and flips its inversion                         other chain fails
 `own-xcheck-bad`    `xcheck_unreset.v`, a stand-in netlist whose                   `m_axis_tvalid` is unknown after reset
                     `m_axis_tvalid` register has no reset
-`own-targets-bad`   `targets_slvt.def`, five cells of which three are SLVT         SLVT share of 60%
+`own-targets-bad`   `targets_slvt.def`, five cells of which three are SLVT         SLVT share of 60%, starting utilization of 4%
 `own-ir-bad`        `ir_bumps_unparsed.csv`, a bump table with an unknown net      unparsed bump line
+`own-exit-bad`      `exit_stretch_cut.awk` ties the exit stretch counter's         `s_axis_tready` rises before the exit reset and
+                    outputs so that it reads zero                                  initialization are over
 ==================  =============================================================  ==================================================
 
 Results on the placed design
@@ -389,7 +397,7 @@ IR drop                                fails for hashing and MBIST (IR note)
 Unknowns in the equivalence reference
 -------------------------------------
 
-The equivalence check proves the placed netlist against a reference written from the RTL. That reference lists two kinds of open value, x constants and a read past the end of an array, and while either is listed the job lets an x of the reference take any value. Neither can be reached from the pins, so the frozen RTL stays as it is. The RTL itself assigns no x. No literal in rtl/ has an x bit, a lint run of synthesis that refuses such literals passes, and Verilator's lint with `-Wall` gives no width or range warning on rtl/.
+The equivalence check proves the placed netlist against a reference written from the RTL. That reference lists two kinds of open value, x constants and a read past the end of an array. Neither can be reached from the pins, so the frozen RTL stays as it is, and the job runs in the strict setting, in which the netlist must agree whatever value an x of the reference takes. The placed netlist of commit 5653bae passes it (`make equiv`, 18 s). Earlier runs let an x of the reference take any value. The RTL itself assigns no x. No literal in rtl/ has an x bit, a lint run of synthesis that refuses such literals passes, and Verilator's lint with `-Wall` gives no width or range warning on rtl/.
 
 x constants
 ~~~~~~~~~~~
@@ -431,4 +439,4 @@ copy with `s_axis_tready` x while `reset_hold` is set          strict           
 the same copy                                                  any value for an x      proved     26 s
 =============================================================  ======================  =========  ======
 
-The last two rows show that the lenient setting passes an x that the pins can reach, while the strict one ends without a proof (exit 2), which counts as a failure. The placed netlist has not been checked in the strict setting, and the flow's job still uses the lenient one.
+The last two rows show that the lenient setting passes an x that the pins can reach, while the strict one ends without a proof (exit 2), which counts as a failure. The flow's job now uses the strict setting on the placed netlist, with scan chains, as given above.
