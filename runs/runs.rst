@@ -11,6 +11,7 @@ r02    2026-12-22  placement     +24.0    0         n/a       n/a         n/a   
 r03    2026-12-23  clock tree    n/a      n/a       n/a       n/a         n/a    n/a       M8/M9 at 2 um, six pairs a bump pitch, load model corrected
 r04    2026-12-23  global route  +29.6    0         +17.9     0           n/a    16,185    channel regions, crossbar band at 25%, aspect 1.8
 r05    2026-12-23  GDS           +34.5    0         +19.0     0           0      n/a       first whole sign-off run
+r06    2026-12-23  GDS           +43.0    0         +18.2     0           0      n/a       handshakes gated in test, repair after the channel join
 =====  ==========  ============  =======  ========  ========  ==========  =====  ========  ============================================================
 
 The WNS and hold of r05 are the flow's own at the final stage. Sign-off's own timing on that layout reads +43.3 ps of setup at SS and +8.9 ps of hold (shift mode at FF), and no mode or corner has negative slack. Its sign-off verdict was FAIL (gatesim, electrical, record), with every slack item passing; the r05 record has the classes and the timing figures. r04b is the routed run at aspect 1.5 whose slew finding led to the margin at global route.
