@@ -121,8 +121,8 @@ Second review
    * - R2-4
      - Leaving scan test initialized the memories but left scan data in the flops (outstanding lookup counts, valid trackers, queued reports). The test-mode edge detector, being scanned, could miss the fall.
      - high
-     - Unscanned synchronizers in `cim_reset` hold the functional reset while test mode or BIST select is set and for eight cycles after both fall, then the memory initialization runs. The same rule covers leaving MBIST.
-     - bench `mbist`: test mode set and cleared through the TAP, then traffic. Scan shift simulation on the final netlist (not yet run).
+     - Unscanned synchronizers in `cim_reset` hold the functional reset while test mode or BIST select is set and for eight cycles after both fall, then the memory initialization runs. The same rule covers leaving MBIST. On the final netlist scan data also reached the stream handshakes, so they are forced low while the unscanned reset source is active (RTL freeze, section Changes after the freeze).
+     - bench `mbist`: test mode set and cleared through the TAP, then traffic, on the RTL and in sign-off's gate-level runs. `own-exit` on the final netlist: random data in all 16 chains, one capture, exit through the TAP, then a certificate workload, 8 seeds (run r06). `own-exit-bad` cuts the exit stretch.
    * - R2-5
      - The 4-bit chain index wrapped after 16 certificates, so a list of 18 gave two reports for index 0 and 1.
      - medium
