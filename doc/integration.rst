@@ -53,7 +53,7 @@ Pin                  Centre (um)
 Bumps and supply
 ----------------
 
-The block has one supply pair, VDD and VSS, which the macros share. We read the chip's bumps as one array on a 50 um pitch, centred on the die, with VDD and VSS in a checkerboard. On this die that is 6 columns by 4 rows, 12 VDD and 12 VSS bumps with 16 um pads, and each rail's nearest bumps are 70.7 um apart:
+The block has one supply pair, VDD and VSS, which the macros share. We read the chip's bumps as one array on a 50 um pitch, centred on the die, with VDD and VSS in a checkerboard. On this die that is 6 columns by 4 rows, 12 bumps of each net with 16 um pads, and the nearest bumps of a rail are 70.7 um apart:
 
 =============  ========  ========  =========  =========  =========  =========
 y (um)         x 33.706  x 83.706  x 133.706  x 183.706  x 233.706  x 283.706
@@ -64,9 +64,11 @@ y (um)         x 33.706  x 83.706  x 133.706  x 183.706  x 233.706  x 283.706
 16.800         VDD       VSS       VDD        VSS        VDD        VSS
 =============  ========  ========  =========  =========  =========  =========
 
-The M8 straps run east to west and the M9 straps north to south, both in VDD and VSS pairs of 2.0 um, six pairs to the bump pitch (8.333 um). A pair is centred on every bump row and column, so each pad lies over two M9 straps of its own net. The abstract's VDD and VSS pins are those M9 straps.
+The M8 straps run east to west and the M9 straps north to south. Both are 2 um wide and run in VDD and VSS pairs on an 8.33 um pitch, six pairs to the bump pitch. A pair is centred on every bump row and column, so two M9 straps of the bump's own net run under each 16 um pad. The abstract's VDD and VSS pins are the M8 and M9 straps.
 
-The floorplan writes the bump table (cim_matcher.bumps.csv in the views) with one line per feed point: net, bump centre, pad size, then the layer and position of the point. Each bump feeds both of its M9 straps at four points 4 um apart, which gives eight lines a bump and 192 in all. These points are the supply sources of every drop analysis of the block. Static drop is analysed at SS for three loads at 1.25 times their power, against 3% of the supply (18.9 mV). The results are in Doorframe-CIM static IR drop (section Results). They were measured on the routed layout of r05, whose core was 308.8 x 175.0 um. The drop of the frozen outline awaits RUN_PENDING.
+The floorplan writes the bump table (cim_matcher.bumps.csv in the views) with one line per feed point: net, bump centre, pad size, then the layer and position of the point. Each bump feeds both of its M9 straps at four points 4 um apart, which gives eight lines a bump and 192 in all. These points are the supply sources of every drop analysis of the block.
+
+Static drop is analysed at SS (0.63 V) for three loads at 1.25 times their power, against 3% of the supply (18.9 mV on each rail). On the routed database of the frozen outline the hashing load is the worst, with 10.93 mV (1.73%) on VSS and 9.35 mV (1.48%) on VDD. The other loads, the worst pins and a drop map are in Doorframe-CIM static IR drop (section Results).
 
 Clocks and resets
 -----------------
@@ -132,14 +134,14 @@ TT       0.70 V    25 C         clock slew
 FF       0.77 V    0 C          hold
 =======  ========  ===========  =================================
 
-- They were written from a copy of the functional constraints without `set_driving_cell`, which would otherwise be folded into every arc from an input. The top gives its own drivers.
-- They hold no on-chip variation. The top derates the block's arcs as it derates its own cells (5% early and late).
-- They hold the block's clock insertion delay as minimum and maximum clock tree paths from `clk` and `tck`, and the top's tree must allow for it.
 - The macros have a typical view only, and it serves in every corner.
-- The layout tool leaves out exceptions with -to or -through, so the models time `scan_out` from `clk` and `tck`, which the functional constraints leave untimed. The top should ignore those arcs.
-- The shift, capture and mbist modes have no model. The top times them with the netlist and the SPEF, or leaves them to the block's own sign-off.
-
-We saw the missing on-chip variation (a late derate of 1.5 left the models unchanged), the clock tree paths and the `scan_out` arcs on a trial database with an outline of 294.948 x 146.880 um. The models of the frozen outline have not been written yet.
+- The models were written from a copy of the functional constraints without `set_driving_cell`, which would otherwise be folded into every arc from an input. The top gives its own drivers.
+- The setup and hold arcs of the inputs hold the block's derates (5% on cells and nets, 10% on the macros). The delay arcs (clock to output and clock tree) hold none, so the top's cell derate applies to them as in flat timing. The top must not derate the check arcs a second time.
+- An output's tables are indexed by the total capacitance of its net. The model gives the pin the capacitance of the block's own wire to it (up to 3.5 fF), which the top's timer adds to the load.
+- The block's clock insertion delay is held as minimum and maximum clock tree paths from `clk` and `tck`, with a second pair for the `tck` registers behind an inversion. At SS the registers' clock arrives 190 to 265 ps after `clk` and 162 to 196 ps after `tck`, and the top's tree must allow for it. With an ideal clock at the top, the timer takes the insertion delay off the clock-to-output arcs.
+- The model writer leaves out exceptions with -to or -through. The views therefore drop the arcs of every port that the functional mode leaves untimed: `scan_in`, `scan_en`, `scan_out` and `s_axis_tlast`, which nothing reads.
+- `rst_n` and `trst_n` carry setup arcs derived as for synchronous inputs, while the block bounds them only with set_max_delay (1,176 ps and 10 ns, clock latency ignored). The top bounds them with its own constraints, and the view check does not compare these arcs.
+- The shift, capture and mbist modes have no model. The top times them with the netlist and SPEF, or leaves them to the block's own sign-off.
 
 Test access
 -----------
@@ -149,7 +151,7 @@ The test pins sit on the west edge, where the chip's test rail runs. Scan runs i
 Scan chains
 ~~~~~~~~~~~
 
-Every `clk` flop is a scan flop apart from the TAP, the synchronizers, the test reset stages in `cim_reset` and the per-chain bypass flops. The two functional reset stages are scanned so that capture can control the reset. A lockup latch (DLLx1), which adds no shift cycle, stands wherever a chain moves between clock-gate branches or clock domains. The chains of RUN_PENDING are:
+Every `clk` flop is a scan flop apart from the TAP, the synchronizers, the test reset stages in `cim_reset` and the per-chain bypass flops. The two functional reset stages are scanned so that capture can control the reset. A lockup latch (a DLL cell), which adds no shift cycle, stands wherever a chain moves between clock-gate branches or clock domains. The chains of RUN_PENDING are:
 
 .. Written by scripts/chain_table.py from scan_chains.tsv.
 
@@ -176,17 +178,35 @@ Chain  Flops  Lockup latches  First element (at scan_in)                        
 
 scripts/chain_table.py writes the table from the chain order file. The chains hold 23,304 scan flops and 2 lockup latches in all.
 
-The scan flops have only an inverted output, so the bit inverts at each flop and its polarity alternates along a chain. Lockup latches do not invert. The chain order file gives the polarity of every element, one line each, with tab-separated fields:
+The scan flops have only an inverted output, so the bit inverts at each flop and its polarity alternates along a chain. Lockup latches do not invert.
+
+The chain order file is traced in the final database from each `scan_in` port through buffers and inverters to its `scan_out` port. `make handoff-views` stops with an error unless the trace gives the same elements, in the same order and with the same polarity, as the chains stitched at placement. Lines that begin with # name the generator and the fields. The other lines are tab-separated and of two kinds. The line of a chain begins with the word chain, followed by these fields:
+
+============  ======================================================================
+Field         Contents
+============  ======================================================================
+chain         chain number, 0 to 15
+scan_in       input port of the chain
+scan_out      output port of the chain
+length        flops in the chain, which is the number of shift cycles
+lockups       lockup latches in the chain
+inverted      1 where the bit at `scan_out` is the complement of the bit shifted in
+============  ======================================================================
+
+A line for each element follows, in shift order:
 
 ============  ======================================================================
 Field         Contents
 ============  ======================================================================
 chain         chain number, 0 to 15
 index         position from `scan_in`, from 0
-kind          flop, lockup (a DLLx1 latch between clock branches) or output (the last line of the chain, at `scan_out`)
+kind          flop, lockup (a DLL latch between clock branches) or output (the last line of the chain, at `scan_out`)
 cell          library cell in the final netlist, or - for the output
 instance      flat instance name as in the netlist, or the `scan_out` bit
 inverted      1 where the bit at this element is the complement of the bit shifted in
+clock_net     clock-tree leaf net at the clock pin of the element
+clock_branch  port:clk, or gate: followed by the clock gate above the leaf
+clock_edge    rise for a scan flop, low for a lockup latch (open while its clock is low)
 ============  ======================================================================
 
 A pattern goes as follows:
@@ -224,25 +244,48 @@ Capture cycles come on top of the shift cycles. The March figure is counted from
 Hand-off views
 --------------
 
-`make handoff` builds the GDS and then writes the views from the final database into build/handoff/. The abstract, the netlist and the chain order come from one layout-tool session, and each timing corner from a session of its own, because with several corners loaded every model takes the slow corner's clock-to-output.
+`make handoff` brings the layout up to date, writes the views from the final database into build/handoff/ and checks them against it. `make handoff-views` and `make check-views` do either step on the final database as it stands. The abstract, the netlist and the chain order come from one layout-tool session. Each timing corner is written in a session of its own, because with several corners loaded every model takes the slow corner's clock-to-output, which in the fast model would hide hold misses at the top.
 
 ===================================  ==========================================================================
 File                                 Contents
 ===================================  ==========================================================================
 cim_matcher.gds                      the layout
-cim_matcher.lef                      abstract: size, signal pins, supply pins on M9, obstructions
-cim_matcher.v                        final netlist, flat, without fillers and taps
+cim_matcher.lef                      abstract: size, signal pins, supply pins on the M8 and M9 straps, obstructions on M1 to M7
+cim_matcher.v                        final netlist with the scan chains, flat, without fillers, taps and decaps
 lib/cim_matcher_{SS,TT,FF}.lib       timing model of the functional mode, one corner each
 spef/cim_matcher_{SS,TT,FF}.spef     parasitics of the final netlist
 constraints/\*.sdc                   the block's constraints: func, shift, capture and mbist, which read clocks, ports and derates
-cim_matcher.scan_chains.tsv          scan chain order, with the cells of the final netlist
+cim_matcher.scan_chains.tsv          scan chain order, traced in the final database
 cim_matcher.bumps.csv                bump sites and the feed points of the drop analysis
-work/                                logs, the tool's own abstract, and the constraints from which the models were written
+work/                                logs, the tool's own abstract, the constraints from which the models were written, and the tables of arcs compared by the view check (arcs_SS.tsv, arcs_TT.tsv, arcs_FF.tsv)
 ===================================  ==========================================================================
 
-The abstract has the signal pins on their own layers (M4 on the west edge, M5 on the north edge) and the VDD and VSS pins on their M9 straps, where the bumps land. Obstructions cover the whole block on M1 to M7, since signals are routed up to M7, and follow the drawn straps on M8. The top must not route signals over the block.
+The abstract has the signal pins on their own layers (M4 on the west edge, M5 on the north edge). The VDD and VSS pins are the M8 and M9 straps of each net (21 on M8 and 37 on M9), where the grid of the top and the bumps land. Obstructions cover the whole block on M1 to M7, since signals are routed up to M7, and there are none on M8 and M9. The top must not route signals over the block, and a top wire on M8 or M9 over it must be of the net of the strap it touches.
 
-The netlist and the SPEF use the same flat names. ASAP7 has one RC set, so the three SPEF files are the same extraction. `make handoff` does not copy the TAP instruction map or the static IR drop notes, which go to integration with the repository's documents.
+The netlist and the SPEF use the same flat names. The SPEF annotates every driver of the netlist except the full-adder carry outputs (CON) that drive nothing. ASAP7 has one RC set, so the three SPEF files are the same extraction. Each is written in a session of its own, and the extraction does not repeat exactly, so a few nets differ between the files in resistance or in the number of their segments. On the final database 28 of 123,503 nets differ, every net keeps its total capacitance, and the largest change is 2.2% of the resistance of one net. `make handoff` does not copy the TAP instruction map or the static IR drop notes, which go to integration with the repository's documents.
+
+`make check-views` reads each view once against the final database. It checks:
+
+- the size, pins and supply straps of the abstract against the DEF, and its obstructions against the signal layers
+- the ports of the netlist, its instances with their cells and its number of nets against the database
+- the chain order against the netlist, element by element, with the cell, clock net and polarity of each element
+- the arcs of each model against the block's own timing at its ports, with the same constraints in the same corner, within 1 ps or 1%, whichever is larger
+- that each model has arcs for every port that the block times
+- the annotation and worst slacks of each SPEF against the flow's extraction (no more unannotated drivers, slacks within 1 ps)
+- that the constraints of every mode read without a query that matches nothing
+
+On the final database every check passed, with these deviations between the models and the block:
+
+=====================================  ========  ========  ========
+Figure                                 SS        TT        FF
+=====================================  ========  ========  ========
+Check arcs compared                    1,204     1,204     1,204
+Worst check arc deviation (ps)         0.01      0.01      0.01
+Delay arcs compared                    540       540       540
+Worst delay arc deviation (ps)         0.69      0.65      0.45
+=====================================  ========  ========  ========
+
+`make check-views-bad` moves pin `clk` of the abstract and delays the setup arc of `s_axis_tvalid` in the SS model by 5 ps. The check must then fail on the moved pin alone and on the two tables of the delayed arc alone, and it did so on the final database.
 
 Checked and not checked
 -----------------------
@@ -250,8 +293,8 @@ Checked and not checked
 - The TAP sequences, the bypass masks and memory BIST passed in the bench's `mbist` and `resets` runs on the RTL in the r05 sign-off. The two `mbist_fault` runs were not part of that sign-off. They pass on the RTL in the testbench's own runs (Doorframe-CIM verification, section Results).
 - The scan shift check passed through all 16 chains under the masks 0x0000, 0xFFFF, 0x5555 and 0xAAAA on the routed netlist of r05.
 - The mbist run failed in gate-level simulation of the final netlist of r05, because scan data reached `m_axis_tvalid` while test mode was set. The stream handshakes are now forced low in test mode (RTL freeze, section Changes after the freeze). The gate-level result on the final netlist of RUN_PENDING is not known yet.
-- The views have been built only on the trial database of 294.948 x 146.880 um. They have not been built or read back on the frozen outline, so the abstract, the models and the SPEF of RUN_PENDING are not checked.
-- No top has read the abstract or the models, and the models have not been compared with the netlist and SPEF.
-- The static drop was analysed on the routed layout of r05, not yet on the frozen outline.
+- The views were written from the final database of the frozen outline and read back against it (section Hand-off views). No top has read the abstract or the models.
+- The timing models cover the functional mode only.
+- The drop figures of the hashing and MBIST loads rest on estimated macro power (1.73% at worst, on VSS, in the hashing load).
 - The SRAMs are the kit's stand-in macros. They have a typical view only, and the GDS holds them as empty cells with their LEF pins.
 - There is a single RC corner, so the SPEF files carry no RC spread.
