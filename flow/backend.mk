@@ -13,7 +13,7 @@ FINAL_DB := $(FLOW_BUILD)/6_final.odb
 FINAL_DEF := $(FLOW_BUILD)/6_final.def
 FINAL_GDS := $(FLOW_BUILD)/6_final.gds
 
-.PHONY: cts grt route finish gds congestion eco eco-gds
+.PHONY: cts grt route finish gds congestion layout-picture eco eco-gds
 
 # CLOCK TREE
 cts: $(CTS_DB)
@@ -70,6 +70,14 @@ $(eval $(call content_stamp,gds,$(FINAL_DB) flow/gds.py))
 $(FINAL_GDS): $(STAMPS)/gds.sha256
 	klayout -zz -r flow/gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@ -rd top=$(TOP) \
 	  > $(FLOW_BUILD)/gds.log 2>&1
+
+# PICTURE OF THE FINAL LAYOUT
+# doc/images/layout.png is a copy of this picture, drawn from the final DEF.
+layout-picture: $(FLOW_BUILD)/final.png
+
+$(FLOW_BUILD)/final.png: $(FINAL_GDS) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) IMAGE=$@ openroad -no_init -exit flow/picture.tcl \
+	  > $(FLOW_BUILD)/final_picture.log 2>&1
 
 # ECO ROUND
 # Repairs the final layout on sign-off's parasitics and writes a variant
