@@ -333,6 +333,7 @@ report_parasitic_annotation
 # would otherwise fold into every arc from an input.
 set ::clock_tree_built 1
 flow_stop_on [read_sdc_strict $::env(VIEW_SDC)] "views constraints"
+source [file join $flow_dir .. tools views_timing.tcl]
 
 # TIMING MODEL
 # The tool drops exceptions with -to or -through, and so times scan_out,

@@ -807,6 +807,7 @@ read_spef [view_file SPEF $results/6_final.spef]
 set ::clock_tree_built 1
 set empty [read_sdc_strict [view_file VIEW_SDC $handoff/work/constraints/func.sdc]]
 if {$empty} { fault "constraints: $empty queries match nothing" }
+source [file join $flow_dir .. tools views_timing.tcl]
 set reference [list [unannotated_drivers] {*}[worst_slacks]]
 
 set pins [read_liberty_view [view_file LIB_VIEW $handoff/lib/${top_module}_$check.lib]]
