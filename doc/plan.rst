@@ -215,7 +215,7 @@ Reset      Domain    Minimum length  Effect
 
 `rst_n` is asserted asynchronously and released through a two-flop synchronizer, then passes two register stages to every unit as a synchronous reset. After it is released, the block writes RESYNC to all 64 contexts and zero words to every row of the eight banks (256 cycles, in parallel) before `s_axis_tready` rises. The table's contents are lost. The first beat can be accepted in the first cycle in which `s_axis_tready` is high.
 
-Test mode and BIST select come from TAP registers and reach `clk` through synchronizers in `cim_reset`, whose flops are not scanned. While either is set, the functional reset is held, so `s_axis_tready` and `m_axis_tvalid` are low and no functional request reaches a macro. When both have fallen, the functional reset stays asserted for eight more cycles and is then released, and the memory initialization runs as after `rst_n`. Scan and March C- leave arbitrary data in the flops and memories, so this one rule covers leaving either. `trst_n` alone, while test mode or BIST select is set, clears them and so has the same effect. While `rst_n` is held, the `tck` domain sees the MBIST status cleared.
+Test mode and BIST select come from TAP registers and reach `clk` through synchronizers in `cim_reset`, whose flops are not scanned. While either is set, the functional reset is held, so `s_axis_tready` and `m_axis_tvalid` are low and no functional request reaches a macro. Both handshakes are gated by the unscanned reset source itself, so they fall within four `clk` cycles of the falling `tck` edge in Update-DR that sets test mode or BIST select, and stay low whatever scan data the stream registers and reset stages hold, until the exit stretch is over. When both have fallen, the functional reset stays asserted for eight more cycles and is then released, and the memory initialization runs as after `rst_n`. Scan and March C- leave arbitrary data in the flops and memories, so this one rule covers leaving either. `trst_n` alone, while test mode or BIST select is set, clears them and so has the same effect. While `rst_n` is held, the `tck` domain sees the MBIST status cleared.
 
 Test
 ----

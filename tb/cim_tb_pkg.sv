@@ -10,6 +10,7 @@ package cim_tb_pkg;
   localparam int MACROS = 9 + LANES;                    // banks, context SRAM, lane rings
   localparam int STATUS_BITS = 1 + 9 * MACROS;          // MBIST_STATUS
   localparam int CONTEXT_MACRO = 8;
+  localparam int ENTRY_READY_CYCLES = 4;                // clk cycles from the test-mode update to ready low
 
   // INPUT BEATS
   typedef struct {

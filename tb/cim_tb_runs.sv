@@ -1460,7 +1460,26 @@ package cim_tb_runs_pkg;
       begin
         logic [15:0] masks[3] = '{16'h5555, 16'hAAAA, 16'hFFFF};
         longint left;
+        int updates_before = tap.updates;
+        int ready_fall = -1;
+        // The ready count starts at the falling tck edge of Update-DR that sets test mode.
+        if (bus.s_axis_tready !== 1'b1) fail("mbist test mode: s_axis_tready not high before test mode");
+        fork
+          begin
+            wait (tap.updates != updates_before);
+            @(negedge bus.tck);
+            for (int c = 1; c <= 16 && ready_fall < 0; c++) begin
+              @(posedge bus.clk);
+              if (bus.s_axis_tready === 1'b0) ready_fall = c;
+            end
+          end
+        join_none
         tap.write_register(IR_SCAN_CONFIG, 17, {masks[0], 1'b1});
+        repeat (20) @(posedge bus.clk);
+        if (ready_fall < 0 || ready_fall > ENTRY_READY_CYCLES)
+          fail($sformatf("mbist test mode: s_axis_tready fell %0d cycles after the update, not within %0d",
+                         ready_fall, ENTRY_READY_CYCLES));
+        $display("mbist test mode entry: s_axis_tready low %0d cycles after the TAP update", ready_fall);
         functional_reset();
         repeat (30) @(posedge bus.clk);
         expect_held("mbist test mode", 40);
