@@ -12,6 +12,9 @@ r03    2026-12-23  clock tree    n/a      n/a       n/a       n/a         n/a   
 r04    2026-12-23  global route  +29.6    0         +17.9     0           n/a    16,185    channel regions, crossbar band at 25%, aspect 1.8
 r05    2026-12-23  GDS           +34.5    0         +19.0     0           0      n/a       first whole sign-off run
 r06    2026-12-23  GDS           +43.0    0         +18.2     0           0      n/a       handshakes gated in test, repair after the channel join
+r07    2026-12-23  sign-off      +39.3    0         +18.5     0           0      17,843    SIGNOFF PASS, figures recorded
 =====  ==========  ============  =======  ========  ========  ==========  =====  ========  ============================================================
 
 The WNS and hold of r05 are the flow's own at the final stage. Sign-off's own timing on that layout reads +43.3 ps of setup at SS and +8.9 ps of hold (shift mode at FF), and no mode or corner has negative slack. Its sign-off verdict was FAIL (gatesim, electrical, record), with every slack item passing; the r05 record has the classes and the timing figures. r04b is the routed run at aspect 1.5 whose slew finding led to the margin at global route.
+
+From r07 on, WNS and hold are sign-off's own (setup at SS, hold at FF, worst over the four modes) and area is sign-off's cell area. runs/signoff.csv holds the main figures of r07 as `signoff run --record` wrote them, and every later whole run is held to them within 2%.
