@@ -68,7 +68,7 @@ The M8 straps run east to west and the M9 straps north to south. Both are 2 um w
 
 The floorplan writes the bump table (cim_matcher.bumps.csv in the views) with one line per feed point: net, bump centre, pad size, then the layer and position of the point. Each bump feeds both of its M9 straps at four points 4 um apart, which gives eight lines a bump and 192 in all. These points are the supply sources of every drop analysis of the block.
 
-Static drop is analysed at SS (0.63 V) for three loads at 1.25 times their power, against 3% of the supply (18.9 mV on each rail). On the routed database of the frozen outline the hashing load is the worst, with 10.93 mV (1.73%) on VSS and 9.35 mV (1.48%) on VDD. The other loads, the worst pins and a drop map are in Doorframe-CIM static IR drop (section Results).
+Static drop is analysed at SS (0.63 V) for three loads at 1.25 times their power, against 3% of the supply (18.9 mV on each rail). On the final layout of run r07 the hashing load is the worst, with 11.92 mV (1.89%) on VSS and 10.18 mV (1.62%) on VDD. The other loads, the worst pins and a drop map are in Doorframe-CIM static IR drop (section Results).
 
 Clocks and resets
 -----------------
@@ -151,30 +151,30 @@ The test pins sit on the west edge, where the chip's test rail runs. Scan runs i
 Scan chains
 ~~~~~~~~~~~
 
-Every `clk` flop is a scan flop apart from the TAP, the synchronizers, the test reset stages in `cim_reset` and the per-chain bypass flops. The two functional reset stages are scanned so that capture can control the reset. A lockup latch (a DLL cell), which adds no shift cycle, stands wherever a chain moves between clock-gate branches or clock domains. The chains of RUN_PENDING are:
+Every `clk` flop is a scan flop apart from the TAP, the synchronizers, the test reset stages in `cim_reset` and the per-chain bypass flops. The two functional reset stages are scanned so that capture can control the reset. A lockup latch (a DLL cell), which adds no shift cycle, stands wherever a chain moves between clock-gate branches or clock domains. The chains of the final layout of run r07 (commit 5653bae, the chain order file of `make handoff`) are:
 
-.. Written by scripts/chain_table.py from scan_chains.tsv.
+.. Written by scripts/chain_table.py from cim_matcher.scan_chains.tsv.
 
-=====  =====  ==============  ==========================================================  ========================================================
-Chain  Flops  Lockup latches  First element (at scan_in)                                  Last element (before scan_out)
-=====  =====  ==============  ==========================================================  ========================================================
-0      1,457  0               ``g_lane[1].u_lane.u_sha256.w[5][22]$_DFFE_PP_``            ``g_lane[1].u_lane.u_sha256.w[11][9]$_DFFE_PP_``
-1      1,457  0               ``u_report.m_axis_tdata[9]$_DFFE_PP_``                      ``u_report.m_axis_tdata[124]$_DFFE_PP_``
-2      1,457  0               ``u_report.m_axis_tdata[117]$_DFFE_PP_``                    ``u_reassembly.u_context_cache.word[40]$_DFFE_PP_``
-3      1,457  0               ``u_reassembly.u_context_cache.word[30]$_DFFE_PP_``         ``u_report.entry[14][141]$_DFFE_PP_``
-4      1,457  0               ``u_report.entry[15][141]$_DFFE_PP_``                       ``u_report.entry[12][224]$_DFFE_PP_``
-5      1,457  0               ``g_lane[1].u_lane.u_sha1.w[10][9]$_DFFE_PP_``              ``g_lane[1].u_lane.u_walker.copy[394]$_DFFE_PP_``
-6      1,457  0               ``u_report.entry[13][224]$_DFFE_PP_``                       ``u_reassembly.lane_out[65]$_DFFE_PP_``
-7      1,456  0               ``u_reassembly.lane_out[187]$_DFFE_PP_``                    ``g_lane[1].u_lane.u_staging.slot[4][61]$_DFFE_PP_``
-8      1,456  0               ``g_lane[1].u_lane.u_staging.slot[3][61]$_DFFE_PP_``        ``u_config.hits[8]$_DFFE_PP_``
-9      1,457  1               ``g_lane[1].u_lane.u_reader.prefetch[6][10]$_DFFE_PP_``     ``u_report.entry[6][142]$_DFFE_PP_``
-10     1,456  0               ``g_lane[0].u_lane.u_lookup.sha256_slot[0][29]$_DFFE_PP_``  ``g_lane[0].u_lane.u_sha1.w[1][23]$_DFFE_PP_``
-11     1,456  0               ``u_config.hits[7]$_DFFE_PP_``                              ``g_bank[5].u_bank.wdata_q[25]$_DFFE_PP_``
-12     1,456  0               ``g_bank[5].u_bank.wdata_q[0]$_DFFE_PP_``                   ``g_bank[1].u_bank.read_tag[42]$_DFFE_PP_``
-13     1,456  0               ``g_lane[0].u_lane.u_sha256.w[0][27]$_DFFE_PP_``            ``g_lane[0].u_lane.u_sha256.w[6][28]$_DFFE_PP_``
-14     1,456  0               ``g_bank[1].u_bank.read_tag[41]$_DFFE_PP_``                 ``g_bank[1].u_bank.word_q[90]$_DFFE_PP_``
-15     1,456  1               ``g_bank[1].u_bank.tag_q[10]$_DFFE_PP_``                    ``g_lane[0].u_lane.u_lookup.queue_key[3][37]$_DFFE_PP_``
-=====  =====  ==============  ==========================================================  ========================================================
+=====  =====  ==============  ====================================================  ========================================================
+Chain  Flops  Lockup latches  First element (at scan_in)                            Last element (before scan_out)
+=====  =====  ==============  ====================================================  ========================================================
+0      1,457  0               ``u_report.entry[5][139]$_DFFE_PP_``                  ``u_report.entry[10][235]$_DFFE_PP_``
+1      1,457  0               ``g_lane[1].u_lane.u_sha256.digest[16]$_DFFE_PP_``    ``g_lane[1].u_lane.u_sha1.w[15][7]$_DFFE_PP_``
+2      1,457  0               ``u_report.entry[8][230]$_DFFE_PP_``                  ``u_reassembly.pending_context[9]$_DFFE_PP_``
+3      1,457  0               ``u_reassembly.tracker_entry[300]$_DFFE_PP_``         ``u_report.entry[4][128]$_DFFE_PP_``
+4      1,457  0               ``u_report.entry[8][128]$_DFFE_PP_``                  ``u_report.entry[10][241]$_DFFE_PP_``
+5      1,457  0               ``u_report.entry[3][216]$_DFFE_PP_``                  ``u_reassembly.queue[734]$_DFFE_PP_``
+6      1,457  0               ``g_lane[1].u_lane.u_sha256.w[13][23]$_DFFE_PP_``     ``g_lane[1].u_lane.u_sha1.w[1][10]$_DFFE_PP_``
+7      1,456  0               ``u_reassembly.queue[1083]$_DFFE_PP_``                ``g_lane[1].u_lane.u_staging.slot[2][56]$_DFFE_PP_``
+8      1,456  0               ``g_lane[1].u_lane.u_staging.slot[1][56]$_DFFE_PP_``  ``u_xbar.lookup_pending[0][1][7]$_DFF_P_``
+9      1,457  1               ``g_lane[1].u_lane.u_sha256.w[1][13]$_DFFE_PP_``      ``u_report.entry[7][139]$_DFFE_PP_``
+10     1,456  0               ``g_lane[0].u_lane.u_crc.remainder[24]$_DFFE_PP_``    ``g_lane[0].u_lane.u_sha1.w[15][24]$_DFFE_PP_``
+11     1,456  0               ``u_config.record_word[53]$_DFFE_PP_``                ``g_bank[2].u_bank.wdata_q[45]$_DFFE_PP_``
+12     1,456  0               ``g_bank[2].u_bank.addr_q[0]$_DFFE_PP_``              ``g_bank[2].u_bank.read_tag[20]$_DFFE_PP_``
+13     1,456  0               ``g_lane[0].u_lane.u_sha1.w[14][8]$_DFFE_PP_``        ``g_lane[0].u_lane.u_walker.level_end[4][12]$_DFFE_PP_``
+14     1,456  0               ``g_bank[2].u_bank.word_q[55]$_DFFE_PP_``             ``g_bank[1].u_bank.word_q[40]$_DFFE_PP_``
+15     1,456  1               ``g_bank[1].u_bank.read_tag[29]$_DFFE_PP_``           ``g_lane[0].u_lane.u_crc.remainder[22]$_DFFE_PP_``
+=====  =====  ==============  ====================================================  ========================================================
 
 scripts/chain_table.py writes the table from the chain order file. The chains hold 23,304 scan flops and 2 lockup latches in all.
 
@@ -226,7 +226,7 @@ Test time
 
 On the chip's test rails the blocks are daisy-chained, and a block whose test is done, or that waits its turn, is bypassed while the others go on (A Novel Test Time Reduction Algorithm for Test Architecture Design for Core-Based System Chips, section 2, Prior Work, and section 4, Experimental Results). Our 16 chains take 16 rail wires. While the block is tested a pattern takes as many shift cycles as its longest chain, and while it is bypassed each wire passes through one bypass flop.
 
-scripts/test_time.py reads the chain order file and the MBIST cycle count and prints the figures. For RUN_PENDING::
+scripts/test_time.py reads the chain order file and the MBIST cycle count and prints the figures. For the final layout of run r07::
 
   python3 scripts/test_time.py build/handoff/cim_matcher.scan_chains.tsv --mbist-cycles 2567
 
@@ -239,7 +239,7 @@ MBIST, March C- from start to done           2,567        3.020 us at 850 MHz
 MBIST as the bench's `mbist` run drives it   4,981        5.860 us at 850 MHz
 ===========================================  ===========  =====================
 
-Capture cycles come on top of the shift cycles. The March figure is counted from the controller's sequence (TAP instruction map, section Duration). The last row is the `mbist` run of the r05 sign-off, whose count holds the TAP scans at 20 ns, the polls and the reading of MBIST_STATUS.
+Capture cycles come on top of the shift cycles. The March figure is counted from the controller's sequence (TAP instruction map, section Duration). The last row is the `mbist` run of the r07 sign-off on the final netlist, whose count holds the TAP scans at 20 ns, the polls and the reading of MBIST_STATUS.
 
 Hand-off views
 --------------
@@ -274,7 +274,7 @@ The netlist and the SPEF use the same flat names. The SPEF annotates every drive
 - the annotation and worst slacks of each SPEF against the flow's extraction (no more unannotated drivers, slacks within 1 ps)
 - that the constraints of every mode read without a query that matches nothing
 
-On the final database every check passed, with these deviations between the models and the block:
+On the final layout of run r07 (`make handoff` at commit d756dc9) every check passed, with these deviations between the models and the block. Both the models and the check take each input of a gate on its own, as sign-off's timer does. With the layout tool's default, which times inputs on one net as switching together, the hold arcs of `m_axis_tready` were 1.1 to 2.1 ps more pessimistic than the block and the check failed.
 
 =====================================  ========  ========  ========
 Figure                                 SS        TT        FF
@@ -282,7 +282,7 @@ Figure                                 SS        TT        FF
 Check arcs compared                    1,204     1,204     1,204
 Worst check arc deviation (ps)         0.01      0.01      0.01
 Delay arcs compared                    540       540       540
-Worst delay arc deviation (ps)         0.69      0.65      0.45
+Worst delay arc deviation (ps)         0.76      0.64      0.46
 =====================================  ========  ========  ========
 
 `make check-views-bad` moves pin `clk` of the abstract and delays the setup arc of `s_axis_tvalid` in the SS model by 5 ps. The check must then fail on the moved pin alone and on the two tables of the delayed arc alone, and it did so on the final database.
@@ -290,11 +290,11 @@ Worst delay arc deviation (ps)         0.69      0.65      0.45
 Checked and not checked
 -----------------------
 
-- The TAP sequences, the bypass masks and memory BIST passed in the bench's `mbist` and `resets` runs on the RTL in the r05 sign-off. The two `mbist_fault` runs were not part of that sign-off. They pass on the RTL in the testbench's own runs (Doorframe-CIM verification, section Results).
-- The scan shift check passed through all 16 chains under the masks 0x0000, 0xFFFF, 0x5555 and 0xAAAA on the routed netlist of r05.
-- The mbist run failed in gate-level simulation of the final netlist of r05, because scan data reached `m_axis_tvalid` while test mode was set. The stream handshakes are now forced low in test mode (RTL freeze, section Changes after the freeze). The gate-level result on the final netlist of RUN_PENDING is not known yet.
+- The TAP sequences, the bypass masks and memory BIST passed in the bench's `mbist` and `resets` runs, on the RTL and in gate-level simulation of the synthesized and the final netlist, in the r07 sign-off. Both `mbist_fault` runs passed there too: a stuck bit in every macro of each of the three kinds was flagged and its row located through MBIST_STATUS.
+- The scan shift check passed through all 16 chains under the masks 0x0000, 0xFFFF, 0x5555 and 0xAAAA on the final netlist of r07, and so did the capture-then-exit check in 8 seeds.
+- The bench runs in gate-level simulation take zero delays. Timing rests on sign-off's static checks.
 - The views were written from the final database of the frozen outline and read back against it (section Hand-off views). No top has read the abstract or the models.
 - The timing models cover the functional mode only.
-- The drop figures of the hashing and MBIST loads rest on estimated macro power (1.73% at worst, on VSS, in the hashing load).
+- The drop figures of the hashing and MBIST loads rest on estimated macro power (1.89% at worst, on VSS, in the hashing load).
 - The SRAMs are the kit's stand-in macros. They have a typical view only, and the GDS holds them as empty cells with their LEF pins.
 - There is a single RC corner, so the SPEF files carry no RC spread.

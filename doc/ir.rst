@@ -13,35 +13,35 @@ The floorplan writes the bump table (`bumps.csv` in the build folder), and the a
 Results
 -------
 
-Routed database (`6_final`) of `cim_matcher` with two lanes: 120,363 standard cells, 23,470 registers and 11 macros on a die of 317.4 x 183.6 um, with the flow's extracted SPEF. Power is the total at 1.25 times the load, macros included. The drop is the largest difference from the source voltage at any cell supply pin. Figures of the hashing and MBIST loads rest on the macros' estimated power and are estimates.
+Final layout of run r07 (commit 5653bae, the layout of release 1.0) with two lanes: 120,622 standard cells, 23,468 registers and 11 macros on the frozen die of 317.4 x 183.6 um, with the flow's extracted SPEF, from `make own-ir OWN_STAGE=final` in that run. Power is the total at 1.25 times the load, macros included. The drop is the largest difference from the source voltage at any cell supply pin. Figures of the hashing and MBIST loads rest on the macros' estimated power (35.3 mW of it) and are estimates.
 
 =========  ==========  ================  ================  ======  ============
 Load       Power (mW)  VDD drop          VSS drop          Result  Macro power
 =========  ==========  ================  ================  ======  ============
-hashing    111.1       9.35 mV (1.48%)   10.93 mV (1.73%)  pass    estimate
-shift      19.5        2.05 mV (0.32%)   2.06 mV (0.33%)   pass    kit leakage
-mbist      71.0        7.07 mV (1.12%)   6.72 mV (1.07%)   pass    estimate
+hashing    110.4       10.18 mV (1.62%)  11.92 mV (1.89%)  pass    estimate
+shift      19.4        2.02 mV (0.32%)   2.11 mV (0.33%)   pass    kit leakage
+mbist      70.8        7.14 mV (1.13%)   6.95 mV (1.10%)   pass    estimate
 =========  ==========  ================  ================  ======  ============
 
-The worst pin of each rail, with its distance to the nearest feed point of the rail:
+The worst pin of each rail, with its distance to the nearest feed point of the rail, as scripts/ir_map.py prints them:
 
-=========  ====  ============  =========================  ==========================================================================
-Load       Rail  Place (um)    Pin of                     Where
-=========  ====  ============  =========================  ==========================================================================
-hashing    VDD   7.2, 172.0    `clkbuf_leaf_232_clk`      north-west corner, a leaf buffer of 64 reassembly registers, 53 um
-hashing    VSS   289.2, 176.0  `clkbuf_leaf_55__024649_`  north-east corner, a leaf buffer of lane 1's gated clock (SHA-256 and SHA-1), 49 um
-shift      VDD   7.2, 172.0    `clkbuf_leaf_232_clk`      as for hashing
-shift      VSS   299.5, 163.6  `clkbuf_leaf_70__024649_`  north-east corner, a leaf buffer of lane 1 (walker and reader), 42 um
-mbist      VDD   126.8, 178.5  `macro_clock_1111432`      north edge, the clock buffer of the context SRAM, 41 um
-mbist      VSS   46.9, 88.0    `macro_clock_211423`       top edge of bank 1, the clock buffer of its SRAM, 17 um
-=========  ====  ============  =========================  ==========================================================================
+=========  ====  ============  ===============================  =====================================================================
+Load       Rail  Place (um)    Pin of                           Where
+=========  ====  ============  ===============================  =====================================================================
+hashing    VDD   46.9, 87.8    `macro_clock_211523`             top edge of bank 1, the clock buffer of its SRAM, 25.6 um
+hashing    VSS   305.2, 164.7  `clkbuf_leaf_82__024649_`        north-east corner, a leaf buffer of lane 1's gated clock, 44.6 um
+shift      VDD   127.6, 175.8  `PHY_EDGE_ROW_634_1_Right_13`    north edge beside the context SRAM, the end cap of a short row, 41.9 um
+shift      VSS   304.1, 169.6  `rebuffer9257`                   north-east corner, a repair buffer of lane 1, 48.8 um
+mbist      VDD   46.9, 87.8    `macro_clock_211523`             as for hashing
+mbist      VSS   46.9, 88.0    `macro_clock_211523`             the same buffer, 16.7 um
+=========  ====  ============  ===============================  =====================================================================
 
-The heaviest load is hashing, at 1.73% on VSS against 3%. Its drop is highest in the two northern corners, which lie outside the bump array (the top bump row is at y = 166.8 um and the outer columns at x = 33.7 and 283.7 um), and above lane 1, where the hashes switch most. The mean drop over all pins is 4.1 mV on VDD and 4.2 mV on VSS. Every worst pin is that of a clock buffer (BUFx16f at the leaves, BUFx12f at the macros), which switches in every cycle. In the MBIST load the registers are still and the clock tree is most of the logic's power, so the worst pins are the macros' clock buffers.
+The heaviest load is hashing, at 1.89% on VSS against 3%. Its drop is highest in the north-east corner, which lies outside the bump array (the top bump row is at y = 166.8 um and the outer columns at x = 33.7 and 283.7 um), above lane 1, where the hashes switch most, and at the clock buffers of the bank SRAMs on the top edge of the macro row, where the rows stop at the halos. The mean drop over all pins is 4.1 mV on VDD and 4.2 mV on VSS. In the MBIST load the registers are still and the clock tree is most of the logic's power, so the worst pins are those of a macro's clock buffer. The end cap that leads the shift load draws no current of its own. It sits at the end of a rail that stops at the context SRAM's halo, so the whole row's current reaches it from one side.
 
 .. image:: images/ir_hashing.png
    :width: 636
 
-The picture shows the hashing load, VDD above VSS, with the die's north edge at the top of each panel. The colour gives the worst drop among the pins in each square micron, on one scale from no drop (dark blue) to 10.93 mV (red), as the bar below shows. Grey squares hold no cell: the ten macros of the south row with their halos, and the context SRAM at the north edge. The black dots are the feed points of the rail, and the white ring marks its worst pin.
+The picture shows the hashing load, VDD above VSS, with the die's north edge at the top of each panel. The colour gives the worst drop among the pins in each square micron, on one scale from no drop (dark blue) to 11.92 mV (red), as the bar below shows. Grey squares hold no cell: the ten macros of the south row with their halos, and the context SRAM at the north edge. The black dots are the feed points of the rail, and the white ring marks its worst pin.
 
 Commands: `make own-ir OWN_STAGE=final` runs the three loads (about 8 seconds each at 4 threads on the routed database). The picture is drawn from the pin voltages of the hashing load with::
 
