@@ -84,6 +84,7 @@ HANDOFF_CORNERS := SS TT FF
 
 handoff: gds
 	$(MAKE) handoff-views check-views
+	$(MAKE) equiv EQUIV_NETLIST=$(HANDOFF)/$(TOP).v EQUIV_DIR=$(FLOW_BUILD)/equiv_handoff
 
 handoff-views:
 	rm -rf $(HANDOFF)

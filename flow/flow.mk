@@ -115,12 +115,15 @@ check-flow-bad: $(NETLIST) $(HIERARCHY)
 	done
 
 # EQUIVALENCE
-EQUIV_DIR := $(FLOW_BUILD)/equiv
+EQUIV_DIR ?= $(FLOW_BUILD)/equiv
+# The placed netlist by default. make handoff proves the hand-off netlist
+# with EQUIV_NETLIST=build/handoff/cim_matcher.v and a folder of its own.
+EQUIV_NETLIST ?= $(FLOW_BUILD)/3_3_place_dp.v
 
 equiv: $(PLACED)
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(call REFERENCE,$(TOP),$(RTL_FILES),$(EQUIV_DIR)/in/ref.v)
-	$(call NETLIST_COPY,$(FLOW_BUILD)/3_3_place_dp.v,$(EQUIV_DIR)/in/net.v)
+	$(call NETLIST_COPY,$(EQUIV_NETLIST),$(EQUIV_DIR)/in/net.v)
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	$(call EQUIV_JOB,$(EQUIV_DIR),$(TOP))
 	$(call EQUIVALENCE,$(EQUIV_DIR))
