@@ -370,7 +370,7 @@ Target              Bad input (tests/cases)                                     
                     the order file and flips its inversion                         other chain fails
 `own-xcheck-bad`    `xcheck_unreset.v`, a stand-in netlist whose                   `m_axis_tvalid` is unknown after reset
                     `m_axis_tvalid` register has no reset
-`own-targets-bad`   `targets_slvt.def`, five cells of which three are SLVT         SLVT share of 60%, starting utilization of 4%
+`own-targets-bad`   `targets_slvt.def.sh`, five cells of which three are SLVT      SLVT share of 60%, starting utilization of 4%
 `own-ir-bad`        `ir_bumps_unparsed.csv`, a bump table with an unknown net      unparsed bump line
 `own-exit-bad`      `exit_stretch_cut.awk` ties the exit stretch counter's         `s_axis_tready` rises before the exit reset and
                     outputs so that it reads zero                                  initialization are over

@@ -97,7 +97,8 @@ pin-table:
 # The check must reject the case in tests/cases, for the reasons it lists.
 check-floorplan-bad:
 	mkdir -p build/flow
-	! FLOORPLAN_DEF=tests/cases/floorplan_bad.def PLACED_DEF=tests/cases/floorplan_bad.def PIN_TABLE=$(PIN_TABLE) \
+	sh tests/cases/floorplan_bad.def.sh build/flow/floorplan_bad.def
+	! FLOORPLAN_DEF=build/flow/floorplan_bad.def PLACED_DEF=build/flow/floorplan_bad.def PIN_TABLE=$(PIN_TABLE) \
 	  CHAINS=tests/cases/floorplan_bad_chains.tsv $(FLOORPLAN_CHECK) > build/flow/check_floorplan_bad.log 2>&1
 	grep -v '^#' tests/cases/floorplan_bad.expected | while read -r fault; do \
 	  grep -qF -- "$$fault" build/flow/check_floorplan_bad.log || { echo "missed: $$fault"; exit 1; }; \

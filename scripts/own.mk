@@ -96,7 +96,8 @@ own-targets: $(OWN_DB)
 # Three of the five standard cells are SLVT, and the cells fill a few percent of the core.
 own-targets-bad:
 	mkdir -p $(OWN_BUILD)
-	! DESIGN=tests/cases/targets_slvt.def STAGE=placed FLOORPLAN=tests/cases/targets_slvt.def \
+	sh tests/cases/targets_slvt.def.sh $(OWN_BUILD)/targets_slvt.def
+	! DESIGN=$(OWN_BUILD)/targets_slvt.def STAGE=placed FLOORPLAN=$(OWN_BUILD)/targets_slvt.def \
 	  $(call OWN_LAYOUT,scripts/targets.tcl,$(OWN_BUILD)/targets_bad.log)
 	grep -q '^TARGETS-FAIL SLVT cells are 60.00%' $(OWN_BUILD)/targets_bad.log
 	grep -q '^TARGETS-FAIL starting utilization' $(OWN_BUILD)/targets_bad.log

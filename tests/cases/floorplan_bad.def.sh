@@ -1,3 +1,6 @@
+#!/bin/sh
+# Writes the hand-made bad layout floorplan_bad.def, a few cells and pins, not a layout of the block, to the file given.
+cat > "$1" <<'DEF'
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -224,3 +227,4 @@ NETS 3 ;
       NEW M8 ( 30000 50000 ) ( 40000 * ) ;
 END NETS
 END DESIGN
+DEF

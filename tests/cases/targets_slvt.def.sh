@@ -1,3 +1,6 @@
+#!/bin/sh
+# Writes the hand-made bad layout targets_slvt.def, a few cells and pins, not a layout of the block, to the file given.
+cat > "$1" <<'DEF'
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -47,3 +50,4 @@ NETS 9 ;
     - tdo ( PIN tdo ) ( tap_out QN ) + USE SIGNAL ;
 END NETS
 END DESIGN
+DEF
