@@ -79,6 +79,9 @@ check-floorplan-final: $(FINAL_GDS)
 # which would otherwise be folded into every arc from an input.
 HANDOFF := build/handoff
 HANDOFF_CORNERS := SS TT FF
+# The chip's test rail is timed in shift mode, at the slow and fast corners.
+HANDOFF_SHIFT_CORNERS := SS FF
+HANDOFF_CHECKS := abstract $(HANDOFF_CORNERS) $(addprefix shift_,$(HANDOFF_SHIFT_CORNERS))
 
 .PHONY: handoff-views check-views check-views-bad
 
@@ -102,13 +105,18 @@ handoff-views:
 	    $(call LAYOUT,flow/views.tcl,$(HANDOFF)/work/$$corner.log) \
 	    || { grep -E '^(FLOW-FAIL|Error)' $(HANDOFF)/work/$$corner.log; exit 1; }; \
 	done
+	for corner in $(HANDOFF_SHIFT_CORNERS); do \
+	  $(LAYOUT_ENV) HANDOFF=$(HANDOFF) VIEW=shift_$$corner VIEW_SDC=$(HANDOFF)/work/constraints/shift.sdc \
+	    $(call LAYOUT,flow/views.tcl,$(HANDOFF)/work/shift_$$corner.log) \
+	    || { grep -E '^(FLOW-FAIL|Error)' $(HANDOFF)/work/shift_$$corner.log; exit 1; }; \
+	done
 
 # Each view is read once against the final layout: the abstract, netlist
-# and chain order in one session, each corner's model and SPEF in one of
-# its own. work/arcs_<corner>.tsv lists every arc compared.
+# and chain order in one session, each corner's models and SPEF in one of
+# their own. work/arcs_<view>.tsv lists every arc compared.
 check-views:
 	status=0; \
-	for check in abstract $(HANDOFF_CORNERS); do \
+	for check in $(HANDOFF_CHECKS); do \
 	  $(LAYOUT_ENV) HANDOFF=$(HANDOFF) CHECK=$$check \
 	    $(call LAYOUT,scripts/check_views.tcl,$(HANDOFF)/work/check_$$check.log); \
 	  grep -E '^(VIEWS|FIGURE|Error)' $(HANDOFF)/work/check_$$check.log; \
@@ -116,8 +124,8 @@ check-views:
 	done; \
 	exit $$status
 
-# An abstract with pin clk moved and a model with one setup arc 5 ps late
-# must each fail on that alone.
+# An abstract with pin clk moved, and a functional and a shift model with
+# one setup arc 5 ps late, must each fail on that alone.
 VIEWS_BAD := $(HANDOFF)/work/bad
 
 check-views-bad:
@@ -133,6 +141,12 @@ check-views-bad:
 	  $(call LAYOUT,scripts/check_views.tcl,$(VIEWS_BAD)/check_lib.log)
 	grep -q '^VIEWS-FAIL liberty s_axis_tvalid setup_rising ' $(VIEWS_BAD)/check_lib.log
 	test "$$(grep -c '^VIEWS-FAIL' $(VIEWS_BAD)/check_lib.log)" -eq 2
+	awk -v pin='scan_in\\[3\\]' -v type=setup_rising -v shift=5 -f tests/cases/lib_arc_shifted.awk \
+	  $(HANDOFF)/lib/$(TOP)_shift_SS.lib > $(VIEWS_BAD)/$(TOP)_shift_SS.lib
+	! $(LAYOUT_ENV) HANDOFF=$(HANDOFF) CHECK=shift_SS LIB_VIEW=$(VIEWS_BAD)/$(TOP)_shift_SS.lib \
+	  ARCS=$(VIEWS_BAD)/arcs_shift_SS.tsv $(call LAYOUT,scripts/check_views.tcl,$(VIEWS_BAD)/check_shift_lib.log)
+	grep -q '^VIEWS-FAIL liberty scan_in\[3\] setup_rising ' $(VIEWS_BAD)/check_shift_lib.log
+	test "$$(grep -c '^VIEWS-FAIL' $(VIEWS_BAD)/check_shift_lib.log)" -eq 2
 
 clean:
 	rm -rf $(FLOW_BUILD) $(SIGNOFF_BUILD) build/own

@@ -124,24 +124,45 @@ Each mode times the streams and the TAP with the budgets above. The case analysi
 Timing model
 ------------
 
-The models are for the functional mode only, one Liberty file per corner, and the top uses them to time its paths to the block's stream ports and TAP pins:
+There is a functional model at each corner and a shift-mode model at SS and FF, one Liberty file each. The top uses the functional models to time its paths to the block's stream ports and TAP pins, and the shift models to time the test rail:
 
-=======  ========  ===========  =================================
-Corner   Supply    Temperature  Use at the block
-=======  ========  ===========  =================================
-SS       0.63 V    100 C        setup and hold
-TT       0.70 V    25 C         clock slew
-FF       0.77 V    0 C          hold
-=======  ========  ===========  =================================
+=======  ========  ===========  =================================  ==================
+Corner   Supply    Temperature  Use at the block                   Models
+=======  ========  ===========  =================================  ==================
+SS       0.63 V    100 C        setup and hold                     functional, shift
+TT       0.70 V    25 C         clock slew                         functional
+FF       0.77 V    0 C          hold                               functional, shift
+=======  ========  ===========  =================================  ==================
+
+The notes below hold for both kinds of model.
 
 - The macros have a typical view only, and it serves in every corner.
-- The models were written from a copy of the functional constraints without `set_driving_cell`, which would otherwise be folded into every arc from an input. The top gives its own drivers.
+- Each model was written from a copy of its mode's constraints without `set_driving_cell`, which would otherwise be folded into every arc from an input. The top gives its own drivers.
 - The setup and hold arcs of the inputs hold the block's derates (5% on cells and nets, 10% on the macros). The delay arcs (clock to output and clock tree) hold none, so the top's cell derate applies to them as in flat timing. The top must not derate the check arcs a second time.
 - An output's tables are indexed by the total capacitance of its net. The model gives the pin the capacitance of the block's own wire to it (up to 3.5 fF), which the top's timer adds to the load.
 - The block's clock insertion delay is held as minimum and maximum clock tree paths from `clk` and `tck`, with a second pair for the `tck` registers behind an inversion. At SS the registers' clock arrives 190 to 265 ps after `clk` and 162 to 196 ps after `tck`, and the top's tree must allow for it. With an ideal clock at the top, the timer takes the insertion delay off the clock-to-output arcs.
-- The model writer leaves out exceptions with -to or -through. The views therefore drop the arcs of every port that the functional mode leaves untimed: `scan_in`, `scan_en`, `scan_out` and `s_axis_tlast`, which nothing reads.
+- The model writer leaves out exceptions with -to or -through. The views therefore take out every arc whose port the block does not time from or to the arc's clock in the model's mode. In the functional models these are the 64 timing groups of `scan_out` (early and late, from `clk` and from `tck`), which that mode leaves untimed. The writer gives `scan_in`, `scan_en` and `s_axis_tlast` (which nothing reads) no arcs in that mode.
 - `rst_n` and `trst_n` carry setup arcs derived as for synchronous inputs, while the block bounds them only with set_max_delay (1,176 ps and 10 ns, clock latency ignored). The top bounds them with its own constraints, and the view check does not compare these arcs.
-- The shift, capture and mbist modes have no model. The top times them with the netlist and SPEF, or leaves them to the block's own sign-off.
+- The capture and mbist modes have no model. The top times them with the netlist and SPEF, or leaves them to the block's own sign-off.
+
+Shift models
+~~~~~~~~~~~~
+
+The shift models (library names `cim_matcher_shift_SS` and `cim_matcher_shift_FF`) time the block as the chip's test rail sees it while the chains shift. They are written from shift.sdc, with `clk` at 10 ns, test mode held at 1 and `scan_en` free. Each is written in a session of its own and reads the SPEF of its corner, as written by the functional session. Beside the arcs of the functional models, they hold:
+
+==============  ====================================  ==========================================================================
+Port            Arcs                                  Paths in the block
+==============  ====================================  ==========================================================================
+`scan_in[i]`    setup and hold at `clk`               into the first element of chain i and into its bypass flop
+`scan_en`       setup and hold at `clk`               through its buffer tree to the scan enable of every scan flop
+`scan_out[i]`   clock to output from `clk`            early from the bypass flop, late from the last element of the chain, each through the bypass mux and an output buffer
+==============  ====================================  ==========================================================================
+
+Their other arcs (stream ports, TAP pins and clock tree paths) agree with the functional model of the same corner within 0.01 ps, and so does the insertion delay of both clocks.
+
+shift.sdc holds the bypass mask's paths to `scan_out` false, since the TAP loads the mask before shifting starts and it holds still while the chains shift. That exception has -to, so the writer leaves it out and gives each `scan_out` an early and a late arc from the falling edge of `tck`, which launches the mask. The block does not time these paths, so the views take out those 32 timing groups, and the top must hold the mask's paths to the rail false as well.
+
+The hops from flop to flop inside the chains are not in the models. The flow repairs their hold in shift mode, and the block's sign-off times them.
 
 Test access
 -----------
@@ -244,7 +265,7 @@ Capture cycles come on top of the shift cycles. The March figure is counted from
 Hand-off views
 --------------
 
-`make handoff` brings the layout up to date, writes the views from the final database into build/handoff/ and checks them against it. `make handoff-views` and `make check-views` do either step on the final database as it stands. The abstract, the netlist and the chain order come from one layout-tool session. Each timing corner is written in a session of its own, because with several corners loaded every model takes the slow corner's clock-to-output, which in the fast model would hide hold misses at the top.
+`make handoff` brings the layout up to date, writes the views from the final database into build/handoff/ and checks them against it. `make handoff-views` and `make check-views` do either step on the final database as it stands, into the folder that HANDOFF names. The abstract, the netlist and the chain order come from one layout-tool session. Each timing model is written in a session of its own, because with several corners loaded every model takes the slow corner's clock-to-output, which in the fast model would hide hold misses at the top.
 
 ===================================  ==========================================================================
 File                                 Contents
@@ -253,11 +274,12 @@ cim_matcher.gds                      the layout
 cim_matcher.lef                      abstract: size, signal pins, supply pins on the M8 and M9 straps, obstructions on M1 to M7
 cim_matcher.v                        final netlist with the scan chains, flat, without fillers, taps and decaps
 lib/cim_matcher_{SS,TT,FF}.lib       timing model of the functional mode, one corner each
+lib/cim_matcher_shift_{SS,FF}.lib    timing model of the shift mode, one corner each
 spef/cim_matcher_{SS,TT,FF}.spef     parasitics of the final netlist
 constraints/\*.sdc                   the block's constraints: func, shift, capture and mbist, which read clocks, ports and derates
 cim_matcher.scan_chains.tsv          scan chain order, traced in the final database
 cim_matcher.bumps.csv                bump sites and the feed points of the drop analysis
-work/                                logs, the tool's own abstract, the constraints from which the models were written, and the tables of arcs compared by the view check (arcs_SS.tsv, arcs_TT.tsv, arcs_FF.tsv)
+work/                                logs, the tool's own abstract, the constraints from which the models were written, and the tables of arcs compared by the view check (arcs_SS.tsv, arcs_shift_SS.tsv and so on)
 ===================================  ==========================================================================
 
 The abstract has the signal pins on their own layers (M4 on the west edge, M5 on the north edge). The VDD and VSS pins are the M8 and M9 straps of each net (21 on M8 and 37 on M9), where the grid of the top and the bumps land. Obstructions cover the whole block on M1 to M7, since signals are routed up to M7, and there are none on M8 and M9. The top must not route signals over the block, and a top wire on M8 or M9 over it must be of the net of the strap it touches.
@@ -269,23 +291,27 @@ The netlist and the SPEF use the same flat names. The SPEF annotates every drive
 - the size, pins and supply straps of the abstract against the DEF, and its obstructions against the signal layers
 - the ports of the netlist, its instances with their cells and its number of nets against the database
 - the chain order against the netlist, element by element, with the cell, clock net and polarity of each element
-- the arcs of each model against the block's own timing at its ports, with the same constraints in the same corner, within 1 ps or 1%, whichever is larger
-- that each model has arcs for every port that the block times
-- the annotation and worst slacks of each SPEF against the flow's extraction (no more unannotated drivers, slacks within 1 ps)
+- the arcs of each model against the block's own timing at its ports, with the constraints of the model's mode in the same corner, within 1 ps or 1%, whichever is larger
+- that each model has arcs for every port and clock that the block times in that mode
+- the annotation and worst slacks of each SPEF against the flow's extraction (no more unannotated drivers, slacks within 1 ps), once for each corner, with the functional model
 - that the constraints of every mode read without a query that matches nothing
 
-On the final layout of run r07 (`make handoff` at commit d756dc9) every check passed, with these deviations between the models and the block. Both the models and the check take each input of a gate on its own, as sign-off's timer does. With the layout tool's default, which times inputs on one net as switching together, the hold arcs of `m_axis_tready` were 1.1 to 2.1 ps more pessimistic than the block and the check failed.
+Both the models and the check take each input of a gate on its own, as sign-off's timer does. With the layout tool's default, which times inputs on one net as switching together, the hold arcs of `m_axis_tready` were 1.1 to 2.1 ps more pessimistic than the block on the final layout of run r07, and the check failed.
 
-=====================================  ========  ========  ========
-Figure                                 SS        TT        FF
-=====================================  ========  ========  ========
-Check arcs compared                    1,204     1,204     1,204
-Worst check arc deviation (ps)         0.01      0.01      0.01
-Delay arcs compared                    540       540       540
-Worst delay arc deviation (ps)         0.76      0.64      0.46
-=====================================  ========  ========  ========
+We wrote and checked the views on the final layout of release 1.0 (`make handoff-views check-views check-views-bad` with FLOW_BUILD on that layout). Every check passed, with these deviations between the models and the block. The figures will be redone on the new layout.
 
-`make check-views-bad` moves pin `clk` of the abstract and delays the setup arc of `s_axis_tvalid` in the SS model by 5 ps. The check must then fail on the moved pin alone and on the two tables of the delayed arc alone, and it did so on the final database.
+=====================================  ==========  ==========  ==========  ==========  ==========
+Figure                                 SS          TT          FF          shift SS    shift FF
+=====================================  ==========  ==========  ==========  ==========  ==========
+Check arcs compared                    1,204       1,204       1,204       1,272       1,272
+Worst check arc deviation (ps)         0.01        0.01        0.01        0.01        0.01
+Delay arcs compared                    540         540         540         604         604
+Worst delay arc deviation (ps)         0.63        0.60        0.41        1.20        0.74
+=====================================  ==========  ==========  ==========  ==========  ==========
+
+An arc counts once for each of its tables (rise and fall). The shift models add 68 check arcs (`scan_in` and `scan_en`) and 64 delay arcs (`scan_out`). The worst delay deviations are on the late clock-to-output arcs, which the models give up to 1.20 ps (SS) above the block on the long `scan_out` paths (840 ps), and the early arcs lie up to 0.47 ps below it. Both err on the safe side. The three tables of `rst_n` and `trst_n` in each model were not compared (section Timing model).
+
+`make check-views-bad` moves pin `clk` of the abstract, delays the setup arc of `s_axis_tvalid` in the SS model by 5 ps, and delays the setup arc of `scan_in[3]` in the shift SS model by 5 ps. The check must then fail on the moved pin alone and on the two tables of each delayed arc alone, and it did so on the final layout of release 1.0. In two further runs outside make, the shift SS check failed on the model as the writer left it, on each table of the 32 timing groups from `tck`, and on a model without the arcs of `scan_out[0]`, on that port alone.
 
 Checked and not checked
 -----------------------

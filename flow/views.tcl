@@ -1,5 +1,6 @@
-# Inputs from the environment: RESULTS, HANDOFF, VIEW and, for a corner,
-# VIEW_SDC.
+# Inputs from the environment: RESULTS, HANDOFF, VIEW and, for a timing
+# view, VIEW_SDC. VIEW is abstract, a corner (SS, TT or FF), or shift_ and a
+# corner for a shift-mode model.
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 source $flow_dir/checks.tcl
@@ -14,8 +15,8 @@ set_thread_count $flow_threads
 # The abstract, the netlist and the chain order come from one session.
 # Each timing corner has a session of its own, because with several
 # corners loaded every model takes the slow corner's clock-to-output.
-if {$view ni {abstract SS TT FF}} {
-  error "views: VIEW is $view, not abstract, SS, TT or FF"
+if {$view ne "abstract" && ![regexp {^(shift_)?(SS|TT|FF)$} $view -> shift_prefix view_corner]} {
+  error "views: VIEW is $view, not abstract, SS, TT, FF or shift_ and a corner"
 }
 
 # Strap rectangles of a supply net, in microns
@@ -313,7 +314,7 @@ if {$view eq "abstract"} {
 }
 
 # TIMING CORNER
-set flow_corners [dict get {SS slow TT typical FF fast} $view]
+set flow_corners [dict get {SS slow TT typical FF fast} $view_corner]
 source $flow_dir/load.tcl
 read_db $results/6_final.odb
 file mkdir $handoff/spef $handoff/lib
@@ -321,60 +322,80 @@ file mkdir $handoff/spef $handoff/lib
 # PARASITICS
 # The kit's extraction rules hold a single RC model, so the three corners'
 # files are the same extraction. Reading the file back is what annotates
-# the timer, and also proves that the file reads.
-set spef $handoff/spef/${top_module}_$view.spef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
+# the timer, and also proves that the file reads. A shift model reads the
+# file that the functional session of its corner wrote, so that both
+# models rest on the parasitics that the top receives.
+set spef $handoff/spef/${top_module}_$view_corner.spef
+if {$shift_prefix eq ""} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+}
 read_spef $spef
 report_parasitic_annotation
 
 # CONSTRAINTS
-# The functional constraints without set_driving_cell, which the model
-# would otherwise fold into every arc from an input.
+# The mode's constraints without set_driving_cell, which the model would
+# otherwise fold into every arc from an input.
 set ::clock_tree_built 1
 flow_stop_on [read_sdc_strict $::env(VIEW_SDC)] "views constraints"
 source [file join $flow_dir .. tools views_timing.tcl]
 
 # TIMING MODEL
-# The tool drops exceptions with -to or -through, and so times scan_out,
-# which this mode leaves untimed. The arcs of every port that the block
-# does not time here are taken out of the model.
-proc untimed_ports {} {
+# The model writer leaves out exceptions with -to or -through. It then times
+# scan_out in functional mode, which leaves that port untimed, and in shift
+# mode the bypass mask's paths from tck to scan_out, which are false there.
+# Every arc whose port the block does not time from or to the arc's clock
+# in this mode is taken out of the model.
+proc untimed_pairs {} {
   set untimed {}
+  set clocks [lmap clock [all_clocks] { get_full_name $clock }]
   foreach port [get_ports *] {
     set name [get_full_name $port]
     if {[llength [get_clocks -quiet $name]]} continue
-    if {[get_property $port direction] eq "input"} {
-      set path_end [find_timing_paths -from $port]
-    } else {
-      set path_end [find_timing_paths -to $port]
+    set input [expr {[get_property $port direction] eq "input"}]
+    foreach clock $clocks {
+      if {$input} {
+        set path_end [find_timing_paths -from $port -to [get_clocks $clock]]
+      } else {
+        set path_end [find_timing_paths -from [get_clocks $clock] -to $port]
+      }
+      if {$path_end eq "" || [$path_end is_unconstrained]} { lappend untimed [list $name $clock] }
     }
-    if {$path_end eq "" || [$path_end is_unconstrained]} { lappend untimed $name }
   }
   return $untimed
 }
 
-proc drop_arcs {file ports} {
+# Takes out each timing group of a pin and related pin in pairs, and
+# returns the pairs that lost a group, each with the number of groups.
+proc drop_arcs {file pairs} {
   set stream [open $file]
   set lines [split [read $stream] \n]
   close $stream
   set kept {}
   set pin ""
-  set skip 0
-  set dropped 0
+  set group {}
+  set dropped [dict create]
   foreach line $lines {
-    regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{} $line -> pin
-    if {!$skip && $pin in $ports && [regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
-      set skip 1
+    if {![llength $group]} {
+      regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{} $line -> pin
+      if {![regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
+        lappend kept $line
+        continue
+      }
       set depth 0
-      incr dropped
     }
-    if {$skip} {
-      incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
-      if {$depth <= 0} { set skip 0 }
-      continue
+    lappend group $line
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth > 0} continue
+
+    set related ""
+    regexp {related_pin\s*:\s*"([^"]+)"} [join $group \n] -> related
+    if {[list $pin $related] in $pairs} {
+      dict incr dropped [list $pin $related]
+    } else {
+      lappend kept {*}$group
     }
-    lappend kept $line
+    set group {}
   }
   set stream [open $file w]
   puts -nonewline $stream [join $kept \n]
@@ -384,7 +405,19 @@ proc drop_arcs {file ports} {
 
 set lib_file $handoff/lib/${top_module}_$view.lib
 write_timing_model -library_name ${top_module}_$view -cell_name $top_module $lib_file
-set untimed [untimed_ports]
-set dropped [drop_arcs $lib_file $untimed]
-puts "views: $dropped arcs left out of the model at [llength $untimed] untimed ports: [join [lsort -dictionary $untimed] { }]"
+set dropped [drop_arcs $lib_file [untimed_pairs]]
+
+# Dropped groups by clock
+set by_clock [dict create]
+set groups_by_clock [dict create]
+dict for {pair count} $dropped {
+  lassign $pair port clock
+  dict lappend by_clock $clock $port
+  dict incr groups_by_clock $clock $count
+}
+if {![dict size $dropped]} { puts "views: no timing group left out of the model" }
+dict for {clock ports} $by_clock {
+  puts "views: [dict get $groups_by_clock $clock] timing groups from $clock left out of the model at\
+    [llength $ports] ports that the block does not time with it: [join [lsort -dictionary $ports] { }]"
+}
 puts [format "views: %s written in %d s" $view [expr {[clock seconds] - $started}]]

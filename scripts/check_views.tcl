@@ -1,5 +1,6 @@
 # Inputs from the environment: RESULTS (the folder of the final layout),
-# HANDOFF and CHECK (abstract, SS, TT or FF). LEF_VIEW, NETLIST_VIEW,
+# HANDOFF and CHECK (abstract, SS, TT, FF, or shift_ and a corner for a
+# shift-mode model). LEF_VIEW, NETLIST_VIEW,
 # CHAINS_VIEW, LIB_VIEW and SPEF_VIEW name a file to check in place of the
 # hand-off's own, and ARCS the table of compared arcs.
 set flow_dir [file join [file dirname [info script]] .. flow]
@@ -8,7 +9,9 @@ source $flow_dir/checks.tcl
 set results $::env(RESULTS)
 set handoff $::env(HANDOFF)
 set check $::env(CHECK)
-if {$check ni {abstract SS TT FF}} { error "check_views: CHECK is $check, not abstract, SS, TT or FF" }
+if {$check ne "abstract" && ![regexp {^(shift_)?(SS|TT|FF)$} $check -> shift_prefix view_corner]} {
+  error "check_views: CHECK is $check, not abstract, SS, TT, FF or shift_ and a corner"
+}
 
 set faults 0
 proc fault {text} {
@@ -729,16 +732,28 @@ proc check_arcs {pins kinds report} {
   puts "check_views: worst $label arc: $worst_arc"
 }
 
-# Ports that the block times and the model leaves without an arc
+# Ports that the block times from or to a clock, where the model has no
+# arc of that port and clock
 proc check_untimed_ports {pins} {
+  set clocks [lmap clock [all_clocks] { get_full_name $clock }]
   foreach port [get_ports *] {
     set name [get_full_name $port]
-    if {[dict exists $pins $name] && [llength [dict get $pins $name]]} continue
-    set direction [get_property $port direction]
-    if {$direction eq "input" && [llength [get_clocks -quiet $name]]} continue
-    set path_end [expr {$direction eq "input" ? [find_timing_paths -from $port] : [find_timing_paths -to $port]}]
-    if {$path_end ne "" && ![$path_end is_unconstrained]} {
-      fault "the block times $name, the liberty has no arc for it"
+    set input [expr {[get_property $port direction] eq "input"}]
+    if {$input && [llength [get_clocks -quiet $name]]} continue
+    set related {}
+    if {[dict exists $pins $name]} {
+      set related [lmap arc [dict get $pins $name] { dict get $arc related }]
+    }
+    foreach clock $clocks {
+      if {$clock in $related} continue
+      if {$input} {
+        set path_end [find_timing_paths -from $port -to [get_clocks $clock]]
+      } else {
+        set path_end [find_timing_paths -from [get_clocks $clock] -to $port]
+      }
+      if {$path_end ne "" && ![$path_end is_unconstrained]} {
+        fault "the block times $name from or to $clock, the liberty has no arc for it"
+      }
     }
   }
 }
@@ -800,15 +815,17 @@ if {$check eq "abstract"} {
   finish
 }
 
-set flow_corners [dict get {SS slow TT typical FF fast} $check]
+# A shift model is read against the block in shift mode. The SPEF of its
+# corner is checked once, with the functional model.
+set flow_corners [dict get {SS slow TT typical FF fast} $view_corner]
+set mode [expr {$shift_prefix eq "" ? "func" : "shift"}]
 source $flow_dir/load.tcl
 read_db $results/6_final.odb
 read_spef [view_file SPEF $results/6_final.spef]
 set ::clock_tree_built 1
-set empty [read_sdc_strict [view_file VIEW_SDC $handoff/work/constraints/func.sdc]]
+set empty [read_sdc_strict [view_file VIEW_SDC $handoff/work/constraints/$mode.sdc]]
 if {$empty} { fault "constraints: $empty queries match nothing" }
 source [file join $flow_dir .. tools views_timing.tcl]
-set reference [list [unannotated_drivers] {*}[worst_slacks]]
 
 set pins [read_liberty_view [view_file LIB_VIEW $handoff/lib/${top_module}_$check.lib]]
 if {![dict size $pins]} { fault "liberty has no pins" }
@@ -816,9 +833,12 @@ set report [open [expr {[info exists ::env(ARCS)] ? $::env(ARCS) : "$handoff/wor
 puts $report "# port\trelated\ttype\tsense\tside\ttable\tmodel_ps\tblock_ps\tdifference_ps"
 check_arcs $pins check $report
 check_untimed_ports $pins
-check_spef [view_file SPEF_VIEW $handoff/spef/${top_module}_$check.spef] $reference
+if {$mode eq "func"} {
+  set reference [list [unannotated_drivers] {*}[worst_slacks]]
+  check_spef [view_file SPEF_VIEW $handoff/spef/${top_module}_$view_corner.spef] $reference
+  read_spef $results/6_final.spef
+}
 
-read_spef $results/6_final.spef
 unset_timing_derate
 check_arcs $pins delay $report
 close $report
