@@ -191,18 +191,21 @@ Run             Covers                                                          
                 and counters back to reset values. `trst_n` for one period mid-traffic with
                 IDCODE read right after, both resets together, `rst_n` swept over 17 `clk`
                 cycles around the update of MBIST_CONTROL
-`mbist`         TAP: IDCODE after reset, instruction capture on every scan, BYPASS and unused   45,925   0.43 s     0.84 s
+`mbist`         TAP: IDCODE after reset, instruction capture on every scan, BYPASS and unused   52,363   0.46 s     1.09 s
                 codes, scans through Pause-DR and Pause-IR, register lengths, read-back, Test-
                 Logic-Reset by `tms`. DR-8: March C- on all 11 macros read as done is first
                 seen, traffic without `rst_n`, `trst_n` in mid-March, `rst_n` during the
-                March. R2-4: test mode with clocks running, bypass masks 0x5555, 0xAAAA and
-                0xFFFF, leaving test mode
+                March. R2-4: test mode with clocks running, chain select under the masks
+                0x5555, 0xAAAA, 0x0000 and 0xFFFF (Scan chain select), leaving test mode
 `mbist_fault`   DR-8 with stuck-at bits in every macro, run twice (see Memory faults).          6,855    0.05 s     0.52 s
                 MBIST_STATUS all zero in mid-March, then every fail flag and first failing
                 address as March C- finds them
+`bypass`        the test mode stage of `mbist` alone, after power-up, for a netlist             11,178   0.10 s     0.52 s
 ==============  ==============================================================================  =======  =========  ==========
 
-All twelve runs together take 2.4 s in Verilator, after a build of about 30 s, and 8.4 s in the four-state simulator, compiles included. All pass with seeds 1 to 5 in Verilator and 1 to 3 in the four-state simulator.
+The first twelve runs are the sign-off runs of design.json. All twelve together take 4.0 s in Verilator, after a build of about 30 s, and 11 s in the four-state simulator, compiles included. All thirteen pass with seeds 1 to 5 in Verilator and 1 to 3 in the four-state simulator.
+
+The sign-off command accepts at most twelve runs, so `bypass` is not among them. The sign-off runs the same stage inside `mbist`, at every level. `+test=bypass` gives the stage alone, which takes about 10 s on the final netlist in Verilator against 45 s for `mbist`.
 
 Memory faults
 ~~~~~~~~~~~~~
@@ -234,6 +237,41 @@ Plusargs                                 Banks and  Context      Purpose
 
 The addresses 90 (0x5A) and 165 (0xA5) are complements, so each bit of every first failing address is seen both 0 and 1. In the context SRAM the same holds for bits 5:0 (26 and 37), and bits 7:6 are always 0.
 
+Scan chain select
+~~~~~~~~~~~~~~~~~
+
+Each chain ends in the output select of `cim_scan_bypass`, which puts the chain's bypass flop or its tail on `scan_out[i]`. In the RTL and the synthesized netlist the tail is a tie-low cell. The layout flow connects the chain's last scan flop to pin B2 of the select in its place, and in the release layout the chains hold 1,456 or 1,457 flops. The test mode stage checks the select with rules that hold at all three levels, so the bench needs no knowledge of which level it runs on.
+
+The stage sets test mode, holds `scan_en` high and takes the masks below in turn. For each mask `scan_in` is held at the flush value from the start of the SCAN_CONFIG write. Where a chain is left unbypassed, the flush goes on until 2,048 `clk` cycles after the write began, which is more than the longest chain. Then 256 random words are driven on the 16 `scan_in` pins. Every chain shifts whatever its bypass bit, and the pattern is shorter than the shortest chain, so it never reaches a chain's last flop.
+
+======  ===========  ===============  =================
+Mask    Flush value  Bypassed chains  Unbypassed chains
+======  ===========  ===============  =================
+0x5555  0            even             odd
+0xAAAA  0            odd              even
+0x0000  1            none             all
+0xFFFF  0            all              none
+======  ===========  ===============  =================
+
+The stage fails when any of these is seen:
+
+- a bypassed `scan_out[i]` that differs from `scan_in[i]` of the cycle before,
+- an unbypassed `scan_out[i]` that is unknown when the pattern starts, or changes during the pattern,
+- tails that are neither all 0 after both flushes, as the tie gives, nor all changed between the flush of zeros and the flush of ones (the table gives them as `scan_out` words).
+
+A stitched chain shows the flush value at its tail, inverted when it holds an odd number of flops, so every tail changes with the flush. One tail that stays put among chains whose tails change is a broken select. A chain longer than 2,048 flops or shorter than 256 also fails the stage. With a flush of 1,024 cycles the release netlist failed on unknown tails, as it must.
+
+==========================================  ==========  ===========  ==========  ======
+Design                                      Simulator   After zeros  After ones  Result
+==========================================  ==========  ===========  ==========  ======
+RTL                                         both        0x0000       0x0000      pass
+synthesized netlist of the release          four-state  0x0000       0x0000      pass
+final netlist of the release                both        0x027F       0xFD80      pass
+the same, chain 14 select pin A held at 1   four-state  0x027F       0xBD80      fail
+==========================================  ==========  ===========  ==========  ======
+
+On the final netlist the tails that read 1 after the zeros are those of chains 0 to 6 and 9, which hold 1,457 flops. The netlists ran the `bypass` run, in Verilator from three random starts and from all ones as the sign-off's gate-level runs do, and in the four-state simulator from unknowns, with the kit's cell models and no cell timing. The final netlist also passed `mbist` in both. The synthesized netlist ran in the four-state simulator only.
+
 Measurements
 ~~~~~~~~~~~~
 
@@ -257,9 +295,11 @@ lines reached                  99.5%           99.6%
 branches reached               98.7%           98.8%
 =============================  ==============  ==============
 
+With the chain select stage in `mbist` the sign-off's function checks give the same figures as after, and the same two survivors.
+
 Two mutants survive, and we leave them because no run of the RTL can show them.
 
-- `u_tap.chain_bypass_reg[14]` stuck at 1 at the input of the chain select inverter (rtl/cim_scan_bypass.sv line 23). The inverter's output then stays low, which only matters when bypass is off and the chain tail drives `scan_out[14]`. In the RTL that tail is a tie-low cell, so `scan_out[14]` is 0 with or without the mutant. The layout flow connects the chain's last flop there after placement, and the scan shift check of the netlist (Own checks) covers the select with the masks 0x0000 and 0xAAAA, which leave chain 14 unbypassed.
+- `u_tap.chain_bypass_reg[14]` stuck at 1 at pin A of the chain select inverter (rtl/cim_scan_bypass.sv line 23). The inverter's output then stays low, so the AND of B1 and B2 in the AO22 is always 0. Without the mutant that AND is 0 as well, because B2 is the tie-low tail, and `scan_out[14]` is the AND of `chain_bypass[14]` and `bypass_q` in both cases. No input sequence of the RTL can therefore show the mutant, and the chain select check passes with it. `make -f scripts/own.mk mutant-proof` proves this with Yosys (tests/proof/scan_bypass_equiv.tcl). The script holds the pin at 1 in a copy of `cim_scan_bypass`, after checking that the pin is on `chain_bypass[14]`, and proves the copy equal to the original at all 16 outputs and the 16 bypass flops, for every input sequence and every start state (equiv_simple and equiv_induct, under a second). `mutant-proof-bad` holds pin A1 of the same AO22 at 0 instead, which drops the bypass path, and passes only when the proof fails on `scan_out[14]` alone. A proof that fails to run or runs past 30 minutes fails the target. The mutant shows once the layout flow connects the last flop of chain 14 to pin B2, and on the final netlist the chain select check then fails (Scan chain select), as does the scan shift check (Own checks).
 - `u_report.count[2]` stuck at 0 in the full compare (rtl/cim_report.sv line 36). The compare then also holds at a count of 20, but the count never exceeds the queue depth of 16, so no input gives a difference. The check's proof of equivalence does not finish within its time limit, so the mutant is counted as a survivor.
 
 An earlier RTL failed eight runs on one fault. When a flow's entry header completed in the cycle after its previous certificate's last bytes, the lane that certificate used still counted as held, so the entry got NO_LANE whenever the other lane was bound (in `contexts`, flow 1, index 1 in cycle 504). The specification releases a lane when its tracker has sent the certificate's last byte, and the RTL now does so.
@@ -274,7 +314,10 @@ tracker timers never stand still                                   TIMEOUT and L
 `s_axis_tready` rises before initialization ends                   ready 5 cycles after `rst_n`, before the 256-row
                                                                    initialization
 bench expects MBIST_STATUS one bit longer                          register length check in `mbist`
-chain 3 always shows its bypass flop                               chain 3 follows `scan_in` without bypass in `mbist`
+chain 3 always shows its bypass flop                               chain 3 leaves its tail value under 0x5555 and 0x0000 in
+                                                                   `mbist` and `bypass`
+pin A1 of chain 14's select held at 0                              `scan_out[14]` is 0 where the bypass flop should show,
+                                                                   under 0x5555 and 0xFFFF
 walker pushes every child of the extensions element                one lookup too many in `certificates`
 collar compare never enabled (`check_q` held 0)                    every fail flag 0 in both `mbist_fault` runs, while
                                                                    `mbist` passes
@@ -286,7 +329,7 @@ TAP captures fail flags and addresses before done is seen          MBIST_STATUS 
 `mbist_fault` without `+macro_sa0` or `+macro_sa1`                 the run fails, naming the missing plusargs
 =================================================================  =========================================================
 
-The bench does not check the scan chains themselves, since the RTL ties each chain's tail low. Of memory faults it models only stuck-at bits, so the collars are not tried on coupling or address decoder faults.
+The bench checks the chain select at every level, but not what the chains carry, which the scan shift check covers on the netlist. Of memory faults it models only stuck-at bits, so the collars are not tried on coupling or address decoder faults.
 
 Own checks
 ----------

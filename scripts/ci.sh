@@ -44,8 +44,9 @@ step equivalence make equiv
 step early signoff_partial build/ci/early.out --early build/cim_matcher/3_3_place_dp.def -j 4 \
   --out build/signoff/ci_early
 
-# UNIT BENCHES
+# UNIT BENCHES AND THE MUTANT PROOF
 step unit make unit
+step mutant_proof make mutant-proof mutant-proof-bad
 
 wait "$function_job"
 

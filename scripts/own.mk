@@ -119,3 +119,23 @@ own-ir-bad: $(OWN_DB)
 	! DESIGN=$(OWN_DB) BUMPS=tests/cases/ir_bumps_unparsed.csv LOAD=shift OUT=$(OWN_BUILD)/ir/bad \
 	  $(call OWN_LAYOUT,scripts/ir_loads.tcl,$(OWN_BUILD)/ir/bad.log)
 	grep -q 'unparsed bump line' $(OWN_BUILD)/ir/bad.log
+
+# MUTANT PROOF
+# The sign-off mutant that holds pin A of chain 14's select inverter at 1 is
+# proved to change no output of the bypass block, from any state.
+.PHONY: mutant-proof mutant-proof-bad
+
+MUTANT_PROOF = PROOF_CELL='$(1)' PROOF_PIN='$(2)' PROOF_NET='$(3)' PROOF_VALUE='$(4)' TMPDIR=/tmp \
+  timeout $(OWN_TIMEOUT) yosys -q -l $(5) -c tests/proof/scan_bypass_equiv.tcl
+
+mutant-proof:
+	mkdir -p $(OWN_BUILD)/proof
+	$(call MUTANT_PROOF,g_chain[14].chain_select_inv,A,chain_bypass[14],1,$(OWN_BUILD)/proof/select_a_1.log)
+	grep 'Of those cells' $(OWN_BUILD)/proof/select_a_1.log
+
+# Pin A1 of chain 14's mux held at 0 drops the bypass path, which scan_out[14] shows.
+mutant-proof-bad:
+	mkdir -p $(OWN_BUILD)/proof
+	! $(call MUTANT_PROOF,g_chain[14].chain_mux,A1,chain_bypass[14],0,$(OWN_BUILD)/proof/mux_a1_0.log)
+	grep -q 'Unproven .* \\scan_out_gate \[14\]$$' $(OWN_BUILD)/proof/mux_a1_0.log
+	test "$$(grep -c '^ *Unproven ' $(OWN_BUILD)/proof/mux_a1_0.log)" -eq 1

@@ -11,6 +11,11 @@ package cim_tb_runs_pkg;
 
   localparam logic [31:0] IDCODE = 32'h1CD0_1001;
 
+  // A chain that is not bypassed is flushed for longer than the longest chain and then
+  // takes a pattern shorter than the shortest (1,456 to 1,457 flops in the release layout).
+  localparam int FLUSH_CYCLES = 2048;
+  localparam int PATTERN_CYCLES = 256;
+
   class cim_tb_runs;
 
     virtual cim_tb_if bus;
@@ -56,6 +61,7 @@ package cim_tb_runs_pkg;
         "resets":       run_resets();
         "mbist":        run_mbist();
         "mbist_fault":  run_mbist_fault();
+        "bypass":       run_bypass();
         default:        fail($sformatf("unknown test %s", test));
       endcase
     endtask
@@ -1369,31 +1375,112 @@ package cim_tb_runs_pkg;
       wait_ready({stage, " exit"}, 3000);
     endtask
 
-    // A bypassed chain shows scan_in one cycle later on scan_out, and a chain that is not
-    // bypassed, being longer, does not. A value set at a rising edge reaches scan_in at the
-    // falling edge, is taken at the next rising edge and shows at the falling edge after that.
-    task check_bypass(string stage, logic [15:0] mask);
-      logic [15:0] driven = '0;
-      logic [15:0] followed = '1;
+    // SCAN CHAIN BYPASS
+    // Every chain shifts whatever its bypass bit. The write and the flush fill it with one value
+    // and the pattern stays inside it, so a chain that is not bypassed must hold scan_out at its
+    // tail value, which is the tie in the RTL and the last flop in a stitched netlist.
+    // A value set at a rising edge reaches scan_in at the falling edge, is taken at the next
+    // rising edge and shows at the falling edge after that.
+    logic [15:0] tail_after[2];            // by flush value
+
+    task check_chains(string stage, logic [15:0] mask, bit flush);
+      logic [15:0] driven = {16{flush}};
+      logic [15:0] tail;
+      longint flush_start = bus.cycle;
       bus.scan_en_next = 1'b1;
-      for (int c = 0; c < 64; c++) begin
+      bus.scan_in_next = driven;
+      tap.write_register(IR_SCAN_CONFIG, 17, {mask, 1'b1});
+      repeat (4) @(posedge bus.clk);
+      if (mask != '1)
+        while (bus.cycle - flush_start < FLUSH_CYCLES) @(posedge bus.clk);
+
+      for (int c = 0; c < PATTERN_CYCLES; c++) begin
         logic [15:0] earlier = driven;
         @(posedge bus.clk);
         driven = 16'(random_word());
         bus.scan_in_next = driven;
         @(negedge bus.clk);
-        if (c > 1) begin
-          for (int i = 0; i < 16; i++) if (bus.scan_out[i] !== earlier[i]) followed[i] = 1'b0;
-          if ((bus.scan_out & mask) !== (earlier & mask))
-            fail($sformatf("%s: scan_out %h, bypass flops should show %h", stage, bus.scan_out & mask,
-                           earlier & mask));
+        if (c == 0) begin
+          tail = bus.scan_out;
+          if ($isunknown(tail & ~mask))
+            fail($sformatf("%s: scan_out %b is unknown after the flush", stage, tail));
+        end
+        if ((bus.scan_out & mask) !== (earlier & mask)) begin
+          fail($sformatf("%s: scan_out %h, bypass flops should show %h", stage, bus.scan_out & mask,
+                         earlier & mask));
+          break;
+        end
+        if ((bus.scan_out & ~mask) !== (tail & ~mask)) begin
+          fail($sformatf("%s: chains %b left their tail value %b during a pattern shorter than any chain",
+                         stage, (bus.scan_out ^ tail) & ~mask, tail & ~mask));
+          break;
         end
       end
-      if ((followed & ~mask) != '0)
-        fail($sformatf("%s: chains %b follow scan_in one cycle later without bypass", stage, followed & ~mask));
+      tail_after[flush] = (tail_after[flush] & mask) | (tail & ~mask);
+      $display("%0.1f ns %s: %0d pattern bits on each chain after a flush of %0ds, tails %b", $realtime, stage,
+               PATTERN_CYCLES, flush, tail & ~mask);
+
       @(posedge bus.clk);
       bus.scan_en_next = 1'b0;
       bus.scan_in_next = '0;
+    endtask
+
+    // Test mode through SCAN_CONFIG with clocks running, every chain bypassed in two masks and
+    // flushed with zeros and with ones in the other two, then leaving test mode.
+    task test_mode(string prefix);
+      logic [15:0] masks[4] = '{16'h5555, 16'hAAAA, 16'h0000, 16'hFFFF};
+      bit          flush[4] = '{1'b0, 1'b0, 1'b1, 1'b0};
+      logic [15:0] changed;
+      logic [127:0] value;
+      longint left;
+      int updates_before = tap.updates;
+      int ready_fall = -1;
+      // The ready count starts at the falling tck edge of Update-DR that sets test mode.
+      if (bus.s_axis_tready !== 1'b1) fail($sformatf("%s test mode: s_axis_tready not high before test mode", prefix));
+      fork
+        begin
+          wait (tap.updates != updates_before);
+          @(negedge bus.tck);
+          for (int c = 1; c <= 16 && ready_fall < 0; c++) begin
+            @(posedge bus.clk);
+            if (bus.s_axis_tready === 1'b0) ready_fall = c;
+          end
+        end
+      join_none
+      tap.write_register(IR_SCAN_CONFIG, 17, {masks[0], 1'b1});
+      repeat (20) @(posedge bus.clk);
+      if (ready_fall < 0 || ready_fall > ENTRY_READY_CYCLES)
+        fail($sformatf("%s test mode: s_axis_tready fell %0d cycles after the update, not within %0d",
+                       prefix, ready_fall, ENTRY_READY_CYCLES));
+      $display("%s test mode entry: s_axis_tready low %0d cycles after the TAP update", prefix, ready_fall);
+      functional_reset();
+      repeat (30) @(posedge bus.clk);
+      expect_held($sformatf("%s test mode", prefix), 40);
+
+      // chain select at every level
+      foreach (masks[m])
+        check_chains($sformatf("%s test mode, mask %h", prefix, masks[m]), masks[m], flush[m]);
+      expect_held($sformatf("%s test mode after the chains", prefix), 1);
+      tap.read_register(IR_SCAN_CONFIG, 17, value);
+      if (value[16:0] !== {16'hFFFF, 1'b1})
+        fail($sformatf("%s test mode: SCAN_CONFIG reads %h", prefix, value[16:0]));
+
+      // Tied tails read 0 after either flush, as in the RTL. A stitched chain shows the flush
+      // value, inverted or not, so a tail that stays put among stitched chains is a broken select.
+      changed = tail_after[0] ^ tail_after[1];
+      if (changed != '1 && (changed != '0 || tail_after[0] != '0))
+        fail($sformatf("%s test mode: chains %b keep their tail value when the flush changes and the others do not",
+                       prefix, ~changed));
+
+      tap.write_register(IR_SCAN_CONFIG, 17, '0);
+      left = bus.cycle;
+      wait_ready($sformatf("%s test mode exit", prefix), 3000);
+      $display("%s test mode exit: s_axis_tready high %0d cycles after the TAP update", prefix, bus.cycle - left);
+      traffic_check($sformatf("%s after test mode", prefix), 5, 6);
+    endtask
+
+    task run_bypass();
+      test_mode("bypass");
     endtask
 
     task run_mbist();
@@ -1456,45 +1543,7 @@ package cim_tb_runs_pkg;
       run_bist("mbist");
       traffic_check("mbist then traffic", 3, 4);
 
-      // test mode through SCAN_CONFIG with clocks running, bypass flops, then leaving it
-      begin
-        logic [15:0] masks[3] = '{16'h5555, 16'hAAAA, 16'hFFFF};
-        longint left;
-        int updates_before = tap.updates;
-        int ready_fall = -1;
-        // The ready count starts at the falling tck edge of Update-DR that sets test mode.
-        if (bus.s_axis_tready !== 1'b1) fail("mbist test mode: s_axis_tready not high before test mode");
-        fork
-          begin
-            wait (tap.updates != updates_before);
-            @(negedge bus.tck);
-            for (int c = 1; c <= 16 && ready_fall < 0; c++) begin
-              @(posedge bus.clk);
-              if (bus.s_axis_tready === 1'b0) ready_fall = c;
-            end
-          end
-        join_none
-        tap.write_register(IR_SCAN_CONFIG, 17, {masks[0], 1'b1});
-        repeat (20) @(posedge bus.clk);
-        if (ready_fall < 0 || ready_fall > ENTRY_READY_CYCLES)
-          fail($sformatf("mbist test mode: s_axis_tready fell %0d cycles after the update, not within %0d",
-                         ready_fall, ENTRY_READY_CYCLES));
-        $display("mbist test mode entry: s_axis_tready low %0d cycles after the TAP update", ready_fall);
-        functional_reset();
-        repeat (30) @(posedge bus.clk);
-        expect_held("mbist test mode", 40);
-        foreach (masks[m]) begin
-          if (m > 0) tap.write_register(IR_SCAN_CONFIG, 17, {masks[m], 1'b1});
-          check_bypass($sformatf("mbist test mode, mask %h", masks[m]), masks[m]);
-        end
-        tap.read_register(IR_SCAN_CONFIG, 17, value);
-        if (value[16:0] !== {16'hFFFF, 1'b1}) fail($sformatf("mbist test mode: SCAN_CONFIG reads %h", value[16:0]));
-        tap.write_register(IR_SCAN_CONFIG, 17, '0);
-        left = bus.cycle;
-        wait_ready("mbist test mode exit", 3000);
-        $display("mbist test mode exit: s_axis_tready high %0d cycles after the TAP update", bus.cycle - left);
-        traffic_check("mbist after test mode", 5, 6);
-      end
+      test_mode("mbist");
 
       // trst_n in mid-March
       begin
