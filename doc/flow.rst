@@ -46,7 +46,7 @@ Core M5 stays at a 5.4 um pitch. A rail then runs up to 5.4 um past its last M2 
 Bumps and feed points
 ~~~~~~~~~~~~~~~~~~~~~
 
-The bumps are read as one array on a 50 um pitch, centred on the die, with VDD and VSS in a checkerboard, so each rail's nearest bumps are 70.7 um apart. The count along an edge is the edge length over the pitch, rounded, which gives 6 columns and 4 rows on the present die. The floorplan writes bumps.csv with a line for each feed point: along every M9 strap of the bump's net whose centre lies under the pad, points 4 um apart, which makes two straps and eight points a bump. The points are read from the built grid, so they follow any change of pitch or offset. Note that the grid builder puts the centre of a pair's first strap, which is VSS, at the offset.
+The bumps are read as one array on a 50 um pitch, centred on the die, with VDD and VSS in a checkerboard, so each rail's nearest bumps are 70.7 um apart. Along each edge the array has as many bumps as fit with their 16 um pads inside the die, which gives 7 columns and 4 rows on the die of release 1.1 (release 1.0 rounded the edge length over the pitch and had 6 by 4). The floorplan writes bumps.csv with a line for each feed point: along every M9 strap of the bump's net whose centre lies under the pad, points 4 um apart, which makes two straps and eight points a bump. The points are read from the built grid, so they follow any change of pitch or offset. Note that the grid builder puts the centre of a pair's first strap, which is VSS, at the offset.
 
 Checks
 ~~~~~~
@@ -54,6 +54,29 @@ Checks
 The floorplan stage stops if a supply pin is off its net or a grid shape does not join the rest, and writing the feed points stops if a bump has no strap of its net under the pad. The platform's KLayout rules for M5 to M9 and V4 to V9, run on a GDS of the floorplan, find no rule broken by this grid that the former one did not break. Both leave markers of the V4 to V7 rules that want a via as wide as the metal above it, which no wide strap meets. The same run without the cut pitches gives 52 V6 spacing markers.
 
 Global routing of one clock-tree database of the first floorplan with either grid gives the same first route on every layer, and after repair 82 tracks of overflow with the former grid against 84 with this one, on M2, M4, M6 and M7, mostly in the band just above the macro row. The present floorplan leaves 9 tracks. M8 and M9 carry no signal, so the grid takes no routing resource beyond that of M5 to M7, which did not change. The grid takes 0.3 s to build.
+
+Spare cells
+-----------
+
+The block carries 660 spare cells for metal-only ECOs, 71 um2 in all (0.4% of the cell area), in 55 groups of twelve. flow/spares.tcl places them at the floorplan stage, so they count in the starting utilization, and holds them in place through global placement. Detailed placement then legalizes them with the rest.
+
+==================  =====  ==================================================================
+Cell                Count  Connection
+==================  =====  ==================================================================
+TIELOx1             55     one a group, its output on every gate input of the group
+INVx2               110    input tied low, dont_touch
+BUFx2               55     input tied low, dont_touch
+NAND2x1             110    inputs tied low, dont_touch
+NOR2x1              110    inputs tied low, dont_touch
+AOI22x1             55     inputs tied low, dont_touch
+OAI22x1             55     inputs tied low, dont_touch
+AO22x1              55     inputs tied low, dont_touch
+DFFHQNx1            55     clock on `clk`, data tied low, output open, not dont_touch
+==================  =====  ==================================================================
+
+A group goes on every point of a grid of 30.24 x 27 um over the core whose group clears every macro and its halo by 1 um, and two more groups go up the middle of each of the five macro channels, at a third and two thirds of the macro height. On the layout of release 1.1 that gives 16 groups in the channels, 6 in the end columns beside the banks, 11 in the crossbar band and 22 in the north band among the lanes, reassembly and report. The grid's pitch is that of three to four groups per bank pair and one every 30 um along the band, so an ECO finds a spare group within about 20 um of any cell.
+
+The gates are dont_touch, so that repair neither resizes nor removes them. The flops are not, because the clock tree builder must connect them, and they take the clock so that an ECO can use one as a register of the `clk` domain. With its clock tied low a spare flop is an unclocked register, which the flow's constraint check and sign-off's constrained check both fail (runs/r10_aspect2.rst, run F). The spare flops are not scan flops and stand in no chain. Their data input is constant, so they add clock load and no timing path.
 
 Clock tree, routing and finishing
 ---------------------------------

@@ -259,10 +259,63 @@ Budgets
 Floorplan
 ---------
 
-The first estimate was 15,000 to 17,000 flops and 50,000 cells at three lanes, 8,500 um2 of cells and 13,400 um2 of macros (8 x 16.72 x 84, 3 x 16.72 x 42, 14.63 x 6). At 54% starting utilization that gives a core near 290 x 145 um, twice as wide as deep. The first synthesis and placement records in runs/ give the measured figures.
+The first estimate was 15,000 to 17,000 flops and 50,000 cells at three lanes, 8,500 um2 of cells and 13,400 um2 of macros. Release 1.0 was laid out on a die of 317.412 x 183.600 um, 1.73 times as wide as deep. The block's slot in the chip is about twice as wide as deep, so release 1.1 lays the same netlist out at a die aspect of 2.0 within the same area goal and starting utilization.
 
-- South band, macros upright with their pins (all on M4 on one edge) facing a channel: banks B0 to B3 on the west, the lane rings in the centre, banks B4 to B7 on the east. Banks go in mirrored pairs that share one pin channel of at least 16 um, since rows under 14 um beside a macro get no taps. The channel holds the macros' input and read-data registers and their hold buffers, and the compares sit at its mouth.
-- The lanes sit side by side above their rings, and the crossbar band runs between the lanes and the bank pairs.
-- North band: ingress and reassembly under the input pins in the west half of the north edge, the context SRAM beside them, the report queue and output registers under the report pins in the east half. `clk` and `rst_n` sit between the streams.
-- West edge: scan pairs, `scan_en` and the TAP pins, with the TAP and MBIST controller near them.
-- Power: M1 and M2 rails, straps on M5 and M6 (macro grids on M5 over the macros' M4 pins), M7, then M8 and M9 under the bumps. The bumps are read as one array on a 50 um pitch with VDD and VSS alternating in a checkerboard, so each rail's nearest bumps are 70.7 um apart. Those bump sites are the supply sources of every IR analysis. Signals stop at M7.
+Outline
+~~~~~~~
+
+Rows are 0.27 um high and macro origins sit on a 0.048 um grid in y, so the die height is a multiple of 2.16 um, and the width a multiple of the 0.054 um site. The area goal is 58,400 um2. At 170.64 um high the widest die within the goal is 342.2 um, and 341.28 um gives exactly twice the height:
+
+==========================  ======================  ======================
+Figure                      Release 1.0             Release 1.1
+==========================  ======================  ======================
+Die (um)                    317.412 x 183.600       341.280 x 170.640
+Die area (um2)              58,277                  58,236
+Die aspect                  1.73                    2.00
+Core, 4.32 um inside (um)   308.772 x 174.960       332.640 x 162.000
+Macro row (um)              308.8 (channels 28.1)   276.4 (channels 21.7)
+Above the banks (um)        90.6                    77.7
+Starting utilization        53.93%                  54.2% with spare cells
+==========================  ======================  ======================
+
+The starting utilization counts the synthesized cells after the scan swap (16,191 um2), the taps, the spare cells and the macros (12,728 um2) over the core.
+
+Macro row
+~~~~~~~~~
+
+The eight banks (fakeram_256x128, 16.72 x 84 um) and the two lane rings (fakeram_256x64, 16.72 x 42 um) stand upright along the south edge: banks B0 to B3 on the west, the rings in the middle, banks B4 to B7 on the east. Each macro has all its pins on M4 along one vertical edge. M4 runs horizontally, so a macro turned by 90 degrees would have its pins on a horizontal edge, across the layer's direction, and we turn none. Mirrored pairs face one shared pin channel, and the backs of neighbouring pairs meet with only the halos between them. The row has 10 macros and 5 channels. At the narrowest channel (16.85 um, which keeps 14 um of rows between the halos for taps) it is 255.8 um wide, so the new core leaves 77 um to place.
+
+In release 1.0 the spare width of the row went into the five channels, which grew to 28.1 um, and at 2.0 in run r04 to 33 um. A channel holds its two macros' input and read-data registers, the tag compares and both BIST collars, about 570 um2 of cells, and the placer puts them at the mouth, next to the crossbar. Most of the lower half of every channel stays empty (the global-route picture of r04 and of the first 2.0 run of this release show it), while the band above the row runs short of tracks.
+
+We therefore size each channel for its mouth and place the row in the middle of the core. The spare width becomes two columns of full-height rows at the core's west and east ends, beside the outer banks. The west column (26.8 um) lies under the input stream pins and beside the test pins, and takes the TAP, the MBIST controller and the low end of reassembly. The east column (29.5 um) lies under the report pins and takes part of the report queue. Both shorten the north band by the width they take, and the crossbar's east-west wires span 276 um instead of 309.
+
+The channel width is set by the mouth, where all wires between the channel and the band pass between two macro corners. Over a macro only M5 to M7 are free, so the horizontal wires of the mouth's gcells are few. Channels of 21.6 um (19.4 um of rows) routed globally with no overflow, the tightest gcell at a mouth at 98% of what the detailed router can fill. The first 2.0 run with 32 um channels had no overflow either, at the cost of the empty lower halves. Wider channels of 23.76 and 27 um moved the last tracks of overflow from the mouths to the band above the ring column and cost up to 25 ps of setup, so we keep 21.6 um. runs/r10_aspect2.rst lists every floorplan tried, over three placement draws for the chosen one.
+
+Crossbar band, lanes and north band
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossbar band is the 27 um above the macro row, held to 25% cell density during global placement, over the width of the row only, so the end columns keep their full density. It carries the bank requests, the 128-bit table read mux of all eight banks and the lookup responses east and west to the crossbar at the middle. A band 27 um high offers about 700 M2, 560 M4 and 420 M6 tracks across any north-south cut, of which the global router uses three quarters.
+
+The lanes sit side by side above their rings, which are half the height of the banks, so each lane has 120 um of rows above its ring and reaches down the ring column to its ring. The band also crosses the ring column. Leaving the ring column out of the band moved the overflow there instead (runs/r10_aspect2.rst), since the crossbar then crowded into it.
+
+The north band, above the crossbar band, is 50.7 um high. It holds ingress and reassembly under the input pins in the west half, the context SRAM at the north edge with its pins facing west to reassembly, and the report queue and output registers under the report pins in the east half. `clk` and `rst_n` sit between the streams.
+
+Pins
+~~~~
+
+The pin order is that of the RTL freeze, and only the positions move with the outline. The input stream (300 pins on M5) takes the north edge from the core's west edge to 4 um west of the die's middle, 162.3 um, which is 0.54 um a pin or 11 M5 tracks. The report stream (131 pins) takes the rest up to the core's east edge, 1.24 um a pin. The 38 test pins stand on M4 on the west edge above the macro band, 73.7 um, which is 1.9 um a pin.
+
+Scan
+~~~~
+
+The chains are stitched by placement along strips of each clock branch, so a chain crosses the macro row only between channels and end columns. The longest hop is over a back-to-back bank pair, about 36 um, which adds wire delay and helps hold. Shift hold at FF is repaired with a 15 ps margin after the tree and on global routes.
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare gates and flops for metal-only ECOs, spread in small groups over the core and in the macro channels. Their count, mix and placement rule are in the flow notes.
+
+Power
+~~~~~
+
+M1 and M2 rails, straps on M5 and M6 (macro grids on M5 over the macros' M4 pins), M7, then M8 and M9 under the bumps. The bumps are read as one centred array on a 50 um pitch with VDD and VSS alternating in a checkerboard, as many rows and columns as fit with their 16 um pads inside the die. On the new die that is 7 columns by 4 rows (28 bumps, 14 of each rail), against 6 by 4 in release 1.0. The bump sites are the supply sources of every IR analysis. Signals stop at M7.

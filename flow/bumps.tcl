@@ -3,9 +3,10 @@
 # VSS in a checkerboard. The M8 and M9 straps run in VDD/VSS pairs, evenly
 # spaced, with one pair centred on every bump row and column.
 
-# Centres of the bump rows or columns along a die edge of the given length.
+# Centres of the bump rows or columns along a die edge of the given length:
+# as many as fit with their pads inside the die, centred.
 proc bump_lines {length} {
-  set count [expr {int(floor($length / $::bump_pitch + 0.5))}]
+  set count [expr {int(floor(($length - $::bump_pad) / $::bump_pitch)) + 1}]
   set first [expr {($length - $::bump_pitch * ($count - 1)) / 2}]
   set lines {}
   for {set index 0} {$index < $count} {incr index} {

@@ -6,6 +6,7 @@ source $flow_dir/scan.tcl
 source $flow_dir/macros.tcl
 source $flow_dir/pins.tcl
 source $flow_dir/bumps.tcl
+source $flow_dir/spares.tcl
 set results $::env(RESULTS)
 file mkdir $results/reports
 
@@ -73,6 +74,11 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 
 # SCAN SWAP
 scan_swap $candidates
+
+# SPARE CELLS
+# Placed now so that they count in the starting utilization, and held
+# until detailed placement.
+puts "floorplan: [insert_spares] spare cell groups"
 
 # POWER
 source $flow_dir/pdn.tcl

@@ -10,8 +10,8 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 # stage that reads it and those after it, and no earlier one.
 STAGE_COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl flow/hierarchy.tcl flow/parasitics.tcl
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl $(STAGE_COMMON) flow/scan.tcl flow/macros.tcl flow/pins.tcl \
-  flow/bumps.tcl flow/pdn.tcl
-PLACE_SCRIPTS := flow/place.tcl $(STAGE_COMMON) flow/scan.tcl flow/macros.tcl flow/report.tcl
+  flow/bumps.tcl flow/pdn.tcl flow/spares.tcl
+PLACE_SCRIPTS := flow/place.tcl $(STAGE_COMMON) flow/scan.tcl flow/macros.tcl flow/report.tcl flow/spares.tcl
 
 SYNTH_DIR := $(FLOW_BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v

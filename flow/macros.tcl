@@ -55,19 +55,15 @@ proc macro_row_width {row} {
   return $width
 }
 
-# Lays the row out over a core of the given width, with the spare width
-# shared out over the channels, and returns the places as
-# {instance orient x} from the core's west edge, the row's end and the
-# channel width.
+# Lays the row out over a core of the given width and returns the places
+# as {instance orient x} from the core's west edge, the row's east end and
+# the channel width. Every channel is channel_width wide, and the row sits
+# in the middle of the core, so the spare width becomes two columns of full
+# rows at the core's west and east ends.
 proc macro_row_places {row core_width} {
-  set channels 0
-  foreach item $row {
-    if {$item eq {gap channel}} { incr channels }
-  }
-  set spare [expr {max(0.0, $core_width - [macro_row_width $row])}]
-  set channel [expr {$::channel_min + $spare / $channels}]
-
-  set x 0.0
+  set channel $::channel_width
+  set width [expr {[macro_row_width $row] + ($channel - $::channel_min) * [row_channels $row]}]
+  set x [snap_up [expr {max(0.0, ($core_width - $width) / 2)}] $::macro_grid_x]
   set places {}
   foreach item $row {
     lassign $item inst turn
@@ -81,6 +77,14 @@ proc macro_row_places {row core_width} {
     set x [expr {$x + [$master getWidth] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
   }
   return [list $places $x $channel]
+}
+
+proc row_channels {row} {
+  set channels 0
+  foreach item $row {
+    if {$item eq {gap channel}} { incr channels }
+  }
+  return $channels
 }
 
 proc place_macros {places context_x} {

@@ -4,6 +4,7 @@ source $flow_dir/checks.tcl
 source $flow_dir/scan.tcl
 source $flow_dir/report.tcl
 source $flow_dir/macros.tcl
+source $flow_dir/spares.tcl
 set results $::env(RESULTS)
 
 set_thread_count $flow_threads
@@ -47,15 +48,22 @@ foreach macro [concat [macros_of fakeram_256x128] [macros_of fakeram_256x64]] {
 # density its cells lined up within 10 um of the row, their wires with
 # them, and global routing overflowed there on M4 and M6. A partial
 # blockage holds the band to a lower density during global placement only,
-# since legalization would take it for a hard one.
+# since legalization would take it for a hard one. The band spans the macro
+# row, not the end columns beside it.
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
+set row_west [[$block getDieArea] xMax]
+set row_east 0
+foreach macro [concat [macros_of fakeram_256x128] [macros_of fakeram_256x64]] {
+  set box [[$block findInst $macro] getBBox]
+  set row_west [expr {min($row_west, [$box xMin])}]
+  set row_east [expr {max($row_east, [$box xMax])}]
+}
 set band [create_blockage -max_density $crossbar_band_density -region [list \
-  [expr {[$core xMin] / double($dbu)}] [expr {$row_top / double($dbu)}] \
-  [expr {[$core xMax] / double($dbu)}] [expr {$row_top / double($dbu) + $crossbar_band_height}]]]
+  [expr {$row_west / double($dbu)}] [expr {$row_top / double($dbu)}] \
+  [expr {$row_east / double($dbu)}] [expr {$row_top / double($dbu) + $crossbar_band_height}]]]
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -random_seed $place_seed
 odb::dbBlockage_destroy $band
 write_db $results/3_1_place_gp.odb
 write_def $results/3_1_place_gp.def
@@ -80,8 +88,20 @@ write_def $results/3_2_place_repair.def
 
 # DETAILED PLACEMENT
 # Repair buffers that serve only a channel's cells join its region, or the
-# legalizer would put them outside the channel.
+# legalizer would put them outside the channel. Spare cells in a channel
+# join it too, and all spares are freed for the legalizer.
 puts "place: [channel_buffers] buffers joined the macro channels"
+foreach inst [spare_cells] {
+  lassign [$inst getLocation] x y
+  foreach region [$block getRegions] {
+    foreach boundary [$region getBoundaries] {
+      if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} {
+        $region addInst $inst
+      }
+    }
+  }
+  $inst setPlacementStatus PLACED
+}
 detailed_placement
 improve_placement -random_seed $flow_seed
 check_placement -verbose

@@ -20,8 +20,8 @@ set dont_use_cells {
 # The die is 317.412 x 183.600 um with a core 4.32 um inside it. The cells,
 # taps and macros filled 54% of the core when it was frozen, and the
 # floorplan checks hold the starting utilization within a point of that.
-set die_width 317.412
-set die_height 183.600
+set die_width 341.280
+set die_height 170.640
 set core_margin 4.32
 set core_utilization 0.54
 set utilization_tolerance 0.01
@@ -31,9 +31,18 @@ set macro_grid_x 0.432
 set macro_grid_y 0.048
 set macro_halo 1.08
 # A pin channel keeps at least 14 um of rows beside the halos, since shorter
-# rows get no taps.
+# rows get no taps. Every channel is channel_width wide.
 set channel_min 16.848
+set channel_width 21.6
 set tap_distance 25
+
+# SPARE CELLS
+# One group on every grid point that clears the macros, and two in each
+# macro channel. The tie cell holds every gate input low.
+set spare_pitch {30.24 27.0}
+set spare_tie TIELOx1
+set spare_group {INVx2 INVx2 BUFx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI22x1 OAI22x1 AO22x1 DFFHQNx1}
+set spare_clock clk
 
 # POWER GRID
 set bump_pitch 50.0
@@ -60,6 +69,8 @@ set asynchronous_inputs {rst_n trst_n}
 
 # PLACEMENT
 set place_density 0.62
+# Draw of global placement
+set place_seed 2
 # Height above the macro row up to which the logic of a macro may sit.
 set macro_channel_depth 10.8
 # Cells held in the channel of their macro, as patterns on flat names below

@@ -5,7 +5,8 @@ source $root/flow/pins.tcl
 # TARGETS
 set target_utilization 0.54
 set utilization_tolerance 0.01
-set frozen_die {317.412 183.600}
+set frozen_die {341.280 170.640}
+set aspect_range {1.9 2.1}
 set channel_required 16.0
 set top_layer_allowed M7
 
@@ -64,6 +65,11 @@ set die_um [list [format %.3f [um [$outline dx]]] [format %.3f [um [$outline dy]
 puts "die at floorplan [join $die_um { x }] um"
 if {$die_um ne $frozen_die} {
   fault "outline: die [join $die_um { x }] um, frozen at [join $frozen_die { x }] um"
+}
+set aspect [expr {double([$outline dx]) / [$outline dy]}]
+puts [format "die aspect %.3f" $aspect]
+if {$aspect < [lindex $aspect_range 0] || $aspect > [lindex $aspect_range 1]} {
+  fault [format "outline: die aspect %.2f, outside %s to %s" $aspect {*}$aspect_range]
 }
 lassign [core_box $block] x0 y0 x1 y1
 set used 0.0
@@ -195,6 +201,31 @@ foreach {group side half} [list $pins_input_stream north west $pins_middle north
     }
     if {[[$tech findLayer $layer] getRoutingLevel] > $allowed_level} {
       fault "pin $name: on $layer, above $top_layer_allowed"
+    }
+  }
+}
+
+# PIN ORDER
+# Along each edge the pins keep the order of the freeze: west to east on the
+# north edge, north to south on the west edge.
+foreach {side order} [list north [concat $pins_input_stream $pins_middle $pins_report_stream] west $pins_test] {
+  set found {}
+  foreach name $order {
+    set place [pin_place $block $name]
+    if {[llength $place] && [lindex $place 0] eq $side} {
+      set bterm [$block findBTerm $name]
+      set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+      set along [expr {$side eq "north" ? [$box xMin] : -[$box yMin]}]
+      lappend found [list $name $along]
+    }
+  }
+  set expected [lmap item $found { lindex $item 0 }]
+  set placed [lmap item [lsort -integer -index 1 $found] { lindex $item 0 }]
+  puts "pin order on the $side edge: [llength $placed] pins"
+  foreach want $expected have $placed {
+    if {$want ne $have} {
+      fault "pin order: the $side edge has $have where the freeze has $want"
+      break
     }
   }
 }

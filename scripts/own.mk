@@ -93,7 +93,8 @@ own-targets: $(OWN_DB)
 	grep '^FIGURE' $(OWN_BUILD)/targets.log
 	grep -qx 'TARGETS PASS' $(OWN_BUILD)/targets.log
 
-# Three of the five standard cells are SLVT, and the cells fill a few percent of the core.
+# Three of the five standard cells are SLVT, the cells fill a few percent of the core, and the
+# die is 2.8 times as wide as deep.
 own-targets-bad:
 	mkdir -p $(OWN_BUILD)
 	sh tests/cases/targets_slvt.def.sh $(OWN_BUILD)/targets_slvt.def
@@ -101,6 +102,7 @@ own-targets-bad:
 	  $(call OWN_LAYOUT,scripts/targets.tcl,$(OWN_BUILD)/targets_bad.log)
 	grep -q '^TARGETS-FAIL SLVT cells are 60.00%' $(OWN_BUILD)/targets_bad.log
 	grep -q '^TARGETS-FAIL starting utilization' $(OWN_BUILD)/targets_bad.log
+	grep -q '^TARGETS-FAIL die aspect 2.800' $(OWN_BUILD)/targets_bad.log
 
 # STATIC IR DROP
 own-ir: $(addprefix own-ir-,$(IR_LOADS))

@@ -5,6 +5,8 @@ set period 1176.0
 set tck_period 20000.0
 set slvt_limit_pct 32.0
 set skew_limit_pct 5.0
+set aspect_min 1.9
+set aspect_max 2.1
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_64x28}
 set faults 0
 
@@ -79,6 +81,26 @@ set slvt_pct [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set used [expr {[dict get $area cells] + [dict get $area taps] + [dict get $area macros]}]
+# OUTLINE
+set die [$block getDieArea]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+figure die_um [format %.3fx%.3f [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+figure die_aspect [format %.3f $aspect]
+if {$aspect < $aspect_min || $aspect > $aspect_max} {
+  miss [format "die aspect %.3f, outside %.1f to %.1f" $aspect $aspect_min $aspect_max]
+}
+
+# SPARE CELLS
+set spares 0
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  incr spares
+  if {[string match DFF* [[$inst getMaster] getName]]} { incr spare_flops }
+}
+figure spare_cells $spares
+figure spare_flops $spare_flops
+
 figure std_cells [dict get $counts cells]
 figure slvt_cells [dict get $counts slvt]
 figure slvt_pct [format %.2f $slvt_pct]

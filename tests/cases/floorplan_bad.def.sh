@@ -6,7 +6,7 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN cim_matcher ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 112320 56160 ) ;
+DIEAREA ( 0 0 ) ( 130000 56160 ) ;
 ROW ROW_0 asap7sc7p5t 2160 2160 N DO 2000 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 2160 2430 FS DO 2000 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 2160 2700 N DO 2000 BY 1 STEP 54 0 ;
@@ -205,7 +205,7 @@ COMPONENTS 6 ;
     - u_ingress.q SDFHx1_ASAP7_75t_R + PLACED ( 50000 50000 ) N ;
     - u_ingress.r SDFHx1_ASAP7_75t_R + PLACED ( 52000 50000 ) N ;
 END COMPONENTS
-PINS 3 ;
+PINS 4 ;
     - s_axis_tvalid + NET s_axis_tvalid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 -12 ) ( 12 12 )
@@ -214,13 +214,18 @@ PINS 3 ;
       + PORT
         + LAYER M5 ( -12 -12 ) ( 12 12 )
         + FIXED ( 60000 56160 ) N ;
+    - rst_n + NET rst_n + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -12 ) ( 12 12 )
+        + FIXED ( 50000 56160 ) N ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -12 ) ( 12 12 )
         + FIXED ( 30000 56160 ) N ;
 END PINS
-NETS 3 ;
+NETS 4 ;
     - s_axis_tvalid ( PIN s_axis_tvalid ) ;
+    - rst_n ( PIN rst_n ) ;
     - clk ( PIN clk ) ;
     - scan_en ( PIN scan_en )
       + ROUTED M5 ( 30000 56160 ) ( * 50000 )
