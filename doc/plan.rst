@@ -287,7 +287,7 @@ The eight banks (fakeram_256x128, 16.72 x 84 um) and the two lane rings (fakeram
 
 In release 1.0 the spare width of the row went into the five channels, which grew to 28.1 um, and at 2.0 in run r04 to 33 um. A channel holds its two macros' input and read-data registers, the tag compares and both BIST collars, about 570 um2 of cells, and the placer puts them at the mouth, next to the crossbar. Most of the lower half of every channel stays empty (the global-route picture of r04 and of the first 2.0 run of this release show it), while the band above the row runs short of tracks.
 
-We therefore size each channel for its mouth and place the row in the middle of the core. The spare width becomes two columns of full-height rows at the core's west and east ends, beside the outer banks. The west column (26.8 um) lies under the input stream pins and beside the test pins, and takes the TAP, the MBIST controller and the low end of reassembly. The east column (29.5 um) lies under the report pins and takes part of the report queue. Both shorten the north band by the width they take, and the crossbar's east-west wires span 276 um instead of 309.
+We therefore size each channel for its mouth and place the row in the middle of the core. The spare width becomes two columns of full-height rows at the core's west and east ends, beside the outer banks, 26.8 um on the west and 29.5 um on the east. Global placement fills each column with the hashing of the lane on its side: the west column takes nearly all the registers of lane 0's block reader, SHA-1, SHA-256 and DER walker, and the east column those of lane 1. This suits the data flow. A lane's ring is read 64 bits a cycle, so only the ring's read port crosses to the column, while the 512-bit block register stays beside the compressors and the walker, and only digests and keys go back to the lookup queue near the ring. The north band loses that logic, and the crossbar's east-west wires span the 276 um of the row instead of 309 um.
 
 The channel width is set by the mouth, where all wires between the channel and the band pass between two macro corners. Over a macro only M5 to M7 are free, so the horizontal wires of the mouth's gcells are few. Channels of 21.6 um (19.4 um of rows) routed globally with no overflow, the tightest gcell at a mouth at 98% of what the detailed router can fill. The first 2.0 run with 32 um channels had no overflow either, at the cost of the empty lower halves. Wider channels of 23.76 and 27 um moved the last tracks of overflow from the mouths to the band above the ring column and cost up to 25 ps of setup, so we keep 21.6 um. runs/r10_aspect2.rst lists every floorplan tried, over three placement draws for the chosen one.
 
@@ -296,7 +296,7 @@ Crossbar band, lanes and north band
 
 The crossbar band is the 27 um above the macro row, held to 25% cell density during global placement, over the width of the row only, so the end columns keep their full density. It carries the bank requests, the 128-bit table read mux of all eight banks and the lookup responses east and west to the crossbar at the middle. A band 27 um high offers about 700 M2, 560 M4 and 420 M6 tracks across any north-south cut, of which the global router uses three quarters.
 
-The lanes sit side by side above their rings, which are half the height of the banks, so each lane has 120 um of rows above its ring and reaches down the ring column to its ring. The band also crosses the ring column. Leaving the ring column out of the band moved the overflow there instead (runs/r10_aspect2.rst), since the crossbar then crowded into it.
+Each lane's staging buffer, ring writer, lookup queue and hit collection sit above its ring, which is half the height of a bank, so the ring column holds 120 um of rows above the rings. The band also crosses the ring column. Leaving the ring column out of the band moved the overflow there instead (runs/r10_aspect2.rst), since the crossbar then crowded into it.
 
 The north band, above the crossbar band, is 50.7 um high. It holds ingress and reassembly under the input pins in the west half, the context SRAM at the north edge with its pins facing west to reassembly, and the report queue and output registers under the report pins in the east half. `clk` and `rst_n` sit between the streams.
 

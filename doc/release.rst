@@ -4,7 +4,7 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 of `cim_matcher` is commit b85d11d, tagged v1.0. It is the block of two lanes with 11 SRAM macros on the frozen die of 317.412 x 183.600 um, in ASAP7 at 850 MHz, with 16 scan chains, March C- memory BIST on every macro and the TAP.
+Release 1.0 of `cim_matcher` is commit b85d11d. The repository carries no tags, so a release is named by its commit. It is the block of two lanes with 11 SRAM macros on the frozen die of 317.412 x 183.600 um, in ASAP7 at 850 MHz, with 16 scan chains, March C- memory BIST on every macro and the TAP.
 
 A clean checkout of that commit with an empty build folder ran `make signoff SIGNOFF_FLAGS=--release` (run r09): the flow to GDS, the whole sign-off run with the release bars, and the project's own checks on the final layout.
 
@@ -12,7 +12,7 @@ A clean checkout of that commit with an empty build folder ran `make signoff SIG
 
   SIGNOFF PASS cim_matcher: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-signoff/pending is empty, so no item was open. The main figures agree with runs/signoff.csv, which run r07 wrote, within sign-off's 2%.
+signoff/pending is empty, so no item was open. Release 1.0 is rebuilt by a checkout of commit b85d11d and `make signoff` (with `SIGNOFF_FLAGS=--release` for the release bars) in an empty build folder. The main figures agree with runs/signoff.csv, which run r07 wrote, within sign-off's 2%.
 
 Setup is +39.3 ps at SS and hold +18.5 ps at FF over the four modes, the die is 58,277 um2, and the lane takes 80 cycles a block. The own checks passed on the final layout (runs/r09_release.rst). CI passed on the same commit.
 

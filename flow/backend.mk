@@ -72,12 +72,18 @@ $(FINAL_GDS): $(STAMPS)/gds.sha256
 	  > $(FLOW_BUILD)/gds.log 2>&1
 
 # PICTURE OF THE FINAL LAYOUT
-# doc/images/layout.png is a copy of this picture, drawn from the final DEF.
+# doc/images/layout.png is a copy of this picture, drawn from the final DEF
+# with the cells coloured by top-level unit. The log lists the name patterns
+# of each unit and the cells they and the nets gave it.
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEF := $(foreach flavour,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram7_64x28.lef
+
 layout-picture: $(FLOW_BUILD)/final.png
 
-$(FLOW_BUILD)/final.png: $(FINAL_GDS) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) IMAGE=$@ openroad -no_init -exit flow/picture.tcl \
-	  > $(FLOW_BUILD)/final_picture.log 2>&1
+$(FLOW_BUILD)/final.png: $(FINAL_DB) flow/units_picture.py
+	python3 flow/units_picture.py $(FINAL_DEF) $@ --lef $(PICTURE_LEF) \
+	  > $(FLOW_BUILD)/final_picture.log 2>&1 || { tail -n 3 $(FLOW_BUILD)/final_picture.log; exit 1; }
 
 # ECO ROUND
 # Repairs the final layout on sign-off's parasitics and writes a variant
