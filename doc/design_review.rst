@@ -133,3 +133,38 @@ Second review
      - medium
      - `m_axis_tready` drives the output registers' load enable directly, budgeted at 611 ps with its fanout.
      - bench `backpressure`: random `m_axis_tready` with protocol assertions. Timing of the path in sign-off.
+
+Floorplan review for release 1.1
+--------------------------------
+
+The floorplan section of the specification for the die of aspect 2.0 was reviewed against the specification alone, before the first routed run, with concrete cases for tracks in the crossbar band and the channel mouths, pins per um of the north and west edges, scan hops across the macro row and the bump grid. Those four cases found no fault: the band's cut west of the crossbar needs about 1,008 of its 1,260 usable tracks, a mouth about 570 to 700 of its 1,040 vertical tracks, the input stream has 11 M5 tracks a pin, and a hop over a bank pair (about 36 um) only adds hold margin. The faults below were shown by arithmetic on the section's own figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - F-1
+     - The macro row's figures did not add up: back-to-back macros were said to have their halos between them, and the row at the narrowest channel, the row at 21.6 um and the end columns disagreed by up to 3.6 um.
+     - low
+     - The section states the 1.08 um halo, the abutting backs (0.13 um on the macro grid), the snapped channel of 21.73 um and the row of 167.2 + 5 x 21.73 + 4 x 0.13 = 276.4 um, which with the columns of 26.8 and 29.5 um fills the 332.64 um core.
+     - floorplan check of run r11 (macro positions and channel widths on the final layout)
+   * - F-2
+     - Two lanes, about 54% of the cells, cannot fit above their rings: the ring column holds about 5,500 um2 against a need of 8,700 um2, so the lanes spill over the bank pairs into the north band given to reassembly and the report queue.
+     - medium
+     - The section gives the lanes' measured area (about 3,900 um2 each) against the ring column's 6,600 um2 and says where they go: global placement puts each lane's block reader, SHA-1, SHA-256 and walker into the end column on its side, fed by the ring's 64-bit read port, and keeps staging, ring writer and lookup above the ring. The unit picture of the layout shows it.
+     - run r10 (global route, no overflow), run r11 (sign-off) and its unit picture
+   * - F-3
+     - The bump rule gives 7 columns on release 1.0's die too, so the section's "6 by 4 in release 1.0" contradicted its own rule, and the new die's corner lies 2.5 um farther from a bump than the old die would under the rule.
+     - low
+     - The section says release 1.0 rounded the edge over the pitch (6 by 4), gives the corner distances (58.3 um now, 69.0 um for release 1.0 as built, 55.8 um under the rule) and the bump positions. IR is judged at the corners by the drop analysis.
+     - IR by load on the final layout of run r11
+   * - F-4
+     - Minor figures: the height above the banks (77.7 and 90.6 um) was 0.3 um off the core height less the bank height, and the IR budget named twelve macros where the block has eleven.
+     - low
+     - Corrected to 78.0 and 91.0 um, and to eleven macros.
+     - none needed

@@ -254,7 +254,7 @@ Budgets
 - The report stream keeps 530 ps outside. Its data and valid come straight from registers. `m_axis_tready` drives the load enable of the output registers directly, because a registered ready would either send a beat twice or withdraw it, and AXI4-Stream allows neither. That path has 1,141 - 530 = 611 ps before derate, including its fanout to about 130 flops.
 - The macros give read data 218 ps after the clock (typical, derated 10%) and need 50 ps of setup and hold. Read data is registered before any wide logic.
 - SLVT cells are at most 32% of all cells.
-- Static IR drop is within 3% of the supply (18.9 mV at 0.63 V) on each rail, at 1.25 times the heaviest of three loads: all lanes hashing with banks at full lookup rate, scan shift with clock gates open, and MBIST on all twelve macros. Macro power for IR: 3.0 mW for a 256x128, 1.8 mW for a 256x64, 0.6 mW for the 64x28.
+- Static IR drop is within 3% of the supply (18.9 mV at 0.63 V) on each rail, at 1.25 times the heaviest of three loads: all lanes hashing with banks at full lookup rate, scan shift with clock gates open, and MBIST on all eleven macros. Macro power for IR: 3.0 mW for a 256x128, 1.8 mW for a 256x64, 0.6 mW for the 64x28.
 
 Floorplan
 ---------
@@ -273,8 +273,8 @@ Die (um)                    317.412 x 183.600       341.280 x 170.640
 Die area (um2)              58,277                  58,236
 Die aspect                  1.73                    2.00
 Core, 4.32 um inside (um)   308.772 x 174.960       332.640 x 162.000
-Macro row (um)              308.8 (channels 28.1)   276.4 (channels 21.7)
-Above the banks (um)        90.6                    77.7
+Macro row (um)              308.8 (channels 28.2)   276.4 (channels 21.7)
+Above the banks (um)        91.0                    78.0
 Starting utilization        53.93%                  54.2% with spare cells
 ==========================  ======================  ======================
 
@@ -283,13 +283,13 @@ The starting utilization counts the synthesized cells after the scan swap (16,19
 Macro row
 ~~~~~~~~~
 
-The eight banks (fakeram_256x128, 16.72 x 84 um) and the two lane rings (fakeram_256x64, 16.72 x 42 um) stand upright along the south edge: banks B0 to B3 on the west, the rings in the middle, banks B4 to B7 on the east. Each macro has all its pins on M4 along one vertical edge. M4 runs horizontally, so a macro turned by 90 degrees would have its pins on a horizontal edge, across the layer's direction, and we turn none. Mirrored pairs face one shared pin channel, and the backs of neighbouring pairs meet with only the halos between them. The row has 10 macros and 5 channels. At the narrowest channel (16.85 um, which keeps 14 um of rows between the halos for taps) it is 255.8 um wide, so the new core leaves 77 um to place.
+The eight banks (fakeram_256x128, 16.72 x 84 um) and the two lane rings (fakeram_256x64, 16.72 x 42 um) stand upright along the south edge: banks B0 to B3 on the west, the rings in the middle, banks B4 to B7 on the east. Each macro has all its pins on M4 along one vertical edge. M4 runs horizontally, so a macro turned by 90 degrees would have its pins on a horizontal edge, across the layer's direction, and we turn none. Mirrored pairs face one shared pin channel, and the backs of neighbouring pairs abut, 0.13 um apart on the macro grid, since no row fits between them. Each macro has a 1.08 um halo. The row has 10 macros (167.2 um), 5 channels and 4 such joints. At the narrowest channel (16.85 um, which keeps 14 um of rows between the halos for taps) it is 252 um wide, so the new core leaves about 80 um to place.
 
-In release 1.0 the spare width of the row went into the five channels, which grew to 28.1 um, and at 2.0 in run r04 to 33 um. A channel holds its two macros' input and read-data registers, the tag compares and both BIST collars, about 570 um2 of cells, and the placer puts them at the mouth, next to the crossbar. Most of the lower half of every channel stays empty (the global-route picture of r04 and of the first 2.0 run of this release show it), while the band above the row runs short of tracks.
+In release 1.0 the spare width of the row went into the five channels, which grew to 28.2 um, and at 2.0 in run r04 to 33 um. A channel holds its two macros' input and read-data registers, the tag compares and both BIST collars, about 570 um2 of cells, and the placer puts them at the mouth, next to the crossbar. Most of the lower half of every channel stays empty (the global-route picture of r04 and of the first 2.0 run of this release show it), while the band above the row runs short of tracks.
 
-We therefore size each channel for its mouth and place the row in the middle of the core. The spare width becomes two columns of full-height rows at the core's west and east ends, beside the outer banks, 26.8 um on the west and 29.5 um on the east. Global placement fills each column with the hashing of the lane on its side: the west column takes nearly all the registers of lane 0's block reader, SHA-1, SHA-256 and DER walker, and the east column those of lane 1. This suits the data flow. A lane's ring is read 64 bits a cycle, so only the ring's read port crosses to the column, while the 512-bit block register stays beside the compressors and the walker, and only digests and keys go back to the lookup queue near the ring. The north band loses that logic, and the crossbar's east-west wires span the 276 um of the row instead of 309 um.
+We therefore size each channel for its mouth and place the row in the middle of the core. Each channel is set to 21.6 um, which the 0.432 um macro grid makes 21.73 um (19.57 um of rows between the halos). The row is then 167.2 + 5 x 21.73 + 4 x 0.13 = 276.4 um, and the spare width becomes two columns of full-height rows at the core's west and east ends, beside the outer banks, 26.8 um on the west and 29.5 um on the east (the snap to the grid puts the odd 2.7 um on the east). Global placement fills each column with the hashing of the lane on its side: the west column takes nearly all the registers of lane 0's block reader, SHA-1, SHA-256 and DER walker, and the east column those of lane 1. The lanes are the largest units, about 3,900 um2 of cells each (run A of runs/r10_aspect2.rst, with the unnamed gates given the unit of the cells they drive), and the ring column, 55 um wide with 120 um of rows above the rings, holds about 6,600 um2 at full density, so a lane cannot stay above its ring. The columns, 4,340 and 4,780 um2, take its hashing. This suits the data flow. A lane's ring is read 64 bits a cycle, so only the ring's read port crosses to the column, while the 512-bit block register stays beside the compressors and the walker, and only digests and keys go back to the lookup queue near the ring. The north band loses that logic, and the crossbar's east-west wires span the 276 um of the row instead of 309 um.
 
-The channel width is set by the mouth, where all wires between the channel and the band pass between two macro corners. Over a macro only M5 to M7 are free, so the horizontal wires of the mouth's gcells are few. Channels of 21.6 um (19.4 um of rows) routed globally with no overflow, the tightest gcell at a mouth at 98% of what the detailed router can fill. The first 2.0 run with 32 um channels had no overflow either, at the cost of the empty lower halves. Wider channels of 23.76 and 27 um moved the last tracks of overflow from the mouths to the band above the ring column and cost up to 25 ps of setup, so we keep 21.6 um. runs/r10_aspect2.rst lists every floorplan tried, over three placement draws for the chosen one.
+The channel width is set by the mouth, where all wires between the channel and the band pass between two macro corners. Over a macro only M5 to M7 are free, so the horizontal wires of the mouth's gcells are few. Channels of 21.6 um (19.6 um of rows) routed globally with no overflow, the tightest gcell at a mouth at 98% of what the detailed router can fill. The first 2.0 run with 32 um channels had no overflow either, at the cost of the empty lower halves. Wider channels of 23.76 and 27 um moved the last tracks of overflow from the mouths to the band above the ring column and cost up to 25 ps of setup, so we keep 21.6 um. runs/r10_aspect2.rst lists every floorplan tried, over three placement draws for the chosen one.
 
 Crossbar band, lanes and north band
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -318,4 +318,4 @@ The block carries spare gates and flops for metal-only ECOs, spread in small gro
 Power
 ~~~~~
 
-M1 and M2 rails, straps on M5 and M6 (macro grids on M5 over the macros' M4 pins), M7, then M8 and M9 under the bumps. The bumps are read as one centred array on a 50 um pitch with VDD and VSS alternating in a checkerboard, as many rows and columns as fit with their 16 um pads inside the die. On the new die that is 7 columns by 4 rows (28 bumps, 14 of each rail), against 6 by 4 in release 1.0. The bump sites are the supply sources of every IR analysis. Signals stop at M7.
+M1 and M2 rails, straps on M5 and M6 (macro grids on M5 over the macros' M4 pins), M7, then M8 and M9 under the bumps. The bumps are read as one centred array on a 50 um pitch with VDD and VSS alternating in a checkerboard, as many rows and columns as fit with their 16 um pads inside the die. On the new die that is 7 columns by 4 rows (28 bumps, 14 of each rail), at x = 20.64 + 50k um and y = 10.32, 60.32, 110.32 and 160.32 um. Release 1.0 rounded the edge length over the pitch, which gave 6 by 4. Its die would also take 7 by 4 under the present rule. The farthest point of the core from a bump of either rail is a core corner, 58.3 um from its nearest bump on the new die, against 69.0 um for release 1.0 as built (6 by 4) and 55.8 um had it taken 7 by 4. Inside the array no point is more than 50 um from a bump of each rail. The bump sites are the supply sources of every IR analysis. Signals stop at M7.
