@@ -143,8 +143,8 @@ The floorplan section of the specification for the die of aspect 2.0 was reviewe
    :header-rows: 1
    :widths: 6 34 8 30 22
 
-   * - Id
-     - Finding
+   * - Item
+     - Failing case
      - Severity
      - Fix
      - Covered by
