@@ -97,7 +97,7 @@ In a data scan the first three edges go to Select-DR, Capture-DR and Shift-DR, t
 Test mode and bypass mask
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bench's `mbist` run (`+test=mbist`, stage "mbist test mode") sets test mode with the masks 0x5555, 0xAAAA and 0xFFFF, and the scan shift check (tb/scan/scan_shift_tb.sv) with 0x0000, 0xFFFF, 0x5555 and 0xAAAA.
+The bench's `mbist` run (`+test=mbist`, stage "mbist test mode") sets test mode with the masks 0x5555, 0xAAAA, 0x0000 and 0xFFFF and checks the bypass of every chain under each (`+test=bypass` runs that stage alone), and the scan shift check (tb/scan/scan_shift_tb.sv) with 0x0000, 0xFFFF, 0x5555 and 0xAAAA.
 
 1. Instruction scan of 0010.
 2. Data scan of 17 bits: test mode (1) first, then mask bits 0 to 15. For the mask 0x5555 the value is 0x0AAAB, and `tdi` carries 1, 1, 0, 1, 0 and so on.
