@@ -22,35 +22,35 @@ The farthest point of the core from a bump of a rail is a core corner, 58.3 um f
 Results
 -------
 
-Final layout of run r07 (commit 5653bae, the layout of release 1.0) with two lanes: 120,622 standard cells, 23,468 registers and 11 macros on the frozen die of 317.4 x 183.6 um, with the flow's extracted SPEF, from `make own-ir OWN_STAGE=final` in that run. Power is the total at 1.25 times the load, macros included. The drop is the largest difference from the source voltage at any cell supply pin. Figures of the hashing and MBIST loads rest on the macros' estimated power (35.3 mW of it) and are estimates.
+Final layout of release 1.1 (run r11) with two lanes: 121,736 standard cells with 660 spare cells, 23,523 registers and 11 macros on the die of 341.28 x 170.64 um, with the flow's extracted SPEF, from `make own-ir OWN_STAGE=final` in that run. Power is the total at 1.25 times the load, macros included. The drop is the largest difference from the source voltage at any cell supply pin. Figures of the hashing and MBIST loads rest on the macros' estimated power (35.3 mW of it) and are estimates. Release 1.0's figures (run r07, die 317.4 x 183.6 um, 6 x 4 bumps) are given beside them.
 
-=========  ==========  ================  ================  ======  ============
-Load       Power (mW)  VDD drop          VSS drop          Result  Macro power
-=========  ==========  ================  ================  ======  ============
-hashing    110.4       10.18 mV (1.62%)  11.92 mV (1.89%)  pass    estimate
-shift      19.4        2.02 mV (0.32%)   2.11 mV (0.33%)   pass    kit leakage
-mbist      70.8        7.14 mV (1.13%)   6.95 mV (1.10%)   pass    estimate
-=========  ==========  ================  ================  ======  ============
+=========  ==========  ================  ================  ======  ============  ===================
+Load       Power (mW)  VDD drop          VSS drop          Result  Macro power   Release 1.0 VDD/VSS
+=========  ==========  ================  ================  ======  ============  ===================
+hashing    111.3       11.93 mV (1.89%)  10.39 mV (1.65%)  pass    estimate      1.62% / 1.89%
+shift      19.6        1.95 mV (0.31%)   1.84 mV (0.29%)   pass    kit leakage   0.32% / 0.33%
+mbist      70.7        8.88 mV (1.41%)   8.19 mV (1.30%)   pass    estimate      1.13% / 1.10%
+=========  ==========  ================  ================  ======  ============  ===================
 
 The worst pin of each rail, with its distance to the nearest feed point of the rail, as scripts/ir_map.py prints them:
 
 =========  ====  ============  ===============================  =====================================================================
 Load       Rail  Place (um)    Pin of                           Where
 =========  ====  ============  ===============================  =====================================================================
-hashing    VDD   46.9, 87.8    `macro_clock_211523`             top edge of bank 1, the clock buffer of its SRAM, 25.6 um
-hashing    VSS   305.2, 164.7  `clkbuf_leaf_82__024649_`        north-east corner, a leaf buffer of lane 1's gated clock, 44.6 um
-shift      VDD   127.6, 175.8  `PHY_EDGE_ROW_634_1_Right_13`    north edge beside the context SRAM, the end cap of a short row, 41.9 um
-shift      VSS   304.1, 169.6  `rebuffer9257`                   north-east corner, a repair buffer of lane 1, 48.8 um
-mbist      VDD   46.9, 87.8    `macro_clock_211523`             as for hashing
-mbist      VSS   46.9, 88.0    `macro_clock_211523`             the same buffer, 16.7 um
+hashing    VDD   309.1, 50.5   `clkbuf_5_25__f_clk`             east end column beside bank 7, a clock buffer of lane 1's hashing, 34.6 um
+hashing    VSS   68.2, 64.3    `_137822_`                       channel of banks 0 and 1, a gate of the bank logic, 40.1 um
+shift      VDD   138.4, 166.1  `PHY_EDGE_ROW_598_1_Right_25`    north edge beside the context SRAM, the end cap of a short row, 26.2 um
+shift      VSS   146.9, 163.1  context SRAM                     its supply pin at the north edge, 20.5 um
+mbist      VDD   29.4, 41.9    `clkbuf_5_0__f_clk`              west end column beside bank 0, a clock buffer, 26.4 um
+mbist      VSS   29.4, 42.1    `clkbuf_5_0__f_clk`              the same buffer, 12.5 um
 =========  ====  ============  ===============================  =====================================================================
 
-The heaviest load is hashing, at 1.89% on VSS against 3%. Its drop is highest in the north-east corner, which lies outside the bump array (the top bump row is at y = 166.8 um and the outer columns at x = 33.7 and 283.7 um), above lane 1, where the hashes switch most, and at the clock buffers of the bank SRAMs on the top edge of the macro row, where the rows stop at the halos. The mean drop over all pins is 4.1 mV on VDD and 4.2 mV on VSS. In the MBIST load the registers are still and the clock tree is most of the logic's power, so the worst pins are those of a macro's clock buffer. The end cap that leads the shift load draws no current of its own. It sits at the end of a rail that stops at the context SRAM's halo, so the whole row's current reaches it from one side.
+The heaviest load is still hashing, now at 1.89% on VDD against 3%. Its worst pins have moved from the north-east corner to the end columns and the bank channels. The end columns hold the lanes' SHA compressors and walkers, which switch most, and the clock buffers there lead, 26 to 35 um from the nearest feed point. The north band, which release 1.0 left outside its top bump row, now has a bump row 10 um below its edge, and its drop fell. MBIST rose from 1.13% to 1.41%, since its load is mostly the clock tree, whose level-5 buffers in the west column lead it. The mean drop over all pins is 4.1 mV on VDD and 4.0 mV on VSS for hashing.
 
 .. image:: images/ir_hashing.png
    :width: 636
 
-The picture shows the hashing load, VDD above VSS, with the die's north edge at the top of each panel. The colour gives the worst drop among the pins in each square micron, on one scale from no drop (dark blue) to 11.92 mV (red), as the bar below shows. Grey squares hold no cell: the ten macros of the south row with their halos, and the context SRAM at the north edge. The black dots are the feed points of the rail, and the white ring marks its worst pin.
+The picture shows the hashing load of release 1.1, VDD above VSS, with the die's north edge at the top of each panel. The colour gives the worst drop among the pins in each square micron, on one scale from no drop (dark blue) to 11.93 mV (red), as the bar below shows. Grey squares hold no cell: the ten macros of the south row with their halos, and the context SRAM at the north edge. The black dots are the feed points of the rail, and the white ring marks its worst pin.
 
 Commands: `make own-ir OWN_STAGE=final` runs the three loads (about 8 seconds each at 4 threads on the routed database). The picture is drawn from the pin voltages of the hashing load with::
 
