@@ -46,7 +46,7 @@ Core M5 stays at a 5.4 um pitch. A rail then runs up to 5.4 um past its last M2 
 Bumps and feed points
 ~~~~~~~~~~~~~~~~~~~~~
 
-The bumps are read as one array on a 50 um pitch, centred on the die, with VDD and VSS in a checkerboard, so each rail's nearest bumps are 70.7 um apart. Along each edge the array has as many bumps as fit with their 16 um pads inside the die, which gives 7 columns and 4 rows on the die of release 1.1 (release 1.0 rounded the edge length over the pitch and had 6 by 4). The floorplan writes bumps.csv with a line for each feed point: along every M9 strap of the bump's net whose centre lies under the pad, points 4 um apart, which makes two straps and eight points a bump. The points are read from the built grid, so they follow any change of pitch or offset. Note that the grid builder puts the centre of a pair's first strap, which is VSS, at the offset.
+The bumps are read as one array on a 50 um pitch, centred on the die, with VDD and VSS in a checkerboard, so each rail's nearest bumps are 70.7 um apart. Along each edge the array has as many bumps as fit with their 16 um pads inside the die, which gives 7 columns and 4 rows on the die of release 1.1 (release 1.0 rounded the edge length over the pitch and had 6 by 4). The floorplan writes bumps.csv with a line for each feed point: along every M9 strap of the bump's net whose centre lies under the pad, points 4 um apart, which makes two straps and eight points for a bump of the middle rows, and fewer for the top and bottom rows, whose pads reach past the straps' ends. The points are read from the built grid, so they follow any change of pitch or offset. Note that the grid builder puts the centre of a pair's first strap, which is VSS, at the offset.
 
 Checks
 ~~~~~~

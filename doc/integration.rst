@@ -6,31 +6,40 @@ Doorframe-CIM integration notes
 Outline
 -------
 
-The outline is frozen, so the pins, bumps and supply sources stay where the neighbouring blocks expect them while the netlist changes in closure.
+The outline is frozen, so the pins, bumps and supply sources stay where the neighbouring blocks expect them while the netlist changes in closure. Release 1.1 moves the block to a die twice as wide as deep, which fits its slot in the chip, so every pin, bump and supply strap lies elsewhere than in release 1.0. The pin order is still that of the RTL freeze.
 
 =====================  ===============================================
 Item                   Value
 =====================  ===============================================
-Die                    317.412 x 183.600 um (58,277 um2), origin at the lower left corner
-Core                   308.772 x 174.960 um, 4.32 um inside the die on every side, from (4.320, 4.320) to (313.092, 179.280)
-Macro band             the south edge of the core up to y = 88.320 um (the banks are 84 um tall)
+Die                    341.280 x 170.640 um (58,236 um2), origin at the lower left corner
+Core                   332.640 x 162.000 um, 4.32 um inside the die on every side, from (4.320, 4.320) to (336.960, 166.320)
+Macro band             the south edge of the core up to y = 88.320 um (the banks are 84 um tall), with the macro row from x = 31.104 to 307.456 um
 Signal layers          M2 to M7. M8 and M9 carry supply only.
 =====================  ===============================================
 
-The macros and their channel logic fill the south band and the crossbar band lies above them. Ingress and reassembly sit under the input pins, the report queue and output registers under the report pins, and the TAP and MBIST controller near the test pins. The floorplan checks hold the starting utilization within a point of the 54% at which the outline was frozen.
+The ten macros of the row and their channel logic fill the south band. A column of full-height rows at each end of the row holds the hashing of the lane on its side, and the crossbar band lies above the row. Ingress, reassembly and the context SRAM sit under the input pins, the report queue and output registers under the report pins, and the MBIST controller and the scan bypass flops near the test pins. The floorplan checks hold the starting utilization within a point of the 54% at which the outline was frozen. On this layout it is 54.2% with the spare cells.
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries 660 spare cells for metal-only ECOs, in 55 groups of 12. A group holds one TIELOx1, two INVx2, one BUFx2, two NAND2x1, two NOR2x1, one each of AOI22x1, OAI22x1 and AO22x1, and one DFFHQNx1. The groups stand on a grid of 30.24 x 27 um wherever they clear the macros, and two more go up each of the five macro channels. That puts 16 groups in the channels, 6 in the end columns, 11 in the crossbar band and 22 in the north band. The placement rule is in the flow notes (section Spare cells).
+
+Every input of a spare gate is tied to the TIELO of its group, and the gates are dont_touch. The spare flops are clocked by `clk` from a leaf of the tree, with their data tied low and their output open. They stand in no scan chain, and add clock load but no timing path. The cells of group g are named ``spare_<g>_<k>``, its tie cell ``spare_<g>_tie`` and the tie net ``spare_<g>_low``.
+
+The spare cells are ordinary cells of the hand-off netlist (660 ``spare_*`` instances in cim_matcher.v), the SPEF and the GDS, and the abstract covers them with the block's obstructions like every other cell. Their open outputs are among the drivers that the SPEF leaves unannotated (section Hand-off views).
 
 Pins
 ----
 
-Every signal pin lies on the north or the west edge. Along a stretch from a to b that holds n pins, pin k (counted from 0 at the stretch's west or south end) is placed at a + (k + 1/2)(b - a)/n and moved to the nearest track of its layer (x = 0.012 + 0.048 j on M5, y = 0.012 + 0.048 j on M4). The middle of the die is x = 158.706 um.
+Every signal pin lies on the north or the west edge. Along a stretch from a to b that holds n pins, pin k (counted from 0 at the stretch's west or south end) is placed at a + (k + 1/2)(b - a)/n and moved to the nearest track of its layer (x = 0.012 + 0.048 j on M5, y = 0.012 + 0.048 j on M4). The middle of the die is x = 170.640 um.
 
 ===============  ==========  ============  ============  =====  ========  ====================================================================
 Stretch          Edge        From (um)     To (um)       Pins   Pitch     Order
 ===============  ==========  ============  ============  =====  ========  ====================================================================
-Input stream     north, M5   x = 4.320     x = 154.706   300    0.501 um  west to east: `s_axis_tready`, `s_axis_tvalid`, `s_axis_tlast`, `s_axis_tuser[0]` to `[2]`, `s_axis_tid[0]` to `[5]`, then for each byte b from 0 to 31 `s_axis_tdata[8b]` to `[8b+7]` followed by `s_axis_tkeep[b]`
-Middle           north, M5   x = 154.706   x = 162.706   2      4.000 um  west to east: `clk`, `rst_n`
-Report stream    north, M5   x = 162.706   x = 313.092   131    1.148 um  west to east: `m_axis_tready`, `m_axis_tvalid`, `m_axis_tlast`, `m_axis_tdata[0]` to `[127]`
-Test             west, M4    y = 92.640    y = 179.280   38     2.280 um  north to south: `tck`, `trst_n`, `tms`, `tdi`, `tdo`, `scan_en`, then `scan_in[i]` and `scan_out[i]` for chain i from 0 to 15
+Input stream     north, M5   x = 4.320     x = 166.640   300    0.541 um  west to east: `s_axis_tready`, `s_axis_tvalid`, `s_axis_tlast`, `s_axis_tuser[0]` to `[2]`, `s_axis_tid[0]` to `[5]`, then for each byte b from 0 to 31 `s_axis_tdata[8b]` to `[8b+7]` followed by `s_axis_tkeep[b]`
+Middle           north, M5   x = 166.640   x = 174.640   2      4.000 um  west to east: `clk`, `rst_n`
+Report stream    north, M5   x = 174.640   x = 336.960   131    1.239 um  west to east: `m_axis_tready`, `m_axis_tvalid`, `m_axis_tlast`, `m_axis_tdata[0]` to `[127]`
+Test             west, M4    y = 92.640    y = 166.320   38     1.939 um  north to south: `tck`, `trst_n`, `tms`, `tdi`, `tdo`, `scan_en`, then `scan_in[i]` and `scan_out[i]` for chain i from 0 to 15
 ===============  ==========  ============  ============  =====  ========  ====================================================================
 
 The north stretches run from the core's west edge to 4 um west of the middle, over the next 8 um, and on to the core's east edge. The test stretch runs from 4.32 um above the macro band to the core's north edge, so its southernmost pin is `scan_out[15]` and its northernmost `tck`. The single source of this order is flow/pins.tcl.
@@ -40,35 +49,35 @@ A north pin is a 0.024 x 0.084 um rectangle on M5 that touches the die edge, and
 ===================  ====================
 Pin                  Centre (um)
 ===================  ====================
-`s_axis_tready`      (4.572, 183.558)
-`s_axis_tkeep[31]`   (154.476, 183.558)
-`clk`                (156.684, 183.558)
-`rst_n`              (160.716, 183.558)
-`m_axis_tready`      (163.260, 183.558)
-`m_axis_tdata[127]`  (312.540, 183.558)
-`tck`                (0.042, 178.140)
-`scan_out[15]`       (0.042, 93.804)
+`s_axis_tready`      (4.572, 170.598)
+`s_axis_tkeep[31]`   (166.380, 170.598)
+`clk`                (168.636, 170.598)
+`rst_n`              (172.620, 170.598)
+`m_axis_tready`      (175.260, 170.598)
+`m_axis_tdata[127]`  (336.348, 170.598)
+`tck`                (0.042, 165.372)
+`scan_out[15]`       (0.042, 93.612)
 ===================  ====================
 
 Bumps and supply
 ----------------
 
-The block has one supply pair, VDD and VSS, which the macros share. We read the chip's bumps as one array on a 50 um pitch, centred on the die, with VDD and VSS in a checkerboard. On this die that is 6 columns by 4 rows, 12 bumps of each net with 16 um pads, and the nearest bumps of a rail are 70.7 um apart:
+The block has one supply pair, VDD and VSS, which the macros share. We read the chip's bumps as one array on a 50 um pitch, centred on the die, with VDD and VSS in a checkerboard. On this die that is 7 columns by 4 rows, 14 bumps of each net with 16 um pads, and the nearest bumps of a rail are 70.7 um apart. The bump centres are:
 
-=============  ========  ========  =========  =========  =========  =========
-y (um)         x 33.706  x 83.706  x 133.706  x 183.706  x 233.706  x 283.706
-=============  ========  ========  =========  =========  =========  =========
-166.800        VSS       VDD       VSS        VDD        VSS        VDD
-116.800        VDD       VSS       VDD        VSS        VDD        VSS
-66.800         VSS       VDD       VSS        VDD        VSS        VDD
-16.800         VDD       VSS       VDD        VSS        VDD        VSS
-=============  ========  ========  =========  =========  =========  =========
+=============  ========  ========  =========  =========  =========  =========  =========
+y (um)         x 20.640  x 70.640  x 120.640  x 170.640  x 220.640  x 270.640  x 320.640
+=============  ========  ========  =========  =========  =========  =========  =========
+160.320        VSS       VDD       VSS        VDD        VSS        VDD        VSS
+110.320        VDD       VSS       VDD        VSS        VDD        VSS        VDD
+60.320         VSS       VDD       VSS        VDD        VSS        VDD        VSS
+10.320         VDD       VSS       VDD        VSS        VDD        VSS        VDD
+=============  ========  ========  =========  =========  =========  =========  =========
 
-The M8 straps run east to west and the M9 straps north to south. Both are 2 um wide and run in VDD and VSS pairs on an 8.33 um pitch, six pairs to the bump pitch. A pair is centred on every bump row and column, so two M9 straps of the bump's own net run under each 16 um pad. The abstract's VDD and VSS pins are the M8 and M9 straps.
+The M8 straps run east to west and the M9 straps north to south. Both are 2 um wide and run in VDD and VSS pairs on an 8.33 um pitch, six pairs to the bump pitch. A pair is centred on every bump row and column, so two M9 straps of the bump's own net run under each 16 um pad. The straps end at their last crossing inside the core, so the VDD straps span y = 11.4 to 163.4 um and the VSS straps y = 7.2 to 159.2 um. The abstract's VDD and VSS pins are the M8 and M9 straps (section Hand-off views).
 
-The floorplan writes the bump table (cim_matcher.bumps.csv in the views) with one line per feed point: net, bump centre, pad size, then the layer and position of the point. Each bump feeds both of its M9 straps at four points 4 um apart, which gives eight lines a bump and 192 in all. These points are the supply sources of every drop analysis of the block.
+The floorplan writes the bump table (cim_matcher.bumps.csv in the views) with one line per feed point: net, bump centre, pad size, then the layer and position of the point. Each bump feeds both of its M9 straps at points 4 um apart, wherever the strap runs under the pad. That is four points a strap for the bumps of the two middle rows. The pads of the bottom and top rows reach past the ends of the straps, to y = 2.3 and 168.3 um, so a VDD bump of the bottom row and a VSS bump of the top row feed each strap at two points, and a VSS bump of the bottom row and a VDD bump of the top row at three. The table has 180 lines, 90 on each rail. These points are the supply sources of every drop analysis of the block.
 
-Static drop is analysed at SS (0.63 V) for three loads at 1.25 times their power, against 3% of the supply (18.9 mV on each rail). On the final layout of run r07 the hashing load is the worst, with 11.92 mV (1.89%) on VSS and 10.18 mV (1.62%) on VDD. The other loads, the worst pins and a drop map are in Doorframe-CIM static IR drop (section Results).
+Static drop is analysed at SS (0.63 V) for three loads at 1.25 times their power, against 3% of the supply (18.9 mV on each rail). The drop of each load and rail, the worst pins and a drop map are in Doorframe-CIM static IR drop (section Results).
 
 Clocks and resets
 -----------------
@@ -139,8 +148,8 @@ The notes below hold for both kinds of model.
 - The macros have a typical view only, and it serves in every corner.
 - Each model was written from a copy of its mode's constraints without `set_driving_cell`, which would otherwise be folded into every arc from an input. The top gives its own drivers.
 - The setup and hold arcs of the inputs hold the block's derates (5% on cells and nets, 10% on the macros). The delay arcs (clock to output and clock tree) hold none, so the top's cell derate applies to them as in flat timing. The top must not derate the check arcs a second time.
-- An output's tables are indexed by the total capacitance of its net. The model gives the pin the capacitance of the block's own wire to it (up to 3.5 fF), which the top's timer adds to the load.
-- The block's clock insertion delay is held as minimum and maximum clock tree paths from `clk` and `tck`, with a second pair for the `tck` registers behind an inversion. At SS the registers' clock arrives 190 to 265 ps after `clk` and 162 to 196 ps after `tck`, and the top's tree must allow for it. With an ideal clock at the top, the timer takes the insertion delay off the clock-to-output arcs.
+- An output's tables are indexed by the total capacitance of its net. The model gives the pin the capacitance of the block's own wire to it (up to 3.7 fF), which the top's timer adds to the load.
+- The block's clock insertion delay is held as minimum and maximum clock tree paths from `clk` and `tck`, with a second pair for the `tck` registers behind an inversion. In the SS model, for a sharp edge at the pin, the registers' clock arrives 224 to 307 ps after `clk` and 158 to 185 ps after `tck`, and the top's tree must allow for it. The registers at the ports see it 231 to 252 ps after `clk` (242.8 ps on average) and 166 to 170 ps after `tck`. With an ideal clock at the top, the timer takes the insertion delay off the clock-to-output arcs.
 - The model writer leaves out exceptions with -to or -through. The views therefore take out every arc whose port the block does not time from or to the arc's clock in the model's mode. In the functional models these are the 64 timing groups of `scan_out` (early and late, from `clk` and from `tck`), which that mode leaves untimed. The writer gives `scan_in`, `scan_en` and `s_axis_tlast` (which nothing reads) no arcs in that mode.
 - `rst_n` and `trst_n` carry setup arcs derived as for synchronous inputs, while the block bounds them only with set_max_delay (1,176 ps and 10 ns, clock latency ignored). The top bounds them with its own constraints, and the view check does not compare these arcs.
 - The capture and mbist modes have no model. The top times them with the netlist and SPEF, or leaves them to the block's own sign-off.
@@ -158,7 +167,7 @@ Port            Arcs                                  Paths in the block
 `scan_out[i]`   clock to output from `clk`            early from the bypass flop, late from the last element of the chain, each through the bypass mux and an output buffer
 ==============  ====================================  ==========================================================================
 
-Their other arcs (stream ports, TAP pins and clock tree paths) agree with the functional model of the same corner within 0.01 ps, and so does the insertion delay of both clocks.
+Their other arcs (stream ports, TAP pins and clock tree paths) agree with the functional model of the same corner within 0.01 ps at SS and 0.05 ps at FF, and so does the insertion delay of both clocks.
 
 shift.sdc holds the bypass mask's paths to `scan_out` false, since the TAP loads the mask before shifting starts and it holds still while the chains shift. That exception has -to, so the writer leaves it out and gives each `scan_out` an early and a late arc from the falling edge of `tck`, which launches the mask. The block does not time these paths, so the views take out those 32 timing groups, and the top must hold the mask's paths to the rail false as well.
 
@@ -172,32 +181,32 @@ The test pins sit on the west edge, where the chip's test rail runs. Scan runs i
 Scan chains
 ~~~~~~~~~~~
 
-Every `clk` flop is a scan flop apart from the TAP, the synchronizers, the test reset stages in `cim_reset` and the per-chain bypass flops. The two functional reset stages are scanned so that capture can control the reset. A lockup latch (a DLL cell), which adds no shift cycle, stands wherever a chain moves between clock-gate branches or clock domains. The chains of the final layout of run r07 (commit 5653bae, the chain order file of `make handoff`) are:
+Every `clk` flop is a scan flop apart from the TAP, the synchronizers, the test reset stages in `cim_reset`, the per-chain bypass flops and the 55 spare flops. The two functional reset stages are scanned so that capture can control the reset. A lockup latch (a DLL cell), which adds no shift cycle, stands wherever a chain moves between clock-gate branches or clock domains. The chains of the final layout of release 1.1 (run r11), from the chain order file of `make handoff` on that layout, are:
 
 .. Written by scripts/chain_table.py from cim_matcher.scan_chains.tsv.
 
-=====  =====  ==============  ====================================================  ========================================================
-Chain  Flops  Lockup latches  First element (at scan_in)                            Last element (before scan_out)
-=====  =====  ==============  ====================================================  ========================================================
-0      1,457  0               ``u_report.entry[5][139]$_DFFE_PP_``                  ``u_report.entry[10][235]$_DFFE_PP_``
-1      1,457  0               ``g_lane[1].u_lane.u_sha256.digest[16]$_DFFE_PP_``    ``g_lane[1].u_lane.u_sha1.w[15][7]$_DFFE_PP_``
-2      1,457  0               ``u_report.entry[8][230]$_DFFE_PP_``                  ``u_reassembly.pending_context[9]$_DFFE_PP_``
-3      1,457  0               ``u_reassembly.tracker_entry[300]$_DFFE_PP_``         ``u_report.entry[4][128]$_DFFE_PP_``
-4      1,457  0               ``u_report.entry[8][128]$_DFFE_PP_``                  ``u_report.entry[10][241]$_DFFE_PP_``
-5      1,457  0               ``u_report.entry[3][216]$_DFFE_PP_``                  ``u_reassembly.queue[734]$_DFFE_PP_``
-6      1,457  0               ``g_lane[1].u_lane.u_sha256.w[13][23]$_DFFE_PP_``     ``g_lane[1].u_lane.u_sha1.w[1][10]$_DFFE_PP_``
-7      1,456  0               ``u_reassembly.queue[1083]$_DFFE_PP_``                ``g_lane[1].u_lane.u_staging.slot[2][56]$_DFFE_PP_``
-8      1,456  0               ``g_lane[1].u_lane.u_staging.slot[1][56]$_DFFE_PP_``  ``u_xbar.lookup_pending[0][1][7]$_DFF_P_``
-9      1,457  1               ``g_lane[1].u_lane.u_sha256.w[1][13]$_DFFE_PP_``      ``u_report.entry[7][139]$_DFFE_PP_``
-10     1,456  0               ``g_lane[0].u_lane.u_crc.remainder[24]$_DFFE_PP_``    ``g_lane[0].u_lane.u_sha1.w[15][24]$_DFFE_PP_``
-11     1,456  0               ``u_config.record_word[53]$_DFFE_PP_``                ``g_bank[2].u_bank.wdata_q[45]$_DFFE_PP_``
-12     1,456  0               ``g_bank[2].u_bank.addr_q[0]$_DFFE_PP_``              ``g_bank[2].u_bank.read_tag[20]$_DFFE_PP_``
-13     1,456  0               ``g_lane[0].u_lane.u_sha1.w[14][8]$_DFFE_PP_``        ``g_lane[0].u_lane.u_walker.level_end[4][12]$_DFFE_PP_``
-14     1,456  0               ``g_bank[2].u_bank.word_q[55]$_DFFE_PP_``             ``g_bank[1].u_bank.word_q[40]$_DFFE_PP_``
-15     1,456  1               ``g_bank[1].u_bank.read_tag[29]$_DFFE_PP_``           ``g_lane[0].u_lane.u_crc.remainder[22]$_DFFE_PP_``
-=====  =====  ==============  ====================================================  ========================================================
+=====  =====  ==============  =========================================================  ========================================================
+Chain  Flops  Lockup latches  First element (at scan_in)                                 Last element (before scan_out)
+=====  =====  ==============  =========================================================  ========================================================
+0      1,457  0               ``u_ingress.spare[61]$_DFFE_PP_``                          ``u_report.entry[2][162]$_DFFE_PP_``
+1      1,457  0               ``u_report.entry[1][159]$_DFFE_PP_``                       ``u_report.entry[14][224]$_DFFE_PP_``
+2      1,457  0               ``u_report.entry[6][96]$_DFFE_PP_``                        ``u_reassembly.tracker_flow[26]$_DFFE_PP_``
+3      1,457  0               ``u_reassembly.tracker_flow[14]$_DFFE_PP_``                ``u_report.entry[13][134]$_DFFE_PP_``
+4      1,457  0               ``u_report.entry[14][134]$_DFFE_PP_``                      ``u_report.entry[2][113]$_DFFE_PP_``
+5      1,457  0               ``u_report.entry[7][185]$_DFFE_PP_``                       ``u_config.record_word[103]$_DFFE_PP_``
+6      1,456  0               ``g_lane[0].u_lane.u_lookup.queue_key[0][42]$_DFFE_PP_``   ``g_lane[0].u_lane.u_walker.copy[484]$_DFFE_PP_``
+7      1,456  0               ``g_lane[1].u_lane.u_lookup.sha256_slot[1][7]$_DFFE_PP_``  ``g_lane[1].u_lane.u_sha1.w[8][21]$_DFFE_PP_``
+8      1,457  0               ``u_config.record_word[44]$_DFFE_PP_``                     ``g_bank[5].u_bank.u_sram.u_collar.bist_fail$_DFFE_PP_``
+9      1,457  0               ``g_bank[5].u_bank.wdata_q[1]$_DFFE_PP_``                  ``g_lane[1].u_lane.u_staging.slot[7][7]$_DFFE_PP_``
+10     1,456  0               ``g_lane[0].u_lane.u_reader.prefetch[7][20]$_DFFE_PP_``    ``g_lane[0].u_lane.u_walker.copy[123]$_DFFE_PP_``
+11     1,456  0               ``g_lane[1].u_lane.u_staging.slot[0][34]$_DFFE_PP_``       ``g_bank[2].u_bank.word_q[113]$_DFFE_PP_``
+12     1,456  0               ``g_lane[1].u_lane.u_reader.prefetch[5][38]$_DFFE_PP_``    ``g_lane[1].u_lane.u_reader.prefetch[5][33]$_DFFE_PP_``
+13     1,456  0               ``g_bank[2].u_bank.word_q[51]$_DFFE_PP_``                  ``g_bank[6].u_bank.word_q[9]$_DFFE_PP_``
+14     1,456  1               ``g_bank[6].u_bank.word_q[20]$_DFFE_PP_``                  ``g_lane[0].u_lane.u_lookup.sha1_slot[0][37]$_DFFE_PP_``
+15     1,456  1               ``g_lane[0].u_lane.u_walker.copy[96]$_DFFE_PP_``           ``g_lane[1].u_lane.u_lookup.queue_key[0][18]$_DFFE_PP_``
+=====  =====  ==============  =========================================================  ========================================================
 
-scripts/chain_table.py writes the table from the chain order file. The chains hold 23,304 scan flops and 2 lockup latches in all.
+scripts/chain_table.py writes the table from the chain order file. The chains hold 23,304 scan flops and 2 lockup latches in all. `u_ingress.spare` is the second holding register of the ingress, not a spare cell.
 
 The scan flops have only an inverted output, so the bit inverts at each flop and its polarity alternates along a chain. Lockup latches do not invert.
 
@@ -247,7 +256,7 @@ Test time
 
 On the chip's test rails the blocks are daisy-chained, and a block whose test is done, or that waits its turn, is bypassed while the others go on (A Novel Test Time Reduction Algorithm for Test Architecture Design for Core-Based System Chips, section 2, Prior Work, and section 4, Experimental Results). Our 16 chains take 16 rail wires. While the block is tested a pattern takes as many shift cycles as its longest chain, and while it is bypassed each wire passes through one bypass flop.
 
-scripts/test_time.py reads the chain order file and the MBIST cycle count and prints the figures. For the final layout of run r07::
+scripts/test_time.py reads the chain order file and the MBIST cycle count and prints the figures. For the final layout of release 1.1 (run r11)::
 
   python3 scripts/test_time.py build/handoff/cim_matcher.scan_chains.tsv --mbist-cycles 2567
 
@@ -260,7 +269,7 @@ MBIST, March C- from start to done           2,567        3.020 us at 850 MHz
 MBIST as the bench's `mbist` run drives it   4,981        5.860 us at 850 MHz
 ===========================================  ===========  =====================
 
-Capture cycles come on top of the shift cycles. The March figure is counted from the controller's sequence (TAP instruction map, section Duration). The last row is the `mbist` run of the r07 sign-off on the final netlist, whose count holds the TAP scans at 20 ns, the polls and the reading of MBIST_STATUS.
+Capture cycles come on top of the shift cycles. The March figure is counted from the controller's sequence (TAP instruction map, section Duration). The last row is the `mbist` run of the sign-off on the final netlist of release 1.1, in gate-level simulation, and its count is the same as in release 1.0. It holds the TAP scans at 20 ns, the polls and the reading of MBIST_STATUS.
 
 Hand-off views
 --------------
@@ -282,9 +291,9 @@ cim_matcher.bumps.csv                bump sites and the feed points of the drop 
 work/                                logs, the tool's own abstract, the constraints from which the models were written, and the tables of arcs compared by the view check (arcs_SS.tsv, arcs_shift_SS.tsv and so on)
 ===================================  ==========================================================================
 
-The abstract has the signal pins on their own layers (M4 on the west edge, M5 on the north edge). The VDD and VSS pins are the M8 and M9 straps of each net (21 on M8 and 37 on M9), where the grid of the top and the bumps land. Obstructions cover the whole block on M1 to M7, since signals are routed up to M7, and there are none on M8 and M9. The top must not route signals over the block, and a top wire on M8 or M9 over it must be of the net of the strap it touches.
+The abstract has 473 pins, the 471 signal pins on their own layers (M4 on the west edge, M5 on the north edge) and VDD and VSS. The VDD and VSS pins are the M8 and M9 straps of each net, where the grid of the top and the bumps land. Each net has 19 straps on M8, and VDD has 39 on M9 and VSS 40. Obstructions cover the whole block on M1 to M7, since signals are routed up to M7, and there are none on M8 and M9. The top must not route signals over the block, and a top wire on M8 or M9 over it must be of the net of the strap it touches.
 
-The netlist and the SPEF use the same flat names. The SPEF annotates every driver of the netlist except the full-adder carry outputs (CON) that drive nothing. ASAP7 has one RC set, so the three SPEF files are the same extraction. Each is written in a session of its own, and the extraction does not repeat exactly, so a few nets differ between the files in resistance or in the number of their segments. On the final database 28 of 123,503 nets differ, every net keeps its total capacitance, and the largest change is 2.2% of the resistance of one net. `make handoff` does not copy the TAP instruction map or the static IR drop notes, which go to integration with the repository's documents.
+The netlist and the SPEF use the same flat names. The SPEF annotates every driver of the netlist except the 1,070 outputs that drive nothing, which are those of the 605 spare gates and flops and 465 full-adder carry outputs (CON). ASAP7 has one RC set, so the three SPEF files are the same extraction. Each is written in a session of its own, and the extraction does not repeat exactly, so a few nets differ between the files in the order of their nodes and in the last digit of some values. On the final database of release 1.1, 31 of 124,269 nets differ, every net keeps its total capacitance and its number of segments, and the largest change is 0.03% of the resistance of one net. `make handoff` does not copy the TAP instruction map or the static IR drop notes, which go to integration with the repository's documents.
 
 `make check-views` reads each view once against the final database. It checks:
 
@@ -296,9 +305,9 @@ The netlist and the SPEF use the same flat names. The SPEF annotates every drive
 - the annotation and worst slacks of each SPEF against the flow's extraction (no more unannotated drivers, slacks within 1 ps), once for each corner, with the functional model
 - that the constraints of every mode read without a query that matches nothing
 
-Both the models and the check take each input of a gate on its own, as sign-off's timer does. With the layout tool's default, which times inputs on one net as switching together, the hold arcs of `m_axis_tready` were 1.1 to 2.1 ps more pessimistic than the block on the final layout of run r07, and the check failed.
+Both the models and the check take each input of a gate on its own, as sign-off's timer does. With the layout tool's default, which times inputs on one net as switching together, the hold arcs of `m_axis_tready` were 1.1 to 2.1 ps more pessimistic than the block on the final layout of release 1.0 (run r07), and the check failed.
 
-We wrote and checked the views on the final layout of release 1.0 (`make handoff-views check-views check-views-bad` with FLOW_BUILD on that layout). Every check passed, with these deviations between the models and the block. The figures will be redone on the new layout.
+The views of the final layout of release 1.1 (run r11) come from `make handoff` on that layout, which also proved the hand-off netlist equal to the RTL with `scan_en` held at 0. Every check passed, with these figures. The SPEF slacks are the worst of the functional mode at each corner.
 
 =====================================  ==========  ==========  ==========  ==========  ==========
 Figure                                 SS          TT          FF          shift SS    shift FF
@@ -306,21 +315,23 @@ Figure                                 SS          TT          FF          shift
 Check arcs compared                    1,204       1,204       1,204       1,272       1,272
 Worst check arc deviation (ps)         0.01        0.01        0.01        0.01        0.01
 Delay arcs compared                    540         540         540         604         604
-Worst delay arc deviation (ps)         0.63        0.60        0.41        1.20        0.74
+Worst delay arc deviation (ps)         0.67        0.62        0.54        1.47        0.65
+Worst setup slack with the SPEF (ps)   +39.42      +265.53     +341.22     n/a         n/a
+Worst hold slack with the SPEF (ps)    +46.74      +31.93      +16.00      n/a         n/a
 =====================================  ==========  ==========  ==========  ==========  ==========
 
-An arc counts once for each of its tables (rise and fall). The shift models add 68 check arcs (`scan_in` and `scan_en`) and 64 delay arcs (`scan_out`). The worst delay deviations are on the late clock-to-output arcs, which the models give up to 1.20 ps (SS) above the block on the long `scan_out` paths (840 ps), and the early arcs lie up to 0.47 ps below it. Both err on the safe side. The three tables of `rst_n` and `trst_n` in each model were not compared (section Timing model).
+An arc counts once for each of its tables (rise and fall). The shift models add 68 check arcs (`scan_in` and `scan_en`) and 64 delay arcs (`scan_out`). The worst delay deviations are on late clock-to-output arcs, which the models give up to 1.47 ps (shift SS) above the block on the long `scan_out` paths (about 850 ps). Early arcs lie up to 0.40 ps below the block. Nearly all deviations therefore err on the safe side. The exceptions are one late arc of `m_axis_tdata[92]` in both SS models, 0.15 ps below the block, and early arcs up to 0.03 ps above it. The three tables of `rst_n` and `trst_n` in each model were not compared (section Timing model).
 
-`make check-views-bad` moves pin `clk` of the abstract, delays the setup arc of `s_axis_tvalid` in the SS model by 5 ps, and delays the setup arc of `scan_in[3]` in the shift SS model by 5 ps. The check must then fail on the moved pin alone and on the two tables of each delayed arc alone, and it did so on the final layout of release 1.0. In two further runs outside make, the shift SS check failed on the model as the writer left it, on each table of the 32 timing groups from `tck`, and on a model without the arcs of `scan_out[0]`, on that port alone.
+`make check-views-bad` moves pin `clk` of the abstract by 0.864 um, delays the setup arc of `s_axis_tvalid` in the SS model by 5 ps, and delays the setup arc of `scan_in[3]` in the shift SS model by 5 ps. The check must then fail on the moved pin alone and on the two tables of each delayed arc alone, and it did so on the views of release 1.1. In two further runs outside make on the views of release 1.0, the shift SS check failed on the model as the writer left it, on each table of the 32 timing groups from `tck`, and on a model without the arcs of `scan_out[0]`, on that port alone.
 
 Checked and not checked
 -----------------------
 
-- The TAP sequences, the bypass masks and memory BIST passed in the bench's `mbist` and `resets` runs, on the RTL and in gate-level simulation of the synthesized and the final netlist, in the r07 sign-off. Both `mbist_fault` runs passed there too: a stuck bit in every macro of each of the three kinds was flagged and its row located through MBIST_STATUS.
-- The scan shift check passed through all 16 chains under the masks 0x0000, 0xFFFF, 0x5555 and 0xAAAA on the final netlist of r07, and so did the capture-then-exit check in 8 seeds.
+- The TAP sequences, the bypass masks and memory BIST passed in the bench's `mbist` and `resets` runs, on the RTL and in gate-level simulation of the synthesized and the final netlist, in the sign-off of the final layout of release 1.1. Both `mbist_fault` runs passed there too: a stuck bit in every macro of each of the three kinds was flagged and its row located through MBIST_STATUS.
+- The scan shift check passed through all 16 chains under the masks 0x0000, 0xFFFF, 0x5555 and 0xAAAA on the final netlist of release 1.1, and so did the capture-then-exit check in 8 seeds.
 - The bench runs in gate-level simulation take zero delays. Timing rests on sign-off's static checks.
 - The views were written from the final database of the frozen outline and read back against it (section Hand-off views). No top has read the abstract or the models.
-- The timing models cover the functional mode only.
-- The drop figures of the hashing and MBIST loads rest on estimated macro power (1.89% at worst, on VSS, in the hashing load).
+- The timing models cover the functional and shift modes. Capture and mbist have none.
+- The drop figures of the hashing and MBIST loads rest on estimated macro power (Doorframe-CIM static IR drop, section Results).
 - The SRAMs are the kit's stand-in macros. They have a typical view only, and the GDS holds them as empty cells with their LEF pins.
 - There is a single RC corner, so the SPEF files carry no RC spread.

@@ -15,7 +15,7 @@ Bumps and straps over the die of release 1.1
 
 The array is centred on the die and has as many rows and columns on the 50 um pitch as fit with their pads inside it. On 341.28 um that is 7 columns, which span 300 um plus a pad, at x = 20.64 + 50k um. On 170.64 um it is 4 rows at y = 10.32, 60.32, 110.32 and 160.32 um. That gives 28 bumps, 14 of each rail in a checkerboard, against 24 on the die of release 1.0, whose count rounded the edge length over the pitch (6 columns by 4 rows).
 
-The M8 (east-west) and M9 (north-south) straps run in VDD/VSS pairs, 2 um wide, six pairs to the bump pitch (8.33 um), with one pair centred on every bump row and column. The offset of the pairs is taken from the first bump line, so the alignment follows the die. Over the new core each net has 19 straps on M8 and 39 (VDD) or 41 (VSS) on M9, where release 1.0 had 21 and 37. The straps run from y = 11.4 to 163.4 um, inside the core's rows, so the pads of the bottom and top bump rows, which reach 2.3 um and 168.3 um, cover only part of their straps: a bottom bump feeds each strap at 2 points, a top bump at 3, and the two middle rows at 4. The table has 180 feed points, 90 a rail.
+The M8 (east-west) and M9 (north-south) straps run in VDD/VSS pairs, 2 um wide, six pairs to the bump pitch (8.33 um), with one pair centred on every bump row and column. The offset of the pairs is taken from the first bump line, so the alignment follows the die. Over the new core each net has 19 straps on M8 and 39 (VDD) or 40 (VSS) on M9, where release 1.0 had 21 and 37. The M9 straps of VDD run from y = 11.4 to 163.4 um and those of VSS from 7.2 to 159.2 um, inside the core's rows, so the pads of the bottom and top bump rows, which reach 2.3 um and 168.3 um, cover only part of their straps: an edge-row bump feeds each strap at 2 or 3 points, and a bump of the two middle rows at 4. The table has 180 feed points, 90 a rail.
 
 The farthest point of the core from a bump of a rail is a core corner, 58.3 um from its nearest bump, against 69.0 um on the old die. Inside the array no point is more than 50 um from a bump of each rail. The bottom row now lies under the bank row and the top row under the north band, where release 1.0's top row was 16.8 um below the edge and its north-east corner lay outside the array.
 
