@@ -1,6 +1,42 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of `cim_matcher` is commit 064af71. It lays the frozen RTL of release 1.0 out again on the outline of the block's slot, a die of 341.280 x 170.640 um (aspect 2.00, 58,236 um2), and adds 660 spare cells for metal-only ECOs. The netlist, the pin order, the modes and the constraints are those of release 1.0. The pins, the bumps (now 7 x 4) and the supply sources moved with the outline.
+
+A clean checkout of that commit with an empty build folder ran `make signoff SIGNOFF_FLAGS=--release` (run r12): the flow to GDS, the whole sign-off run with the release bars, and the project's own checks on the final layout.
+
+::
+
+  RELEASE_VERDICT
+
+Run r11 on the same layout (commit 495479e, documents aside the same) wrote runs/signoff.csv, and r12 is held to it. Setup is +49.0 ps at SS and hold +15.0 ps at FF over the four modes, 9.7 ps better and 3.5 ps worse than release 1.0. runs/r11_release11.rst has the figures against release 1.0's run r09, and runs/r10_aspect2.rst the floorplans tried.
+
+What changed from release 1.0:
+
+- The five pin channels are 21.6 um instead of 28.2 um, and the macro row stands in the middle of the core with a full-height column at each end, which global placement fills with the hashing of the lane on that side. The specification's floorplan section derives it and was reviewed before the first routed run (design review, findings F-1 to F-4).
+- 55 groups of spare cells (gates dont_touch with tied inputs, one clocked flop each) on a 30 x 27 um grid and in every macro channel (flow notes, section Spare cells). They count in the starting utilization of 54.2%, and equivalence, the RTL check and the structure check pass with them.
+- The floorplan check and the targets check the die's aspect, and the floorplan check the pin order along each edge against the freeze.
+- The hand-off adds shift-mode timing models at SS and FF, read back against the database like the functional ones.
+- The bench's mbist run checks the bypass of every chain under four masks, and `make mutant-proof` proves the chain 14 select mutant invisible at the RTL.
+- The layout picture shows the cells by top-level unit.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+`make handoff` on the layout of release 1.1 built every view and read each back against the final database (integration notes, section Hand-off views): the abstract with 473 pins, the five timing models with check arcs within 0.01 ps and delay arcs within 1.47 ps, the SPEF, the netlist proved equal to the RTL, and the chain order. `make check-views-bad` failed on each planted fault alone.
+
+Known limits
+~~~~~~~~~~~~
+
+- The SRAMs have a typical view only, so paths through them and the IR of the hashing and MBIST loads are estimates.
+- The block is about twice the planned 50,000 instances and has 11 macros, not 12.
+- No top has read the views. Capture and MBIST have no timing model.
+- The report queue's count compare is a mutant that no input can reach.
+- The floorplan passed global routing in two of three placement draws (runs/r10_aspect2.rst), so a change that moves placement may need another draw.
+
 Release 1.0
 -----------
 
