@@ -10,7 +10,10 @@ A clean checkout of that commit with an empty build folder ran `make signoff SIG
 
 ::
 
-  RELEASE_VERDICT
+  PASS  record       16 of 16 items passed
+  SIGNOFF PASS cim_matcher: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+signoff/pending is empty, so no item was open, and every own check passed on the final layout. The lock check had nothing to compare in that checkout, which lay outside the folder that holds the specification's locked limits. In the project's own folder the same configuration passes it (2 of 2, in run r11 and again after r12). The figures equal run r11's to the last digit, and the final DEF of both runs is the same byte for byte. CI passed on the release notes' commit, 9 steps in 16 minutes. Release 1.1 is rebuilt by a checkout of commit 064af71 and `make signoff` in an empty build folder.
 
 Run r11 on the same layout (commit 495479e, documents aside the same) wrote runs/signoff.csv, and r12 is held to it. Setup is +49.0 ps at SS and hold +15.0 ps at FF over the four modes, 9.7 ps better and 3.5 ps worse than release 1.0. runs/r11_release11.rst has the figures against release 1.0's run r09, and runs/r10_aspect2.rst the floorplans tried.
 
