@@ -18,6 +18,7 @@ r09    2026-12-23  release       +39.3    0         +18.5     0           0     
 r10    2026-12-23  global route  +37.5    0         +15.0     0           n/a    n/a       aspect 2.0: 21.6 um channels, end columns, spares, draw 2
 r11    2026-12-23  sign-off      +49.0    0         +15.0     0           0      18,037    SIGNOFF PASS at aspect 2.0, figures recorded
 r12    2026-12-23  release       +49.0    0         +15.0     0           0      18,037    SIGNOFF PASS with the release bars, release 1.1
+r13    2026-12-23  hand-off      n/a      n/a       n/a       n/a         n/a    n/a       views of the release 1.1 layout read back, shift models added
 =====  ==========  ============  =======  ========  ========  ==========  =====  ========  ============================================================
 
 The WNS and hold of r05 are the flow's own at the final stage. Sign-off's own timing on that layout reads +43.3 ps of setup at SS and +8.9 ps of hold (shift mode at FF), and no mode or corner has negative slack. Its sign-off verdict was FAIL (gatesim, electrical, record), with every slack item passing; the r05 record has the classes and the timing figures. r04b is the routed run at aspect 1.5 whose slew finding led to the margin at global route.
