@@ -76,3 +76,8 @@ max = 80
 [[goal]]
 figure = "die_area_um2"
 max = 58400
+
+# POWER
+[[goal]]
+figure = "power_mw"
+max = 80
