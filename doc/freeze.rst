@@ -22,6 +22,14 @@ source, not from the test hold          for one cycle after test mode fell in 3 
 (`cim_reset`, `cim_matcher`)            reset stages and the report's local reset register at 0, and the synchronized hold
                                         fell before they had cleared the valid register. The gate now follows the unscanned
                                         reset source, which stays active through the 8-cycle exit stretch (run r07).
+Macro clock gates in the SRAM wrappers  Sign-off's power report of release 1.1 (run r11, 95.3 mW on the workload) put 26.7 mW
+(`cim_sram_*`, `cim_bist_collar`),      in the macros' clock pins, which the macro views charge at every edge, whether or not
+test enable of every clock gate on      the macro is accessed. Each wrapper now gates its macro's clock by the chip enable, or
+`scan_en` (`cim_lane`, `cim_bank`,      by BIST while the collar is active (`bist_active`, new collar output), for release
+`cim_reassembly`, `cim_matcher`)        2.0. The test enable of every gate, the lane gates' included, is `scan_en` instead of
+                                        test mode, so that every register shifts and every gate follows its enable in
+                                        capture; `cim_lane` takes `scan_en` in place of `test_mode`. Ports of the block are
+                                        unchanged.
 ======================================  ====================================================================================
 
 North-edge pin order

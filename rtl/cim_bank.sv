@@ -6,6 +6,7 @@ module cim_bank
   input  logic      clk,
   input  logic      reset,
   input  logic      test_reset,
+  input  logic      scan_en,
   input  bank_req_t req,
   output bank_rsp_t rsp,
   output logic      init_done,
@@ -71,6 +72,7 @@ module cim_bank
   cim_sram_256x128 u_sram (
     .clk            (clk),
     .reset          (test_reset),
+    .scan_en        (scan_en),
     .ce             (ce_q),
     .we             (we_q),
     .addr           (addr_q),

@@ -15,6 +15,7 @@ module cim_bist_collar #(
   output logic [ADDR_W-1:0]  macro_addr,
   output logic [WIDTH-1:0]   macro_wdata,
   input  logic [WIDTH-1:0]   macro_rdata,
+  output logic               bist_active,
   output logic               bist_fail,
   output logic [7:0]         bist_fail_addr
 );
@@ -28,6 +29,8 @@ module cim_bist_collar #(
     else
       bist_q <= bist;
   end
+
+  assign bist_active = bist_q.active;
 
   // A smaller macro ignores the addresses above its last row.
   logic in_range;

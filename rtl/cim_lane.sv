@@ -7,7 +7,7 @@ module cim_lane
   input  logic        clk,
   input  logic        reset,
   input  logic        test_reset,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  lane_bus_t   lane_bus,
   output logic        lane_ready,
   output logic        lane_free,
@@ -34,7 +34,7 @@ module cim_lane
   cim_clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (gate_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
 
@@ -87,6 +87,7 @@ module cim_lane
   cim_sram_256x64 u_ring_sram (
     .clk            (clk),
     .reset          (test_reset),
+    .scan_en        (scan_en),
     .ce             (read_en || write_en),
     .we             (write_en),
     .addr           (read_en ? read_addr : write_addr),
@@ -290,10 +291,10 @@ module cim_lane
   // ASSERTIONS
   // The gated registers see a response or a record handshake only on an open gate.
   response_on_open_gate: assert property (@(posedge clk) disable iff (reset)
-    lookup_rsp.valid |-> gate_enable || test_mode);
+    lookup_rsp.valid |-> gate_enable || scan_en);
 
   record_on_open_gate: assert property (@(posedge clk) disable iff (reset)
-    record.valid && record_ready |-> gate_enable || test_mode);
+    record.valid && record_ready |-> gate_enable || scan_en);
 
   transfer_with_room: assert property (@(posedge clk) disable iff (reset)
     take |-> lane_ready);

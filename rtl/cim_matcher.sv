@@ -20,7 +20,7 @@ module cim_matcher
   output logic         m_axis_tlast,
   input  logic [15:0]  scan_in,
   output logic [15:0]  scan_out,
-  input  logic         scan_en,       // used by the scan flops that the layout flow puts in
+  input  logic         scan_en,       // scan flops of the layout flow, and the clock gates' test enable
   input  logic         tck,
   input  logic         trst_n,
   input  logic         tms,
@@ -151,6 +151,7 @@ module cim_matcher
     .clk            (clk),
     .reset          (reset),
     .test_reset     (test_reset),
+    .scan_en        (scan_en),
     .beat           (payload),
     .beat_ready     (payload_ready),
     .timeout_cycles (timeout_cycles),
@@ -177,7 +178,7 @@ module cim_matcher
       .clk            (clk),
       .reset          (reset),
       .test_reset     (test_reset),
-      .test_mode      (test_mode),
+      .scan_en        (scan_en),
       .lane_bus       (lane_bus),
       .lane_ready     (lane_ready[k]),
       .lane_free      (lane_free[k]),
@@ -219,6 +220,7 @@ module cim_matcher
       .clk            (clk),
       .reset          (reset),
       .test_reset     (test_reset),
+      .scan_en        (scan_en),
       .req            (bank_req[b]),
       .rsp            (bank_rsp[b]),
       .init_done      (bank_init_done[b]),

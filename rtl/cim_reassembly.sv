@@ -7,6 +7,7 @@ module cim_reassembly
   input  logic                 clk,
   input  logic                 reset,
   input  logic                 test_reset,
+  input  logic                 scan_en,
   input  beat_t                beat,
   output logic                 beat_ready,
   input  logic [TIMEOUT_W-1:0] timeout_cycles,
@@ -254,6 +255,7 @@ module cim_reassembly
   cim_sram_64x28 u_context_sram (
     .clk            (clk),
     .reset          (test_reset),
+    .scan_en        (scan_en),
     .ce             (sram_ce),
     .we             (sram_we),
     .addr           (sram_addr),

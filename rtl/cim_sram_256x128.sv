@@ -2,6 +2,7 @@
 module cim_sram_256x128 (
   input  logic               clk,
   input  logic               reset,
+  input  logic               scan_en,
   input  logic               ce,
   input  logic               we,
   input  logic [7:0]         addr,
@@ -12,6 +13,8 @@ module cim_sram_256x128 (
   output logic [7:0]         bist_fail_addr
 );
 
+  logic             macro_clk;
+  logic             bist_active;
   logic             macro_ce;
   logic             macro_we;
   logic [7:0]       macro_addr;
@@ -33,12 +36,28 @@ module cim_sram_256x128 (
     .macro_addr     (macro_addr),
     .macro_wdata    (macro_wdata),
     .macro_rdata    (rdata),
+    .bist_active    (bist_active),
     .bist_fail      (bist_fail),
     .bist_fail_addr (bist_fail_addr)
   );
 
+  // CLOCK GATE
+  // The macro is clocked only in a cycle with an access, and in every cycle
+  // of memory BIST and scan shift.
+  cim_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (macro_ce || bist_active),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
+  // A clock edge at the macro comes only with an access, or in memory BIST
+  // or scan shift; a gate that stays open is seen here.
+  clock_only_on_access: assert property (@(posedge macro_clk)
+    macro_ce || bist_active || scan_en);
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce),
     .we_in   (macro_we),
     .addr_in (macro_addr),

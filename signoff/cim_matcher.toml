@@ -80,12 +80,6 @@ reason = "test mode reaches the functional hold-off and the exit reset through c
 
 [[crossing]]
 scheme = "static"
-from = ["u_tap.test_mode_reg"]
-to = ["g_lane[*].u_lane.u_clock_gate.u_icg.SE"]
-reason = "test mode is loaded through the TAP before a test starts and held through it; it only opens the lane clock gates"
-
-[[crossing]]
-scheme = "static"
 from = ["u_tap.chain_bypass_reg"]
 to = ["scan_out"]
 reason = "the chain bypass mask is loaded through the TAP before shifting starts and held while the chains shift"
