@@ -299,7 +299,7 @@ With the chain select stage in `mbist` the sign-off's function checks give the s
 
 Two mutants survive, and we leave them because no run of the RTL can show them.
 
-- `u_tap.chain_bypass_reg[14]` stuck at 1 at pin A of the chain select inverter (rtl/cim_scan_bypass.sv line 23). The inverter's output then stays low, so the AND of B1 and B2 in the AO22 is always 0. Without the mutant that AND is 0 as well, because B2 is the tie-low tail, and `scan_out[14]` is the AND of `chain_bypass[14]` and `bypass_q` in both cases. No input sequence of the RTL can therefore show the mutant, and the chain select check passes with it. `make -f scripts/own.mk mutant-proof` proves this with Yosys (tests/proof/scan_bypass_equiv.tcl). The script holds the pin at 1 in a copy of `cim_scan_bypass`, after checking that the pin is on `chain_bypass[14]`, and proves the copy equal to the original at all 16 outputs and the 16 bypass flops, for every input sequence and every start state (equiv_simple and equiv_induct, under a second). `mutant-proof-bad` holds pin A1 of the same AO22 at 0 instead, which drops the bypass path, and passes only when the proof fails on `scan_out[14]` alone. A proof that fails to run or runs past 30 minutes fails the target. The mutant shows once the layout flow connects the last flop of chain 14 to pin B2, and on the final netlist the chain select check then fails (Scan chain select), as does the scan shift check (Own checks).
+- `u_tap.chain_bypass_reg[14]` stuck at 1 at pin A of the chain select inverter (rtl/cim_scan_bypass.sv line 23). The inverter's output then stays low, so the AND of B1 and B2 in the AO22 is always 0. Without the mutant that AND is 0 as well, because B2 is the tie-low tail, and `scan_out[14]` is the AND of `chain_bypass[14]` and `bypass_q` in both cases. No input sequence of the RTL can therefore show the mutant, and the chain select check passes with it. `make -f scripts/own.mk mutant-proof` proves this with the equivalence checker. A script holds the pin at 1 in a copy of the reference netlist of `cim_scan_bypass`, after checking that the pin is on `chain_bypass[14]`, and the checker proves the copy equal to the reference register by register. The 16 bypass flops and all 16 outputs therefore agree for every input sequence from every start state that the two share (under a second). `mutant-proof-bad` holds pin A1 of the same AO22 at 0 instead, which drops the bypass path, and passes only when the check ends in a difference at `scan_out[14]` and at no other output, with none left undecided. A proof that fails to run or ends without an answer fails the target. The tools notes give the commands and settings (section Mutant proof). The mutant shows once the layout flow connects the last flop of chain 14 to pin B2, and on the final netlist the chain select check then fails (Scan chain select), as does the scan shift check (Own checks).
 - `u_report.count[2]` stuck at 0 in the full compare (rtl/cim_report.sv line 36). The compare then also holds at a count of 20, but the count never exceeds the queue depth of 16, so no input gives a difference. The check's proof of equivalence does not finish within its time limit, so the mutant is counted as a survivor.
 
 An earlier RTL failed eight runs on one fault. When a flow's entry header completed in the cycle after its previous certificate's last bytes, the lane that certificate used still counted as held, so the entry got NO_LANE whenever the other lane was bound (in `contexts`, flow 1, index 1 in cycle 504). The specification releases a lane when its tracker has sent the certificate's last byte, and the RTL now does so.

@@ -127,17 +127,10 @@ own-ir-bad: $(OWN_DB)
 # proved to change no output of the bypass block, from any state.
 .PHONY: mutant-proof mutant-proof-bad
 
-MUTANT_PROOF = PROOF_CELL='$(1)' PROOF_PIN='$(2)' PROOF_NET='$(3)' PROOF_VALUE='$(4)' TMPDIR=/tmp \
-  timeout $(OWN_TIMEOUT) yosys -q -l $(5) -c tests/proof/scan_bypass_equiv.tcl
-
 mutant-proof:
-	mkdir -p $(OWN_BUILD)/proof
-	$(call MUTANT_PROOF,g_chain[14].chain_select_inv,A,chain_bypass[14],1,$(OWN_BUILD)/proof/select_a_1.log)
-	grep 'Of those cells' $(OWN_BUILD)/proof/select_a_1.log
+	$(call MUTANT_PROOF,g_chain[14].chain_select_inv,A,chain_bypass[14],1,$(OWN_BUILD)/proof/select_a_1)
 
 # Pin A1 of chain 14's mux held at 0 drops the bypass path, which scan_out[14] shows.
 mutant-proof-bad:
-	mkdir -p $(OWN_BUILD)/proof
-	! $(call MUTANT_PROOF,g_chain[14].chain_mux,A1,chain_bypass[14],0,$(OWN_BUILD)/proof/mux_a1_0.log)
-	grep -q 'Unproven .* \\scan_out_gate \[14\]$$' $(OWN_BUILD)/proof/mux_a1_0.log
-	test "$$(grep -c '^ *Unproven ' $(OWN_BUILD)/proof/mux_a1_0.log)" -eq 1
+	! $(call MUTANT_PROOF,g_chain[14].chain_mux,A1,chain_bypass[14],0,$(OWN_BUILD)/proof/mux_a1_0)
+	$(call MUTANT_DIFFERS,$(OWN_BUILD)/proof/mux_a1_0,scan_out[14])
