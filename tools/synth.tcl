@@ -78,6 +78,20 @@ foreach cell [get_cells -hierarchical *] {
 }
 if {[llength $placed]} { set_dont_touch $placed }
 
+# CLOCK GATING
+# Registers that load under one enable share a gate of the kit, at least 8
+# and at most 16 bits behind each, which one ICGx3 drives without a tree.
+# Smaller sets keep their feedback multiplexer. The test enable comes out
+# tied low; the layout's scan step puts it on scan_en.
+# The stream registers whose enables come from the ports keep their
+# multiplexers: a gate's clock comes earlier than a register's, which would
+# take it out of the port budgets and of the port register skew.
+set stream_registers {
+  u_ingress.main* u_ingress.spare*
+  u_report.m_axis_* u_report.second_beat u_report.read_pointer* u_report.beat_*
+}
+set_clock_gating -cells ICGx3_ASAP7_75t_R -min_bits 8 -max_bits 16 -except $stream_registers
+
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $arg(sdc)
 
