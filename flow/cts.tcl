@@ -25,18 +25,30 @@ flow_stop_on $faults "constraints"
 
 # MACRO CLOCK PINS
 # The tree builder gives the SRAMs a tree of their own and clocks them well
-# ahead of their registers. Their clock pins come off clk here and go onto
-# leaf nets of the register tree once it stands.
+# ahead of their registers. A macro whose clock pin hangs on clk itself comes
+# off it here and goes onto a leaf net of the register tree once it stands.
+# A macro behind its own clock gate stays there: the gate is a sink of the
+# register tree like any other.
+proc gate_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set macro_pins {}
+set gated_macros 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
   if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { error "cts: macro [$inst getName] has no clock net" }
+  if {[gate_driven [$pin getNet]]} { incr gated_macros; continue }
   lappend macro_pins $pin
   $pin disconnect
 }
+puts "cts: [llength $macro_pins] macro clock pins moved to the register tree, $gated_macros behind their own gates"
 
 # CLOCK TREE
 # The platform prices clock wires at 51 ohm/um, while the trunks are
@@ -74,7 +86,7 @@ foreach net [$block getNets] {
   if {[scan_clock_branch $net] ne "port:clk"} continue
   lappend leaves [list $net {*}[lrange [$driver getAvgXY] 1 2]]
 }
-if {![llength $leaves]} { error "cts: no leaf net found on the clk tree" }
+if {[llength $macro_pins] && ![llength $leaves]} { error "cts: no leaf net found on the clk tree" }
 
 set macro_buffers 0
 foreach pin $macro_pins {

@@ -74,6 +74,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 
 # SCAN SWAP
 scan_swap $candidates
+scan_gate_enables
 
 # SPARE CELLS
 # Placed now so that they count in the starting utilization, and held

@@ -198,14 +198,14 @@ proc macro_channel_region {inst} {
   return NULL
 }
 
-# Buffers and inverters whose loads all lie in channel regions, or are
-# macros of a channel, join the region that holds most of them and move to
-# the middle of those loads. The legalizer keeps every cell that is not a
+# Buffers and inverters, or the cells that the pattern names, whose loads
+# all lie in channel regions, or are macros of a channel, join the region
+# that holds most of them and move to the middle of those loads. The legalizer keeps every cell that is not a
 # member out of a region, so a clock, repair or hold buffer for a channel's
 # registers or pins would otherwise land outside the channel, at the mouth
 # or beyond the macro. Buffers are taken in rounds, so that a chain joins
 # from its loads back. Returns the count added.
-proc channel_buffers {} {
+proc channel_buffers {{masters {^(BUF|INV|HB|CKINV)}}} {
   set block [ord::get_db_block]
   set macro_regions [dict create]
   foreach macro [concat [macros_of fakeram_256x128] [macros_of fakeram_256x64]] {
@@ -216,7 +216,7 @@ proc channel_buffers {} {
   }
   set candidates {}
   foreach inst [$block getInsts] {
-    if {[$inst getRegion] eq "NULL" && [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+    if {[$inst getRegion] eq "NULL" && [regexp $masters [[$inst getMaster] getName]]} {
       lappend candidates $inst
     }
   }

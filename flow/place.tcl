@@ -41,6 +41,9 @@ foreach macro [concat [macros_of fakeram_256x128] [macros_of fakeram_256x64]] {
   foreach cell $cells { $region addInst $cell }
   puts "place: [llength $cells] cells of $owner held in [$region getName]"
 }
+# A clock gate that synthesis made for registers of one channel joins them,
+# or its wire would run into the channel from the band, late on the tree.
+puts "place: [channel_buffers {^ICG}] clock gates joined the macro channels"
 
 # CROSSBAR BAND
 # The band above the macro row carries the bank buses and the table read

@@ -33,7 +33,14 @@ proc scan_clock_branch {net} {
     if {$driver eq "NULL"} { return "undriven:[$net getName]" }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} { return "gate:[$inst getName]" }
+    if {[string match ICG* $master]} {
+      # A gate of the RTL's clock gate wrapper starts a branch. A gate that
+      # synthesis made from a register enable is a leaf of its branch: it
+      # drives a few registers, and the test enable holds it open in shift.
+      if {[string match *u_clock_gate.u_icg [$inst getName]]} { return "gate:[$inst getName]" }
+      set net [scan_net_of $inst CLK]
+      continue
+    }
     if {![regexp {^(BUF|INV|CKINV|HB)} $master]} { return "cell:[$inst getName]" }
     set net NULL
     foreach iterm [$inst getITerms] {
@@ -119,36 +126,116 @@ proc scan_swap {candidates} {
   puts "scan: [llength $candidates] flops swapped to scan flops"
 }
 
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of the gates that it makes from register
+# enables low. Each goes onto scan_en, as those of the RTL's gates are, so
+# that every register shifts while the gates work in capture. A tie cell
+# left without a load goes.
+proc scan_gate_enables {} {
+  set block [scan_block]
+  set enable [scan_port_net scan_en]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm SE]
+    set net [$pin getNet]
+    if {$net eq $enable} continue
+    $pin disconnect
+    $pin connect $enable
+    incr moved
+    if {$net eq "NULL"} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+      foreach iterm [$net getITerms] { odb::dbInst_destroy [$iterm getInst] }
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "scan: $moved clock gate test enables moved onto scan_en"
+  return $moved
+}
+
 # CHAIN ORDER
 # Flops of one clock branch stay together so that lockup latches are needed
 # only where a chain crosses from one branch to the next. Within a branch the
-# order snakes across horizontal strips.
+# registers of one register gate stay together too, since they share one
+# gated net and see nearly the same clock; a hop between two gates meets the
+# skew of the tree. The gates, and the flops on the branch's own clock, are
+# ordered by where they stand, in a snake across horizontal strips, and so
+# are the flops behind each gate.
+
+# The register gate that drives a flop's clock net, or "" for a flop on its
+# branch's own clock. Gates of the RTL's wrapper start branches instead.
+proc scan_register_gate {net} {
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match *u_clock_gate.u_icg [$inst getName]]} {
+      return [$inst getName]
+    }
+    return ""
+  }
+  return ""
+}
+
+# Sorts {row key name ...} items north to south, each strip in turn east or
+# west, with the name as the last key.
+proc scan_snake {items} {
+  set items [lsort -integer -index 1 [lsort -index 2 $items]]
+  return [lsort -integer -decreasing -index 0 $items]
+}
+
 proc scan_order {flops strip} {
   set dbu [[scan_block] getDbUnitsPerMicron]
   set step [expr {round($strip * $dbu)}]
-  set branches [dict create]
+  set members [dict create]
   foreach flop $flops {
     set box [$flop getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set row [expr {$y / $step}]
     set key [expr {$row % 2 ? -$x : $x}]
-    dict lappend branches [scan_clock_branch [scan_net_of $flop CLK]] [list $row $key [$flop getName] $flop $x $y]
+    set net [scan_net_of $flop CLK]
+    set gate [scan_register_gate $net]
+    set cluster [expr {$gate eq "" ? "flop:[$flop getName]" : "gate:$gate"}]
+    dict lappend members [list [scan_clock_branch $net] $cluster] [list $row $key [$flop getName] $flop $x $y]
+  }
+
+  # Each cluster, a gate's flops or a single flop, stands at its centre.
+  set branches [dict create]
+  dict for {id items} $members {
+    lassign $id branch cluster
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $items {
+      set sum_x [expr {$sum_x + [lindex $item 4]}]
+      set sum_y [expr {$sum_y + [lindex $item 5]}]
+    }
+    set y [expr {round($sum_y / [llength $items])}]
+    set row [expr {$y / $step}]
+    set x [expr {round($sum_x / [llength $items])}]
+    dict lappend branches $branch [list $row [expr {$row % 2 ? -$x : $x}] $cluster $items $y [llength $items]]
   }
 
   # Branches follow each other from north to south by their mean height.
   set ranked {}
-  dict for {branch items} $branches {
+  dict for {branch clusters} $branches {
     set sum 0.0
-    foreach item $items { set sum [expr {$sum + [lindex $item 5]}] }
-    lappend ranked [list [expr {-$sum / [llength $items]}] $branch]
+    set count 0
+    foreach cluster $clusters {
+      set sum [expr {$sum + [lindex $cluster 4] * [lindex $cluster 5]}]
+      incr count [lindex $cluster 5]
+    }
+    lappend ranked [list [expr {-$sum / $count}] $branch]
   }
   set order {}
   foreach entry [lsort -real -index 0 [lsort -index 1 $ranked]] {
-    set items [dict get $branches [lindex $entry 1]]
-    set items [lsort -integer -index 1 [lsort -index 2 $items]]
-    set items [lsort -integer -decreasing -index 0 $items]
-    foreach item $items { lappend order [lindex $item 3] }
+    foreach cluster [scan_snake [dict get $branches [lindex $entry 1]]] {
+      foreach item [scan_snake [lindex $cluster 3]] { lappend order [lindex $item 3] }
+    }
   }
   return $order
 }
@@ -157,6 +244,7 @@ proc scan_order {flops strip} {
 # that a tie cell drives until the chain is stitched.
 proc scan_chain_tail_pin {index} {
   set net [scan_port_net "scan_out\[$index\]"]
+  set inverters 0
   for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -171,12 +259,19 @@ proc scan_chain_tail_pin {index} {
     foreach iterm $inputs {
       foreach source [[$iterm getNet] getITerms] {
         if {[$source isOutputSignal] && [string match TIELO* [[[$source getInst] getMaster] getName]]} {
+          if {$inverters % 2} { error "scan: an odd count of inverters behind scan_out\[$index\]" }
           return $iterm
         }
       }
     }
-    # Port buffers between the mux and the pin are passed through.
-    if {![string match BUF* [[$inst getMaster] getName]]} break
+    # Port buffers between the mux and the pin, and pairs of inverters that
+    # timing-driven placement put there, are passed through.
+    set master [[$inst getMaster] getName]
+    if {[string match INV* $master]} {
+      incr inverters
+    } elseif {![string match BUF* $master]} {
+      break
+    }
     set net [[lindex $inputs 0] getNet]
   }
   error "scan: no tied chain input behind scan_out\[$index\]"

@@ -17,11 +17,11 @@ set dont_use_cells {
 # FLOORPLAN
 # The outline is frozen, so the pins, bumps and supply sources stay where
 # the neighbouring blocks expect them while the netlist changes in closure.
-# The die is 317.412 x 183.600 um with a core 4.32 um inside it. The cells,
+# The die is 324.432 x 166.320 um with a core 4.32 um inside it. The cells,
 # taps and macros filled 54% of the core when it was frozen, and the
 # floorplan checks hold the starting utilization within a point of that.
-set die_width 341.280
-set die_height 170.640
+set die_width 324.432
+set die_height 166.320
 set core_margin 4.32
 set core_utilization 0.54
 set utilization_tolerance 0.01
@@ -75,10 +75,11 @@ set place_seed 2
 set macro_channel_depth 10.8
 # Cells held in the channel of their macro, as patterns on flat names below
 # the macro's owner (a bank, or the lane of a ring): a bank's input and
-# read-data registers, and the BIST collar of either kind of macro.
+# read-data registers, and the BIST collar and clock gate of either kind of
+# macro.
 set macro_channel_cells {
   word_q* tag_q* read_tag* read_q* wdata_q* addr_q* ce_q* we_q* init_* reset_q*
-  u_sram.u_collar.* u_ring_sram.u_collar.*
+  u_sram.u_collar.* u_ring_sram.u_collar.* u_sram.u_clock_gate.* u_ring_sram.u_clock_gate.*
 }
 # Band above the macro row that holds the crossbar, and the cell density to
 # which global placement holds it, in percent.

@@ -5,7 +5,7 @@ source $root/flow/pins.tcl
 # TARGETS
 set target_utilization 0.54
 set utilization_tolerance 0.01
-set frozen_die {341.280 170.640}
+set frozen_die {324.432 166.320}
 set aspect_range {1.9 2.1}
 set channel_required 16.0
 set top_layer_allowed M7
