@@ -30,13 +30,15 @@ SOURCES := rtl/cim_pkg.sv \
            models/fakeram7_64x28.sv \
            tests/unit/cim_test_tb.sv
 
-VERILATOR_FLAGS := --binary --timing -j $(THREADS) --top-module cim_test_tb \
+VERILATOR_FLAGS := --binary --timing --assert -j $(THREADS) --top-module cim_test_tb \
                    -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD
 
-# The run passes only when its last verdict line is BENCH PASS.
+# The run passes only when its last verdict line is BENCH PASS and it
+# reported no failed assertion and no non-zero exit.
 define check_verdict
 	@grep -E '^BENCH (PASS|FAIL)' $(1) | tail -n 1 | grep -qx 'BENCH PASS' \
 	  || { echo "unit-test: $(2) failed, see $(1)"; exit 1; }
+	@! grep -qE '^exit status|%Error|[Aa]ssertion' $(1) || { echo "unit-test: $(2) reported an error, see $(1)"; exit 1; }
 	@echo "unit-test: $(2) passed"
 endef
 
@@ -50,7 +52,8 @@ $(BUILD)/verilator/cim_test_tb: $(addprefix $(ROOT)/,$(SOURCES)) $(CELLS)
 	  || { tail -n 20 $(BUILD)/verilator_build.log; exit 1; }
 
 unit-test-verilator: $(BUILD)/verilator/cim_test_tb
-	cd $(ROOT) && $(BUILD)/verilator/cim_test_tb +verilator+seed+$(SEED) > $(BUILD)/verilator_run.log 2>&1 || true
+	cd $(ROOT) && $(BUILD)/verilator/cim_test_tb +verilator+seed+$(SEED) > $(BUILD)/verilator_run.log 2>&1 \
+	  || echo "exit status $$?" >> $(BUILD)/verilator_run.log
 	$(call check_verdict,$(BUILD)/verilator_run.log,Verilator run)
 
 # FOUR-STATE SIMULATOR
@@ -59,11 +62,13 @@ unit-test-sim:
 	@test -n "$(SIM_RUN)" || { echo "unit-test: SIM_RUN is not set, tools/sim.mk is missing"; exit 1; }
 	@mkdir -p $(BUILD)/sim
 	@printf '%s\n' $(addprefix $(ROOT)/,$(SOURCES)) $(CELLS) > $(BUILD)/sim/files.f
-	cd $(BUILD)/sim && $(SIM_RUN) -f files.f --top cim_test_tb --seed $(SEED) > $(BUILD)/sim_run.log 2>&1 || true
+	cd $(BUILD)/sim && $(SIM_RUN) -f files.f --top cim_test_tb --seed $(SEED) > $(BUILD)/sim_run.log 2>&1 \
+	  || echo "exit status $$?" >> $(BUILD)/sim_run.log
 	$(call check_verdict,$(BUILD)/sim_run.log,four-state run)
 
 # NEGATIVE RUNS
 # Each run plants one known fault in a copy of the sources and must end in BENCH FAIL.
+# Where FAULT_CATCH_n is set, the run log must also hold that message.
 FAULT_FILE_1 := rtl/cim_tap.sv
 FAULT_EDIT_1 := s/32'h1CD0_1001/32'h1CD0_1003/
 FAULT_FILE_2 := rtl/cim_bist_collar.sv
@@ -78,7 +83,34 @@ FAULT_FILE_6 := models/fakeram_256x128.sv
 FAULT_EDIT_6 := s/<= wd_in;/<= wd_in | mem[addr_in];/
 FAULT_FILE_7 := rtl/cim_tap.sv
 FAULT_EDIT_7 := /dr_shift <= dr_capture/,/dr_shifted;/s/state == SHIFT_DR)/state == SHIFT_DR || state == PAUSE_DR)/
-FAULTS := 1 2 3 4 5 6 7
+
+# Macro clock gates held open. The outputs do not change, so only the
+# wrappers' assertions can see these.
+FAULT_FILE_8 := rtl/cim_sram_256x128.sv
+FAULT_EDIT_8 := s/\.enable      (macro_ce || bist_active)/.enable      (1'b1)/
+FAULT_CATCH_8 := Assertion failed in .*\.u_bank\.clock_only_on_access
+FAULT_FILE_9 := rtl/cim_sram_64x28.sv
+FAULT_EDIT_9 := s/\.enable      (macro_ce || bist_active)/.enable      (1'b1)/
+FAULT_CATCH_9 := Assertion failed in .*\.u_context\.clock_only_on_access
+FAULT_FILE_10 := rtl/cim_sram_256x64.sv
+FAULT_EDIT_10 := s/\.enable      (macro_ce || bist_active)/.enable      (1'b1)/
+FAULT_CATCH_10 := Assertion failed in .*\.u_lane\.clock_only_on_access
+
+# Macro clock gates closed in MBIST cycles without an access. March C- needs
+# a clock only with ce, so the MBIST status stays clean and only the bench's
+# count of macro clock edges can see these.
+FAULT_FILE_11 := rtl/cim_sram_256x128.sv
+FAULT_EDIT_11 := s/\.enable      (macro_ce || bist_active)/.enable      (macro_ce)/
+FAULT_CATCH_11 := ERROR.*macro clock edges 0, 10 and 10 .* with MBIST selected
+FAULT_FILE_12 := rtl/cim_sram_64x28.sv
+FAULT_EDIT_12 := s/\.enable      (macro_ce || bist_active)/.enable      (macro_ce)/
+FAULT_CATCH_12 := ERROR.*macro clock edges 10, 0 and 10 .* with MBIST selected
+FAULT_FILE_13 := rtl/cim_sram_256x64.sv
+FAULT_EDIT_13 := s/\.enable      (macro_ce || bist_active)/.enable      (macro_ce)/
+FAULT_CATCH_13 := ERROR.*macro clock edges 10, 10 and 0 .* with MBIST selected
+FAULTS := 1 2 3 4 5 6 7 8 9 10 11 12 13
+
+CATCH = $(or $(FAULT_CATCH_$*),ERROR|BENCH FAIL)
 
 unit-test-negative: $(addprefix negative-,$(FAULTS))
 
@@ -94,4 +126,6 @@ negative-%:
 	@cd $(BUILD)/negative/$* && ./obj/cim_test_tb +verilator+seed+$(SEED) > run.log 2>&1 || true
 	@! { grep -E '^BENCH (PASS|FAIL)' $(BUILD)/negative/$*/run.log | tail -n 1 | grep -qx 'BENCH PASS'; } \
 	  || { echo "unit-test: fault $* in $(FAULT_FILE_$*) passed the bench"; exit 1; }
-	@echo "unit-test: fault $* in $(FAULT_FILE_$*) caught, $$(grep -m 1 -E 'ERROR|BENCH FAIL' $(BUILD)/negative/$*/run.log)"
+	@test -z "$(FAULT_CATCH_$*)" || grep -qE '$(FAULT_CATCH_$*)' $(BUILD)/negative/$*/run.log \
+	  || { echo "unit-test: fault $* was not caught by $(FAULT_CATCH_$*)"; exit 1; }
+	@echo "unit-test: fault $* in $(FAULT_FILE_$*) caught, $$(grep -m 1 -E '$(CATCH)' $(BUILD)/negative/$*/run.log)"

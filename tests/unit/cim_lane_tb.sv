@@ -72,7 +72,7 @@ module cim_lane_tb;
     .clk            (clk),
     .reset          (reset),
     .test_reset     (reset),
-    .test_mode      (1'b0),
+    .scan_en        (1'b0),
     .lane_bus       (lane_bus),
     .lane_ready     (lane_ready),
     .lane_free      (lane_free),
@@ -85,6 +85,16 @@ module cim_lane_tb;
     .bist_fail      (bist_fail),
     .bist_fail_addr (bist_fail_addr)
   );
+
+  // The macro's gate enable is unknown until the first edge in reset, and the
+  // four-state simulator takes the unknown gate output as a clock edge at the
+  // macro. The wrapper's clock check is held off for that edge alone.
+  initial begin
+    $assertoff(0, dut.u_ring_sram.clock_only_on_access);
+    @(posedge clk);
+    @(negedge clk);
+    $asserton(0, dut.u_ring_sram.clock_only_on_access);
+  end
 
   // REFERENCE HASHES
   function automatic bytes_t sha_pad(bytes_t message);

@@ -109,6 +109,7 @@ module cim_table_tb;
       .clk            (clk),
       .reset          (reset),
       .test_reset     (reset),
+      .scan_en        (1'b0),
       .req            (bank_req[b]),
       .rsp            (bank_rsp[b]),
       .init_done      (bank_init_done[b]),
@@ -116,6 +117,17 @@ module cim_table_tb;
       .bist_fail      (bank_bist_fail[b]),
       .bist_fail_addr (bank_bist_fail_addr[b])
     );
+
+    // The gate enable is unknown until reset has passed through the bank's
+    // local reset register to ce_q, two edges in, and the four-state simulator
+    // takes the unknown gate output as a clock edge at the macro. The
+    // wrapper's clock check is held off for those two edges.
+    initial begin
+      $assertoff(0, u_bank.u_sram.clock_only_on_access);
+      repeat (2) @(posedge clk);
+      @(negedge clk);
+      $asserton(0, u_bank.u_sram.clock_only_on_access);
+    end
   end
 
   cim_report #(

@@ -37,6 +37,7 @@ module cim_test_tb;
   logic                     tdi;
   logic                     tdo;
   logic                     test_mode;
+  logic                     scan_en;
   logic [15:0]              chain_bypass;
   logic                     bist_select;
   logic                     bist_run;
@@ -117,6 +118,7 @@ module cim_test_tb;
   cim_sram_256x128 u_bank (
     .clk            (clk),
     .reset          (test_reset),
+    .scan_en        (scan_en),
     .ce             (bank_ce),
     .we             (bank_we),
     .addr           (bank_addr),
@@ -130,6 +132,7 @@ module cim_test_tb;
   cim_sram_64x28 u_context (
     .clk            (clk),
     .reset          (test_reset),
+    .scan_en        (scan_en),
     .ce             (context_ce),
     .we             (context_we),
     .addr           (context_addr),
@@ -143,6 +146,7 @@ module cim_test_tb;
   cim_sram_256x64 u_lane (
     .clk            (clk),
     .reset          (test_reset),
+    .scan_en        (scan_en),
     .ce             (lane_ce),
     .we             (lane_we),
     .addr           (lane_addr),
@@ -173,9 +177,24 @@ module cim_test_tb;
   cim_clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (gate_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
+
+  // The collar's BIST register is unknown until test_reset has been taken at
+  // an edge, and the four-state simulator takes the unknown gate output as a
+  // clock edge at the macro. The wrappers' clock checks start after that edge.
+  initial begin
+    $assertoff(0, u_bank.clock_only_on_access);
+    $assertoff(0, u_context.clock_only_on_access);
+    $assertoff(0, u_lane.clock_only_on_access);
+    wait (test_reset === 1'b1);
+    @(posedge clk);
+    @(negedge clk);
+    $asserton(0, u_bank.clock_only_on_access);
+    $asserton(0, u_context.clock_only_on_access);
+    $asserton(0, u_lane.clock_only_on_access);
+  end
 
   // CHECKING
   int errors = 0;
@@ -394,6 +413,39 @@ module cim_test_tb;
     edges = gated_edges;
   endtask
 
+  // MACRO CLOCK MONITOR
+  int bank_clock_edges = 0;
+  int context_clock_edges = 0;
+  int lane_clock_edges = 0;
+
+  always @(posedge u_bank.macro_clk)
+    bank_clock_edges++;
+
+  always @(posedge u_context.macro_clk)
+    context_clock_edges++;
+
+  always @(posedge u_lane.macro_clk)
+    lane_clock_edges++;
+
+  task automatic clear_macro_edges;
+    bank_clock_edges = 0;
+    context_clock_edges = 0;
+    lane_clock_edges = 0;
+  endtask
+
+  task automatic check_macro_edges(input int expected, input string when);
+    check(bank_clock_edges == expected && context_clock_edges == expected && lane_clock_edges == expected,
+          $sformatf("macro clock edges %0d, %0d and %0d (bank, context, lane) %s, expected %0d each",
+                    bank_clock_edges, context_clock_edges, lane_clock_edges, when, expected));
+  endtask
+
+  task automatic count_macro_edges(input int cycles, input int expected, input string when);
+    @(negedge clk);
+    clear_macro_edges();
+    repeat (cycles) @(negedge clk);
+    check_macro_edges(expected, when);
+  endtask
+
   // RESET MEASUREMENT
   // Counts clk cycles from the first cycle with hold low to the first with
   // reset low, sampling between the edges.
@@ -418,6 +470,7 @@ module cim_test_tb;
     context_word = 28'($urandom);
 
     @(negedge clk);
+    clear_macro_edges();
     {bank_ce, bank_we, bank_addr, bank_wdata} = {2'b11, 8'd200, bank_word};
     {lane_ce, lane_we, lane_addr, lane_wdata} = {2'b11, 8'd31, lane_word};
     {context_ce, context_we, context_addr, context_wdata} = {2'b11, 6'd63, context_word};
@@ -428,6 +481,7 @@ module cim_test_tb;
     check(bank_rdata == bank_word, "bank wrapper functional read");
     check(lane_rdata == lane_word, "lane wrapper functional read");
     check(context_rdata == context_word, "context wrapper functional read");
+    check_macro_edges(2, "over a write and a read");
   endtask
 
   // SEQUENCE
@@ -442,6 +496,7 @@ module cim_test_tb;
     trst_n = 1'b0;
     tms = 1'b1;
     tdi = 1'b0;
+    scan_en = 1'b0;
     scan_in = '0;
     gate_enable = 1'b0;
     {bank_ce, bank_we, bank_addr, bank_wdata} = '0;
@@ -487,7 +542,7 @@ module cim_test_tb;
     load_instruction(IR_BYPASS);
     read_idcode_with_pauses();
 
-    // Test mode holds the functional reset and opens the clock gate
+    // Test mode holds the functional reset, and scan_en alone opens the clock gates
     scan_config = {16'h3C5A, 1'b1};
     write_data(IR_SCAN_CONFIG, 17, 128'(scan_config));
     tap_idle(1);
@@ -495,9 +550,15 @@ module cim_test_tb;
     repeat (6) @(posedge clk);
     check(hold === 1'b1 && reset === 1'b1, "reset held in test mode");
     count_gated_edges(10, edges);
-    check(edges == 10, $sformatf("clock gate in test mode gave %0d edges out of 10", edges));
+    check(edges == 0, $sformatf("clock gate in test mode without scan_en gave %0d edges", edges));
+    count_macro_edges(10, 0, "in test mode without scan_en");
+    @(negedge clk);
+    scan_en = 1'b1;
+    count_gated_edges(10, edges);
+    check(edges == 10, $sformatf("clock gate in scan shift gave %0d edges out of 10", edges));
+    count_macro_edges(10, 10, "in scan shift");
 
-    // Scan bypass flops
+    // Scan bypass flops in shift
     scan_check_on = 1'b1;
     repeat (40) begin
       @(negedge clk);
@@ -505,6 +566,7 @@ module cim_test_tb;
     end
     @(negedge clk);
     scan_check_on = 1'b0;
+    scan_en = 1'b0;
     check(scan_checks >= 39, "scan bypass checks ran");
 
     // Leaving test mode stretches the reset
@@ -523,6 +585,9 @@ module cim_test_tb;
     check(edges >= 9, $sformatf("open clock gate gave %0d edges out of 10", edges));
     gate_enable = 1'b0;
 
+    // Macro clocks stop without an access
+    count_macro_edges(10, 0, "with no access");
+
     // Functional access through the wrappers
     functional_access();
 
@@ -533,6 +598,7 @@ module cim_test_tb;
     repeat (6) @(posedge clk);
     check(hold === 1'b1 && reset === 1'b1 && bist.active === 1'b1,
           $sformatf("BIST select gave hold %b, reset %b, bus active %b", hold, reset, bist.active));
+    count_macro_edges(10, 10, "with MBIST selected and no access");
 
     // MBIST run on good macros
     run_mbist(status);
