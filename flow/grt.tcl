@@ -25,11 +25,11 @@ set_dont_use $dont_use_cells
 flow_stop_on $faults "constraints"
 
 # LAYERS
-# Clock trunks stay on M5 to M7, where the tree was priced. The platform's
-# own cut of a quarter of each layer's capacity leaves the detailed router
-# room for pin access and via spacing.
+# Clock trunks stay on M5 to M7, where the tree was priced. Part of each
+# layer's capacity is held back for the detailed router's pin access and
+# via spacing (route_adjustment in settings.tcl).
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 
 # GLOBAL ROUTE
 # Overflow is written by layer from the router's final table.

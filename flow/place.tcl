@@ -66,7 +66,14 @@ set band [create_blockage -max_density $crossbar_band_density -region [list \
   [expr {$row_east / double($dbu)}] [expr {$row_top / double($dbu) + $crossbar_band_height}]]]
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+# The smaller core of release 2.0 left a few gcells over their tracks after
+# global routing, at a different place in each draw: where the lane bus
+# runs from reassembly to the lanes, at the crossbar's middle and at a
+# bank's pin edge. The placer's own routing estimate showed the top 1% of
+# gcells at about twice the target. Routability-driven placement swells the
+# cells of gcells above the target, which is set under the routed limit.
+global_placement -timing_driven -routability_driven \
+  -routability_target_rc_metric $place_routability_target -density $place_density -random_seed $place_seed
 odb::dbBlockage_destroy $band
 write_db $results/3_1_place_gp.odb
 write_def $results/3_1_place_gp.def

@@ -60,6 +60,12 @@ set pin_layer_vertical M5
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M7
+# Share of each layer's tracks that global routing leaves to the detailed
+# router. Release 1.1 left a quarter. On the core of release 2.0 the routes
+# with 0.2 and 0.15 reached detailed routing with no violation, and the last
+# overflowing gcells of global routing all had free tracks beyond the
+# adjusted capacity.
+set route_adjustment 0.15
 
 # CONSTRAINTS
 # Inputs under a false path in the flow's mode, and inputs bounded only by
@@ -71,6 +77,9 @@ set asynchronous_inputs {rst_n trst_n}
 set place_density 0.62
 # Draw of global placement
 set place_seed 2
+# Ratio of routing demand to capacity above which routability-driven
+# placement swells cells.
+set place_routability_target 0.9
 # Height above the macro row up to which the logic of a macro may sit.
 set macro_channel_depth 10.8
 # Cells held in the channel of their macro, as patterns on flat names below
