@@ -52,6 +52,14 @@ set bump_pad 16.0
 set top_strap_width 2.0
 set top_strap_pairs 6
 set bump_feed_step 4.0
+set core_m6_pitch 5.4
+# A VSS and a VDD ring on M8 and M9 around the core edge. Wires of 1 um and
+# wider need 1 um between them on these layers. The inner ring reaches
+# 0.6 um into the core, so that it also crosses the macros that stand flush
+# with the core's edge.
+set supply_ring_width 1.4
+set supply_ring_spacing 1.0
+set supply_ring_offset -0.6
 
 # PINS
 set pin_layer_horizontal M4

@@ -14,7 +14,7 @@ read_def $::env(DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set stream [open $::env(TABLE) w]
-puts $stream "# Frozen pin positions, written by scripts/pin_table.tcl (make pin-table) from the floorplan of release 1.1 (die 341.280 x 170.640 um), in the pin order of the RTL freeze."
+puts $stream "# Frozen pin positions, written by scripts/pin_table.tcl (make pin-table) from the floorplan of release 2.0 (die 324.432 x 166.320 um), in the pin order of the RTL freeze."
 puts $stream "# pin\tlayer\tx_um\ty_um"
 foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
   set pins [$bterm getBPins]
