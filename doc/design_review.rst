@@ -168,3 +168,43 @@ The floorplan section of the specification for the die of aspect 2.0 was reviewe
      - low
      - Corrected to 78.0 and 91.0 um, and to eleven macros.
      - none needed
+
+Clocking and floorplan review for release 2.0
+---------------------------------------------
+
+The clock gating section and the floorplan section of the specification for release 2.0 were reviewed against the specification alone, before the first routed run, with concrete cases for gate enable timing at SS, hold in shift at FF across gated branches, the gates in capture and MBIST, track supply at the channel mouths and end columns of the smaller core, and the bump grid over the new die. Enable timing (about 880 ps left for a register gate's enable logic, about 620 ps needed by the worst macro enable), the port budgets with the stream registers ungated, shift hold between register gates (skew up to about 20 ps) and into a lane branch (covered by its lockup latch), the channel mouths (unchanged from release 1.1) and the bump figures found no fault. The faults below came with a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - The specification put the descriptor queue on the lane's gated clock and let the gate close with a certificate still open, so a description arriving at a closed lane, or a timeout abort of a stalled certificate, would find no clock edge and be lost.
+     - high (in the text)
+     - The RTL already keeps the descriptor queue and abort flags in the staging unit on the free clock, and the lane stays busy while a certificate is open. The specification now says so.
+     - bench runs timeout and lanes under sign-off (run r14); unit lane bench
+   * - G-2
+     - The chip-enable leg of a macro gate is tested by neither scan (its output drives only the macro's clock pin) nor MBIST (which holds the gate open): a gate stuck closed passes both and leaves a bank unclocked in use.
+     - medium
+     - None in the design: the gates are held open in MBIST as the release asks. The specification lists the gap, and the README lists it as open. The unit test bench counts macro clock edges for an access and with BIST selected, which shows a closed gate in simulation.
+     - unit bench test (make unit), faults 8 to 13 of make unit-bad; open for production test
+   * - G-3
+     - The scan section asked for a lockup latch at every clock-gate branch, about 1,500 to 2,900 latches over the register gates, while the clock gating section asked for two.
+     - low
+     - The scan section now names the branches of the lane gates, as the clock gating section does, and register gates are leaves of their branch.
+     - chain table and shift hold at FF of run r14
+   * - G-4
+     - The end columns of release 2.0 (2,850 and 3,360 um2 of rows) cannot hold a lane's hashing of about 2,000 um2 at the placement density, against 61% in release 1.1.
+     - medium
+     - The section no longer says the columns take each lane's hashing. A region that held each lane's reader, hashers and walker in its column was tried: setup was 250 to 466 ps short at placement and global routing overflowed by 7,324 tracks, so placement stays free, and the chosen floorplan is judged at global route over three draws.
+     - run r14 (global route of three draws)
+   * - G-5
+     - Figures of release 1.1 stood in the release 2.0 floorplan: 80 um left to place, the ring column's rows, the input stream's 0.54 um a pin, and a longest scan hop of 36 um that lane 0's branch exceeds.
+     - low
+     - Corrected for release 2.0 (63.8 um, 115.7 um and 6,380 um2, 0.513 um a pin, 1.175 um for the report stream, 1.83 um for the test pins); the hop length is taken from the routed chains.
+     - floorplan check and chain table of run r14

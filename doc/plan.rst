@@ -109,7 +109,7 @@ Contexts are held in an eight-entry cache of registers in front of the single-po
 Lane
 ----
 
-A lane receives certificate bytes from the lane bus into a 64-byte staging buffer, 16 bytes a cycle, and writes them eight bytes a cycle into a 2 KB ring in its 256x64 SRAM. A descriptor queue (four entries) holds each certificate's description and length. The ring macro, staging buffer and writer run on the free clock. The rest runs on the lane's gated clock.
+A lane receives certificate bytes from the lane bus into a 64-byte staging buffer, 16 bytes a cycle, and writes them eight bytes a cycle into a 2 KB ring in its 256x64 SRAM. A descriptor queue (four entries) holds each certificate's description, length and abort status. The ring macro, the staging buffer with the descriptor queue and abort flags, and the writer run on the free clock, so a description or an abort that reaches a closed lane is kept. The rest runs on the lane's gated clock.
 
 Blocks
 ~~~~~~
@@ -165,7 +165,7 @@ An aborted certificate (ABORTED or TIMEOUT) is drained from the ring without fur
 Clock gate
 ~~~~~~~~~~
 
-The lane's clock gate closes only when the ring and staging buffer are empty, the hashers, block reader and walker are idle, the lookup queue is empty, no lookup is outstanding (a counter spans the bank latency), and no finished certificate waits for the report unit. The gate's enable is held high while reset is asserted, since the registers that form it are cleared by reset. The first byte for an idle lane opens the gate in the next cycle, and no byte is lost because the staging buffer and writer are on the free clock. In test mode the gate is open.
+The lane's clock gate closes only when no certificate is open on the lane, the ring and staging buffer are empty, the hashers, block reader and walker are idle, the lookup queue is empty, no lookup is outstanding (a counter spans the bank latency), and no finished certificate waits for the report unit. The gate's enable is held high while reset is asserted, since the registers that form it are cleared by reset. The first byte for an idle lane opens the gate in the next cycle, and no byte is lost because the staging buffer and writer are on the free clock. While `scan_en` is high the gate is open. Behind the lane gate, synthesis gates the registers again by their own enables (Clock gating below).
 
 Tables, crossbar and configuration
 ----------------------------------
@@ -223,12 +223,14 @@ Test
 Scan
 ~~~~
 
-Every `clk` flop is a scan flop (SDFH), apart from the TAP, `cim_reset`, every synchronizer and the per-chain bypass flops. The flow swaps the flops after the floorplan and stitches 16 chains by placement, within 8 flops of each other, with a lockup latch (DLLx1) wherever a chain moves between clock-gate branches or clock domains. ASAP7's SDFH cells have only an inverted output, so a chain inverts at every other flop, and the chain order file gives each flop's polarity. Each chain i runs from `scan_in[i]` to a mux at `scan_out[i]`, which selects either the chain's tail or a single bypass flop fed from `scan_in[i]`, according to bit i of the TAP's chain bypass mask. Clock gates are opened by the test mode register directly.
+Every `clk` flop is a scan flop (SDFH), apart from the TAP, `cim_reset`, every synchronizer and the per-chain bypass flops. The flow swaps the flops after the floorplan and stitches 16 chains by placement, within 8 flops of each other, with a lockup latch (DLLx1) wherever a chain moves between the branches of the lane gates (Clock gating below) or between clock domains. ASAP7's SDFH cells have only an inverted output, so a chain inverts at every other flop, and the chain order file gives each flop's polarity. Each chain i runs from `scan_in[i]` to a mux at `scan_out[i]`, which selects either the chain's tail or a single bypass flop fed from `scan_in[i]`, according to bit i of the TAP's chain bypass mask. Every clock gate is opened by `scan_en` (Clock gating below), so every register shifts, and in capture the gates follow their enables.
 
 Memory BIST
 ~~~~~~~~~~~
 
 One March C- controller (up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), all-zero and all-one words) broadcasts operations over a registered bus to a collar at each macro. Each collar compares its own reads and keeps a sticky fail bit and the first failing address. The 64-row macro acts only on addresses below 64, which keeps the March order. The TAP starts a run across a synchronizer, and only the done bit crosses back through one. Fail bits and addresses are stable before done rises. A run takes about 2,600 `clk` cycles.
+
+The macros' clock gates stay open while a collar's BIST is active, so March C- clocks every macro in every cycle, as in release 1.1.
 
 Macro order in the status register: banks 0 to 7, the context SRAM, then lane rings 0 to LANES-1 (11 macros at two lanes).
 
@@ -246,6 +248,33 @@ mbist      1.176 ns    BIST select 1                               collars, cont
 
 `tck` is 20 ns in every mode and asynchronous to `clk`. Setup uncertainty is 35 ps and hold uncertainty 8 ps on both clocks. Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% on-chip variation and 10% on the macros, which have a typical view only.
 
+Clock gating
+~~~~~~~~~~~~
+
+From release 2.0 the clocks of nearly all registers and of every macro are gated by their enables. Sign-off's power report of release 1.1 (run r11, 95.3 mW) put 24.9 mW in registers, 24.0 mW of it in 22,666 registers with an enable that were clocked in every cycle, 10.6 mW in the clock tree, and 26.7 mW in the macros' clock pins, which the macro views charge at every edge, with or without an access. Every gate is the kit's integrated clock gate: a latch that is open while the clock is low, an AND with the clock, and a test enable (SE) that holds the gate open.
+
+=============  =======================================  ===============================  ====================================
+Gate           Where                                    Enable                           Clocks
+=============  =======================================  ===============================  ====================================
+Lane gate      `cim_lane`, one per lane (RTL)           the lane is busy (a register)    the lane's gated units
+Macro gate     each SRAM wrapper, 11 (RTL)              the macro's chip enable, or BIST  one macro clock pin
+Register gate  made by synthesis, 1,491 in all          the enable of 8 to 16 registers  those registers
+=============  =======================================  ===============================  ====================================
+
+Register gates are inferred. Every RTL register that holds its value under a condition has an enable. Synthesis puts a gate (ICGx3) on each set of at least 8 register bits that share an enable, with at most 16 behind one gate, and keeps the feedback multiplexer for smaller sets. The trial synthesis of release 2.0 gated 22,048 of 23,468 register bits; 459 bits in smaller sets and the flops without an enable stay on their branch's clock. Registers behind a lane gate get register gates too, so their clock passes two gates. The stream registers whose enables come from the ports (the input registers of `cim_ingress`, whose load follows `s_axis_tvalid`, and the output registers, beat flags and read pointer of the report queue, whose load follows `m_axis_tready`) keep their multiplexers: a gate's clock edge comes earlier than its registers', which would take time from the port budgets, and the gate would count as a register on a port path, held within 5% of the period of the mean clock arrival.
+
+The minimum of 8 bits is chosen from the kit's Liberty and the tree. A closed gate still costs about 1.5 to 1.7 flop clock pins in every cycle: its internal power with the enable low is about 0.3 of a flop's clock-pin energy (ICGx3 against DFFHQNx1, typical corner), but its clock pin is 2.19 fF against 0.47 fF, which the tree charges at every edge. Each gate is also one more sink of the tree and one more enable path timed against an earlier edge (below). At 8 bits a closed gate saves the clock pins of about 6 flops or more. With a minimum of 4 bits, synthesis made 3,865 gates for 157 more gated bits; with 16 it made 1,400 and left 1,348 bits ungated. The maximum of 16 bits is what one ICGx3 drives within the clock slew limit without a tree of its own, so a register gate is a leaf driver: the tree builder adds at most a buffer behind it, and placement puts it beside its registers, its only loads.
+
+Macro gates are written in the SRAM wrappers. The macro is clocked only in a cycle with an access (its chip enable, which the bank, the lane ring and the context cache form from registers or from the ring's read and write requests), in every cycle while its collar's BIST is active, and in scan shift. An assertion in each wrapper fails when the macro gets a clock edge without one of the three, since a gate that stays open changes no output.
+
+Test enable. Every gate's test enable is `scan_en`, which the RTL connects to the lane and macro gates, and the scan step of the flow to the register gates, whose test enable synthesis leaves tied low. In shift every gate is open and every register shifts. In capture `scan_en` is low, so each lane and register gate follows its functional enable, and the capture patterns test the enables and the gates through the registers behind them. A macro gate drives only its macro's clock pin, which capture cannot observe, and MBIST holds it open, so the chip-enable leg of a macro gate is tested by neither: a gate stuck closed would pass both and leave its macro unclocked in use. The specification keeps the macros clocked in every BIST cycle, and this test gap stays open (design review, release 2.0). The plan opened the lane gates with test mode, which would have held them open in capture as well; `scan_en` replaces it for all gates. In functional and MBIST modes `scan_en` is low.
+
+Clock tree. The tree is built from `clk` through the gates. The clock pin of each lane, macro and register gate is a sink of the `clk` tree, the lane gates get a tree behind them, and a register gate drives its registers directly or through one buffer. The macros no longer hang on leaf nets of the register tree as in release 1.1: each macro's gate stands beside its clock pin and is a sink like any other.
+
+Enable timing. A gate's latch closes at the rising edge at the gate, which comes before the edge at its registers by the gate's own delay and any buffer behind it. An enable therefore has that much less time than a path into the registers that it gates, and the timer checks it as a setup check at the gate's ENA pin (clock-gating check) at SS. Enables are formed from registers by a few levels of logic; the lane gate's enable is a register, and a macro's chip enable comes from registers in the bank and the context cache and from the ring requests in a lane.
+
+Lockup latches. The specification asks for a lockup latch wherever a chain crosses clock domains or branches. A branch is the part of the `clk` tree behind a lane gate, which has a subtree and an insertion delay of its own: chains are ordered branch by branch and take a lockup latch at each crossing, two in all, as in release 1.1. A register gate is a leaf of the branch it stands on: in shift its test enable holds it open, it drives its registers directly, and the tree balances it against the branch's other leaves, so a chain passes between register gates of one branch without a latch. Within a branch the chains keep the registers of each register gate together, ordered by where the gates stand, so that most hops join two registers on one gated net and only one hop in 8 to 16 crosses between gates. Every such hop is a shift path timed for hold at FF in shift mode, as any other hop, and hold repair after the tree and at global route covers it. The shift hold figures at FF across register gates are in the run record of release 2.0.
+
 Budgets
 ~~~~~~~
 
@@ -259,35 +288,40 @@ Budgets
 Floorplan
 ---------
 
-The first estimate was 15,000 to 17,000 flops and 50,000 cells at three lanes, 8,500 um2 of cells and 13,400 um2 of macros. Release 1.0 was laid out on a die of 317.412 x 183.600 um, 1.73 times as wide as deep. The block's slot in the chip is about twice as wide as deep, so release 1.1 lays the same netlist out at a die aspect of 2.0 within the same area goal and starting utilization.
+The first estimate was 15,000 to 17,000 flops and 50,000 cells at three lanes, 8,500 um2 of cells and 13,400 um2 of macros. Release 1.0 was laid out on a die of 317.412 x 183.600 um, 1.73 times as wide as deep. The block's slot in the chip is about twice as wide as deep, so release 1.1 lays the same netlist out at a die aspect of 2.0 within the same area goal and starting utilization. Release 2.0 gates the register clocks (Clock gating above), which removes the feedback multiplexers of 22,048 register bits, and shrinks the die to keep the starting utilization at 54%.
 
 Outline
 ~~~~~~~
 
-Rows are 0.27 um high and macro origins sit on a 0.048 um grid in y, so the die height is a multiple of 2.16 um, and the width a multiple of the 0.054 um site. The area goal is 58,400 um2. At 170.64 um high the widest die within the goal is 342.2 um, and 341.28 um gives exactly twice the height:
+Rows are 0.27 um high and macro origins sit on a 0.048 um grid in y, so the die height is a multiple of 2.16 um, and the width a multiple of the 0.054 um site. The area goal is 58,400 um2. At 170.64 um high the widest die within the goal is 342.2 um, and 341.28 um gives exactly twice the height.
 
-==========================  ======================  ======================
-Figure                      Release 1.0             Release 1.1
-==========================  ======================  ======================
-Die (um)                    317.412 x 183.600       341.280 x 170.640
-Die area (um2)              58,277                  58,236
-Die aspect                  1.73                    2.00
-Core, 4.32 um inside (um)   308.772 x 174.960       332.640 x 162.000
-Macro row (um)              308.8 (channels 28.2)   276.4 (channels 21.7)
-Above the banks (um)        91.0                    78.0
-Starting utilization        53.93%                  54.2% with spare cells
-==========================  ======================  ======================
+For release 2.0 the synthesized cells take 12,176 um2, against 14,492 um2 for release 1.1 (the same synthesis without clock gating), and 13,875 um2 after the scan swap. With the macros (12,728 um2), the taps and the spare cells, 54% needs a core of about 49,800 um2. The die height sets the bump array (Power below): with 16 um pads inside the die, a 50 um pitch takes four rows from a height of 166 um and three below it. At 164.16 um (aspect 2.00) the array would have 7 x 3 bumps, 21 in all. We take 166.32 um, the next step on the 2.16 um grid, which keeps 7 x 4 bumps at an aspect of 1.95, inside the specification's 1.9 to 2.1, and the width that gives 54% at that height, 324.432 um.
 
-The starting utilization counts the synthesized cells after the scan swap (16,191 um2), the taps, the spare cells and the macros (12,728 um2) over the core.
+==========================  ======================  ======================  ======================
+Figure                      Release 1.0             Release 1.1             Release 2.0
+==========================  ======================  ======================  ======================
+Die (um)                    317.412 x 183.600       341.280 x 170.640       324.432 x 166.320
+Die area (um2)              58,277                  58,236                  53,960
+Die aspect                  1.73                    2.00                    1.95
+Core, 4.32 um inside (um)   308.772 x 174.960       332.640 x 162.000       315.792 x 157.680
+Macro row (um)              308.8 (channels 28.2)   276.4 (channels 21.7)   276.4 (channels 21.7)
+End columns (um)            none                    26.8 and 29.5           18.1 and 21.3
+Above the banks (um)        91.0                    78.0                    73.7
+Cells after scan swap       16,191 um2              16,191 um2              13,875 um2
+Starting utilization        53.93%                  54.2% with spare cells  53.9% with spare cells
+Bumps                       6 x 4                   7 x 4                   7 x 4
+==========================  ======================  ======================  ======================
+
+The starting utilization counts the synthesized cells after the scan swap, the taps, the spare cells and the macros (12,728 um2) over the core.
 
 Macro row
 ~~~~~~~~~
 
-The eight banks (fakeram_256x128, 16.72 x 84 um) and the two lane rings (fakeram_256x64, 16.72 x 42 um) stand upright along the south edge: banks B0 to B3 on the west, the rings in the middle, banks B4 to B7 on the east. Each macro has all its pins on M4 along one vertical edge. M4 runs horizontally, so a macro turned by 90 degrees would have its pins on a horizontal edge, across the layer's direction, and we turn none. Mirrored pairs face one shared pin channel, and the backs of neighbouring pairs abut, 0.13 um apart on the macro grid, since no row fits between them. Each macro has a 1.08 um halo. The row has 10 macros (167.2 um), 5 channels and 4 such joints. At the narrowest channel (16.85 um, which keeps 14 um of rows between the halos for taps) it is 252 um wide, so the new core leaves about 80 um to place.
+The eight banks (fakeram_256x128, 16.72 x 84 um) and the two lane rings (fakeram_256x64, 16.72 x 42 um) stand upright along the south edge: banks B0 to B3 on the west, the rings in the middle, banks B4 to B7 on the east. Each macro has all its pins on M4 along one vertical edge. M4 runs horizontally, so a macro turned by 90 degrees would have its pins on a horizontal edge, across the layer's direction, and we turn none. Mirrored pairs face one shared pin channel, and the backs of neighbouring pairs abut, 0.13 um apart on the macro grid, since no row fits between them. Each macro has a 1.08 um halo. The row has 10 macros (167.2 um), 5 channels and 4 such joints. At the narrowest channel (16.85 um, which keeps 14 um of rows between the halos for taps) it is 252 um wide, so the core of release 1.1 left about 80 um to place, and that of release 2.0 leaves 63.8 um.
 
 In release 1.0 the spare width of the row went into the five channels, which grew to 28.2 um, and at 2.0 in run r04 to 33 um. A channel holds its two macros' input and read-data registers, the tag compares and both BIST collars, about 570 um2 of cells, and the placer puts them at the mouth, next to the crossbar. Most of the lower half of every channel stays empty (the global-route picture of r04 and of the first 2.0 run of this release show it), while the band above the row runs short of tracks.
 
-We therefore size each channel for its mouth and place the row in the middle of the core. Each channel is set to 21.6 um, which the 0.432 um macro grid makes 21.73 um (19.57 um of rows between the halos). The row is then 167.2 + 5 x 21.73 + 4 x 0.13 = 276.4 um, and the spare width becomes two columns of full-height rows at the core's west and east ends, beside the outer banks, 26.8 um on the west and 29.5 um on the east (the snap to the grid puts the odd 2.7 um on the east). Global placement fills each column with the hashing of the lane on its side: the west column takes nearly all the registers of lane 0's block reader, SHA-1, SHA-256 and DER walker, and the east column those of lane 1. The lanes are the largest units, about 3,900 um2 of cells each (run A of runs/r10_aspect2.rst, with the unnamed gates given the unit of the cells they drive), and the ring column, 55 um wide with 120 um of rows above the rings, holds about 6,600 um2 at full density, so a lane cannot stay above its ring. The columns, 4,340 and 4,780 um2, take its hashing. This suits the data flow. A lane's ring is read 64 bits a cycle, so only the ring's read port crosses to the column, while the 512-bit block register stays beside the compressors and the walker, and only digests and keys go back to the lookup queue near the ring. The north band loses that logic, and the crossbar's east-west wires span the 276 um of the row instead of 309 um.
+We therefore size each channel for its mouth and place the row in the middle of the core. Each channel is set to 21.6 um, which the 0.432 um macro grid makes 21.73 um (19.57 um of rows between the halos). The row is then 167.2 + 5 x 21.73 + 4 x 0.13 = 276.4 um, and the spare width becomes two columns of full-height rows at the core's west and east ends, beside the outer banks, 26.8 um on the west and 29.5 um on the east (the snap to the grid puts the odd 2.7 um on the east). In release 2.0 the core is 16.8 um narrower and the row unchanged, so the columns are 18.1 and 21.3 um wide, about 2,850 and 3,360 um2 of rows. Global placement fills each column with the hashing of the lane on its side: the west column takes nearly all the registers of lane 0's block reader, SHA-1, SHA-256 and DER walker, and the east column those of lane 1. The lanes are the largest units, about 3,900 um2 of cells each (run A of runs/r10_aspect2.rst, with the unnamed gates given the unit of the cells they drive), and the ring column, 55 um wide with 120 um of rows above the rings, holds about 6,600 um2 at full density (115.7 um and 6,380 um2 in release 2.0), so a lane cannot stay above its ring. The columns, 4,340 and 4,780 um2, take its hashing. This suits the data flow. A lane's ring is read 64 bits a cycle, so only the ring's read port crosses to the column, while the 512-bit block register stays beside the compressors and the walker, and only digests and keys go back to the lookup queue near the ring. The north band loses that logic, and the crossbar's east-west wires span the 276 um of the row instead of 309 um.
 
 The channel width is set by the mouth, where all wires between the channel and the band pass between two macro corners. Over a macro only M5 to M7 are free, so the horizontal wires of the mouth's gcells are few. Channels of 21.6 um (19.6 um of rows) routed globally with no overflow, the tightest gcell at a mouth at 98% of what the detailed router can fill. The first 2.0 run with 32 um channels had no overflow either, at the cost of the empty lower halves. Wider channels of 23.76 and 27 um moved the last tracks of overflow from the mouths to the band above the ring column and cost up to 25 ps of setup, so we keep 21.6 um. runs/r10_aspect2.rst lists every floorplan tried, over three placement draws for the chosen one.
 
@@ -296,14 +330,14 @@ Crossbar band, lanes and north band
 
 The crossbar band is the 27 um above the macro row, held to 25% cell density during global placement, over the width of the row only, so the end columns keep their full density. It carries the bank requests, the 128-bit table read mux of all eight banks and the lookup responses east and west to the crossbar at the middle. A band 27 um high offers about 700 M2, 560 M4 and 420 M6 tracks across any north-south cut, of which the global router uses three quarters.
 
-Each lane's staging buffer, ring writer, lookup queue and hit collection sit above its ring, which is half the height of a bank, so the ring column holds 120 um of rows above the rings. The band also crosses the ring column. Leaving the ring column out of the band moved the overflow there instead (runs/r10_aspect2.rst), since the crossbar then crowded into it.
+Each lane's staging buffer, ring writer, lookup queue and hit collection sit above its ring, which is half the height of a bank, so the ring column holds 120 um of rows above the rings (115.7 um in release 2.0). The band also crosses the ring column. Leaving the ring column out of the band moved the overflow there instead (runs/r10_aspect2.rst), since the crossbar then crowded into it.
 
-The north band, above the crossbar band, is 50.7 um high. It holds ingress and reassembly under the input pins in the west half, the context SRAM at the north edge with its pins facing west to reassembly, and the report queue and output registers under the report pins in the east half. `clk` and `rst_n` sit between the streams.
+The north band, above the crossbar band, is 50.7 um high (46.7 um in release 2.0). It holds ingress and reassembly under the input pins in the west half, the context SRAM at the north edge with its pins facing west to reassembly, and the report queue and output registers under the report pins in the east half. `clk` and `rst_n` sit between the streams.
 
 Pins
 ~~~~
 
-The pin order is that of the RTL freeze, and only the positions move with the outline. The input stream (300 pins on M5) takes the north edge from the core's west edge to 4 um west of the die's middle, 162.3 um, which is 0.54 um a pin or 11 M5 tracks. The report stream (131 pins) takes the rest up to the core's east edge, 1.24 um a pin. The 38 test pins stand on M4 on the west edge above the macro band, 73.7 um, which is 1.9 um a pin.
+The pin order is that of the RTL freeze, and only the positions move with the outline. The input stream (300 pins on M5) takes the north edge from the core's west edge to 4 um west of the die's middle, 162.3 um on the die of release 1.1, which is 0.54 um a pin or 11 M5 tracks, and 153.9 um on that of release 2.0, 0.513 um or 10.7 tracks a pin. The report stream (131 pins) takes the rest from 4 um east of the middle up to the core's east edge, 1.24 um a pin in release 1.1 and 1.175 um in release 2.0. The 38 test pins stand on M4 on the west edge above the macro band, 73.7 um (1.9 um a pin) in release 1.1 and 69.4 um (1.83 um a pin) in release 2.0.
 
 Scan
 ~~~~
@@ -318,4 +352,4 @@ The block carries spare gates and flops for metal-only ECOs, spread in small gro
 Power
 ~~~~~
 
-M1 and M2 rails, straps on M5 and M6 (macro grids on M5 over the macros' M4 pins), M7, then M8 and M9 under the bumps. The bumps are read as one centred array on a 50 um pitch with VDD and VSS alternating in a checkerboard, as many rows and columns as fit with their 16 um pads inside the die. On the new die that is 7 columns by 4 rows (28 bumps, 14 of each rail), at x = 20.64 + 50k um and y = 10.32, 60.32, 110.32 and 160.32 um. Release 1.0 rounded the edge length over the pitch, which gave 6 by 4. Its die would also take 7 by 4 under the present rule. The farthest point of the core from a bump of either rail is a core corner, 58.3 um from its nearest bump on the new die, against 69.0 um for release 1.0 as built (6 by 4) and 55.8 um had it taken 7 by 4. Inside the array no point is more than 50 um from a bump of each rail. The bump sites are the supply sources of every IR analysis. Signals stop at M7.
+M1 and M2 rails, straps on M5 and M6 (macro grids on M5 over the macros' M4 pins), M7, then M8 and M9 under the bumps. The bumps are read as one centred array on a 50 um pitch with VDD and VSS alternating in a checkerboard, as many rows and columns as fit with their 16 um pads inside the die. On the die of release 1.1 that is 7 columns by 4 rows (28 bumps, 14 of each rail), at x = 20.64 + 50k um and y = 10.32, 60.32, 110.32 and 160.32 um. The die of release 2.0 also takes 7 by 4, at x = 12.216 + 50k um and y = 8.16 + 50k um, with 0.16 um between the top and bottom pads and the die edge; its farthest core point from a bump of either rail is a core corner, 54.4 um away. Release 1.0 rounded the edge length over the pitch, which gave 6 by 4. Its die would also take 7 by 4 under the present rule. The farthest point of the core from a bump of either rail is a core corner, 58.3 um from its nearest bump on the die of release 1.1, against 69.0 um for release 1.0 as built (6 by 4) and 55.8 um had it taken 7 by 4. Inside the array no point is more than 50 um from a bump of each rail. The bump sites are the supply sources of every IR analysis. Signals stop at M7.
