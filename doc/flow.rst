@@ -103,13 +103,15 @@ We build one tree for `clk` and a small one for `tck`, with BUFx16f at the root 
 
 The slew aim is 45 ps at SS. A leaf cluster spans at most a bank's width and its two halos (17.9 um), so no leaf serves registers in two channels, where its buffer would belong to neither region, and none runs up a whole channel. The leaves run on M2 and M3, not on M5, so their slew after extraction is higher than the estimate. An aim of 60 ps with BUFx6f leaves left 571 clock pins above the 60 ps limit at TT after routing, while 45 ps with nothing smaller than BUFx12f gave 47 ps at worst.
 
-The twelve macros come off `clk` before the tree is built, since the tree builder would give them a tree of their own and clock them well ahead of their registers. After the tree each macro hangs on the free leaf net whose driver lies nearest its clock pin, through a BUFx12f of its own at the pin. Without that buffer the macro's pin and wire slowed every other register on the leaf (165 ps at TT). The lane clock gates are balanced against the free branches by the tree builder.
+Up to release 1.1 the macros came off `clk` before the tree was built, since the tree builder would give them a tree of their own and clock them well ahead of their registers, and after the tree each hung on the free leaf net nearest its clock pin through a BUFx12f of its own. From release 2.0 each macro's clock comes from the clock gate in its wrapper, which stands in the macro's channel beside the pin, and the gate's clock pin is a sink of the register tree like any other. The script still moves a macro that hangs on `clk` itself, and reports how many stand behind gates (all eleven).
+
+The tree is built through the clock gates (specification, section Clock gating). The lane gates get a tree behind them, and each of the 1,444 register gates drives its 8 to 16 registers directly or through one buffer. The tree builder balances the gated branches against the free ones. A register gate whose registers all lie in a bank channel joins the channel's region at placement (flow/place.tcl), like the channel's buffers: left outside, at the mouth, it made its registers the latest of the die (517 against a mean of about 350 ps at SS, run r14).
 
 The placer keeps every cell that is not a member of a placement region out of it, and each bank channel is one (flow/README.rst). A leaf buffer of a channel's registers, a macro's own clock buffer and a hold buffer in front of a macro pin would therefore be legalized outside the channel. A leaf buffer of 48 registers in channel 0 landed 90 um away, and 1,313 clock pins reached 162 ps of slew at TT. After the tree, and again after each repair, a buffer or inverter whose loads all lie in channels joins the channel that holds most of them and moves to the middle of those loads before legalization.
 
 A port or clock gate that still drives register clock pins directly gets one buffer, because the tree builder can leave a clock of ten registers or fewer without a tree, which sign-off rejects. The functional constraints are then read again with `::clock_tree_built` set, so that the port budgets count from the mean clock arrival at the registers.
 
-Setup is repaired at SS and hold at FF with a margin of 20 ps. A shift hop between flops on one leaf net has about 27 ps of hold slack at FF, and less across leaves, so the margin decides how many hops get a buffer:
+Setup is repaired at SS and hold at FF with a margin of 20 ps. A shift hop between flops on one leaf net has about 27 ps of hold slack at FF, and less across leaves, so the margin decides how many hops get a buffer. With the register gates of release 2.0 a hop between two gated nets meets the skew of the tree, and chains stitched by placement alone crossed between gates at nearly every hop: hold repair took 18,226 buffers and stopped at its cap. The chains now keep each gate's registers together (flow/scan.tcl), and the tree took 7,076 hold buffers (run r14). The table is that of release 1.0:
 
 ============  ============  ===================================================
 Hold margin   Hold buffers  Result
@@ -121,7 +123,7 @@ Hold margin   Hold buffers  Result
 Global route
 ~~~~~~~~~~~~
 
-Signals use M2 to M7 and the clock trunks M5 to M7. The only capacity adjustment is the platform's own cut of 25% on every layer, which leaves the detailed router room for pin access and via spacing. Overflow is written by layer to reports/overflow_first.txt after the first route and to reports/overflow.txt after repair. The north band from M4 to M7 is where we expected overflow first. `make congestion` draws congestion.png beside the databases, a heat map of the whole die from a global route of the same DEF by the open router with the same layers and capacity cut, because the layout tool draws no pictures. A failed route leaves 5_1_grt_failed.def as well, and `make congestion GRT_DEF=build/cim_matcher/5_1_grt_failed.def` draws that one.
+Signals use M2 to M7 and the clock trunks M5 to M7. The only capacity adjustment is a cut on every layer that leaves the detailed router room for pin access and via spacing: the platform's 25% up to release 1.1, and 15% from release 2.0. On the smaller core of release 2.0 the routes overflowed at a few gcells, whose edges all had free tracks beyond the cut, and the routes with cuts of 20% and 15% reached detailed routing with no violation. Global placement is routability-driven from release 2.0 and swells the cells of gcells whose estimated demand passes 0.9 of capacity. runs/r14_gating_floorplan.rst lists the variants tried over three placement draws. Overflow is written by layer to reports/overflow_first.txt after the first route and to reports/overflow.txt after repair. The north band from M4 to M7 is where we expected overflow first. `make congestion` draws congestion.png beside the databases, a heat map of the whole die from a global route of the same DEF by the open router with the same layers and capacity cut, because the layout tool draws no pictures. A failed route leaves 5_1_grt_failed.def as well, and `make congestion GRT_DEF=build/cim_matcher/5_1_grt_failed.def` draws that one.
 
 Setup and hold are repaired again on the global-route estimates, hold with a margin of 15 ps, since wire lengths are now close to final. Slew, capacitance and fanout are then repaired a second time on the new routes, because the hold buffers load nets that the first repair had left just inside their limits (9 pins at up to 351 ps against 320 ps in run r05). This pass also times the shift mode at SS and buffers nets of ports under case analysis, since `scan_en` is held at 0 in the functional mode and its tree was never seen by the repair. Hold is repaired once more after it, as it took up to 20 ps off the shift hops at FF. The stage writes 5_1_grt.odb only if no overflow is left and setup slack at SS is within 59 ps (5% of the period). Otherwise it writes 5_1_grt_failed.odb and its DEF and fails, so that detailed routing never starts on a layout that cannot close.
 

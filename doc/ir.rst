@@ -15,7 +15,7 @@ Bumps and straps over the die of release 1.1
 
 The array is centred on the die and has as many rows and columns on the 50 um pitch as fit with their pads inside it. On 341.28 um that is 7 columns, which span 300 um plus a pad, at x = 20.64 + 50k um. On 170.64 um it is 4 rows at y = 10.32, 60.32, 110.32 and 160.32 um. That gives 28 bumps, 14 of each rail in a checkerboard, against 24 on the die of release 1.0, whose count rounded the edge length over the pitch (6 columns by 4 rows).
 
-The M8 (east-west) and M9 (north-south) straps run in VDD/VSS pairs, 2 um wide, six pairs to the bump pitch (8.33 um), with one pair centred on every bump row and column. The offset of the pairs is taken from the first bump line, so the alignment follows the die. Over the new core each net has 19 straps on M8 and 39 (VDD) or 40 (VSS) on M9, where release 1.0 had 21 and 37. The M9 straps of VDD run from y = 11.4 to 163.4 um and those of VSS from 7.2 to 159.2 um, inside the core's rows, so the pads of the bottom and top bump rows, which reach 2.3 um and 168.3 um, cover only part of their straps: an edge-row bump feeds each strap at 2 or 3 points, and a bump of the two middle rows at 4. The table has 180 feed points, 90 a rail.
+The M8 (east-west) and M9 (north-south) straps run in VDD/VSS pairs, 2 um wide, six pairs to the bump pitch (8.33 um), with one pair centred on every bump row and column. The offset of the pairs is taken from the first bump line, so the alignment follows the die. Over the new core each net has 19 straps on M8 and 39 (VDD) or 40 (VSS) on M9, where release 1.0 had 21 and 37. A VSS ring and a VDD ring, 1.4 um wide on M8 and M9 and 1 um apart, run round the core with the inner (VSS) ring 0.6 um inside its edge, and every M8 and M9 strap runs out to them. The M9 straps under the pads of the bottom and top bump rows, which reach 2.3 um and 168.3 um, therefore take all four feed points of the pad, and every bump feeds each of its two straps at 4 points. The table has 224 feed points, 112 a rail. The layout of run r11 had no ring: its M9 straps ended at the last M8 strap of their net (VDD at 11.4 and 163.4 um, VSS at 7.2 and 159.2 um), so an edge-row bump fed each strap at 2 or 3 points, 180 points in all.
 
 The farthest point of the core from a bump of a rail is a core corner, 58.3 um from its nearest bump, against 69.0 um on the old die. Inside the array no point is more than 50 um from a bump of each rail. The bottom row now lies under the bank row and the top row under the north band, where release 1.0's top row was 16.8 um below the edge and its north-east corner lay outside the array.
 
@@ -60,6 +60,75 @@ Commands: `make own-ir OWN_STAGE=final` runs the three loads (about 8 seconds ea
 It prints the worst pin of each rail and its distance to the nearest feed point for any load, and writes the picture only when given --image.
 
 While the floorplan was 1.5 times as wide as deep (core 280.7 x 192.2 um), the clock tree put 15 leaf buffers within 12 x 6 um above lane ring 1, at the east end of rows that stop at the halo of bank 4, and hashing and MBIST read 4.4% and 4.2% there on the placed database. The floorplan of the flow does not have that spot. runs/r03_power_grid.rst has the grid's history.
+
+Context SRAM supply
+-------------------
+
+In sign-off's IR check of release 1.1 (run r11) the worst pin of both rails was the supply pin of the context SRAM (`fakeram7_64x28`, 14.63 x 6 um, flush with the north edge of the core): 15.6 mV on VDD and 19.6 mV on VSS, 2.23% and 2.80% of 0.7 V. The banks, each of which draws 1.8 times its current, read 4.4 to 5.2 mV. We compare the macros by their drop per milliampere of their own current, which the two analyses set differently:
+
+=================  ===========  =================================  ==================  ==================  ==================
+Analysis           Supply       Macro power                        Bank                Lane ring           Context SRAM
+=================  ===========  =================================  ==================  ==================  ==================
+Sign-off           0.7 V (TT)   Liberty's power plus the estimate  5.42 mW, 7.74 mA    4.26 mW, 6.09 mA    3.02 mW, 4.31 mA
+Own, hashing       0.63 V (SS)  the estimate times 1.25            3.75 mW, 5.95 mA    2.25 mW, 3.57 mA    0.75 mW, 1.19 mA
+=================  ===========  =================================  ==================  ==================  ==================
+
+Sign-off adds the estimate of its limits file to the power that the macro's Liberty view gives in the workload, 2.42 to 2.46 mW for each of the kit's memories, whose views share the same internal power tables. Our analysis replaces the Liberty power by the estimate (see Macro power). Sign-off's Liberty part follows the macro's activity, so clock gating of the SRAMs would lower it. We judge the connection at the currents of release 1.1 and by the drop per milliampere, which gating does not change.
+
+Cause
+~~~~~
+
+Three things made the context SRAM's connection weak:
+
+- The macro is 6 um high, and the core grid has its M6 straps on a 5.4 um pitch and its M7 straps on 10.8 um. One M6 pair and one M7 pair crossed it. Each net's six M5 straps over the macro reached M6 through 12 cuts, against 192 on a bank, which is 2.8 cuts per milliampere against 25 at sign-off's currents. The current then ran along one 0.288 um M6 strap to the M7 straps.
+- No VSS strap on M8 crossed it. The M8 pair centred on the top bump row has VSS at 157.2 to 159.2 um, below the macro (160.3 to 166.3 um), so VSS left the macro through the one M7 strap.
+- The M8 and M9 straps ended at the last strap of their net, so the top-row pads fed the VSS straps at 2 points and the VDD straps at 3.
+
+The resistance that a macro's own current sees at its pins separates its connection from the load around it. We take it from our analysis as the drop at the macro's pin with the macro drawing its current, less the drop with the macro at zero, per milliampere. It was 3.1 ohm on VDD and 3.7 ohm on VSS for the context SRAM, against 0.25 to 0.37 ohm for a bank and 0.54 to 0.65 ohm for a lane ring. With M8 and M9 made ideal it stayed at 2.7 and 3.4 ohm, so most of it lay in M4 to M7 over the macro.
+
+Fix
+~~~
+
+- A macro lower than two M6 pitches has a grid of its own, found by the height of its master: M5 straps at 1.35 um, M6 at 1.536 um and M7 at 2.7 um pitch, joined to M8 where M8 crosses it. Over the context SRAM that gives each net 11 M5, 4 M6 and 5 or 6 M7 straps, and 88 cuts from M5 to M6.
+- The supply ring (Bump sources) ties the ends of all M8 and M9 straps. Its inner VSS ring lies over the top 0.6 um of the context SRAM, and the core's top VDD strap on M8 crosses it as before.
+
+The fix was judged on release 1.1's netlist and floorplan (run r15). The grid change moved global placement there, and draw 2 then left one track of overflow at the mouth of bank 3 and lane ring 0 (x 140.8, y 59.3 um), so the figures below are of draw 3 of that layout, built at 4 threads before (the commit of release 1.1) and after the change, and rebuilt from the scripts in an empty folder to the same DEF. Release 2.0 keeps draw 2, which routes without overflow on its own floorplan with this grid (run r14).
+
+Results
+~~~~~~~
+
+Worst drop at the pins, and the drop per milliampere of the macro's own current (mV/mA). The standard cell rows give the worst cell pin of the whole block. Sign-off's worst drop fell from 19.62 mV (2.80%) to 9.26 mV (1.32%), at 95.3 and 95.4 mW.
+
+==============  ====  ======================  ======================  ======================  ======================
+Pins            Rail  Sign-off, before        Sign-off, after         Own hashing, before     Own hashing, after
+==============  ====  ======================  ======================  ======================  ======================
+Context SRAM    VDD   15.61 mV, 3.62 /mA      6.89 mV, 1.60 /mA       6.72 mV, 5.65 /mA       3.44 mV, 2.89 /mA
+Context SRAM    VSS   19.62 mV, 4.55 /mA      9.26 mV, 2.15 /mA       7.93 mV, 6.67 /mA       3.94 mV, 3.31 /mA
+Banks           VDD   4.37 to 5.17 mV,        4.26 to 5.01 mV,        4.70 to 5.21 mV,        4.67 to 5.22 mV,
+                      0.57 to 0.67 /mA        0.55 to 0.65 /mA        0.79 to 0.88 /mA        0.79 to 0.88 /mA
+Banks           VSS   4.58 to 5.14 mV,        4.36 to 4.92 mV,        4.38 to 5.17 mV,        4.42 to 4.95 mV,
+                      0.59 to 0.66 /mA        0.56 to 0.64 /mA        0.74 to 0.87 /mA        0.74 to 0.83 /mA
+Lane rings      VDD   7.04 to 7.24 mV,        6.77 to 6.96 mV,        4.81 to 5.16 mV,        4.65 to 4.95 mV,
+                      1.16 to 1.19 /mA        1.11 to 1.14 /mA        1.35 to 1.45 /mA        1.30 to 1.39 /mA
+Lane rings      VSS   5.58 to 6.22 mV,        5.33 to 5.91 mV,        4.63 to 4.69 mV,        4.62 to 4.68 mV,
+                      0.92 to 1.02 /mA        0.87 to 0.97 /mA        1.30 to 1.31 /mA        1.29 to 1.31 /mA
+Standard cells  VDD   9.20 mV                 7.60 mV                 11.93 mV                10.52 mV
+Standard cells  VSS   8.84 mV                 6.05 mV                 10.39 mV                9.52 mV
+==============  ====  ======================  ======================  ======================  ======================
+
+Resistance seen by the macro's own current in our analysis, in ohms:
+
+================  ==============  ==============
+Macro             Before          After
+================  ==============  ==============
+Context SRAM      3.10 / 3.70     0.79 / 1.20
+Banks             0.25 to 0.37    0.26 to 0.34
+Lane rings        0.54 to 0.65    0.53 to 0.62
+================  ==============  ==============
+
+The first figure is VDD and the second VSS. The ring also lowered the worst pins of the whole block in our three loads: hashing to 10.52 mV (1.67%) on VDD and 9.52 mV (1.51%) on VSS at 112.2 mW, shift to 1.67 and 1.62 mV, and MBIST to 7.25 mV (1.15%) and 6.32 mV (1.00%).
+
+The context SRAM now sees less than half its former drop in both analyses, but still more per milliampere than a bank: 1.60 and 2.15 mV/mA at sign-off against 0.55 to 0.65, and 0.79 and 1.20 ohm of its own against 0.26 to 0.34. The grid cannot close that gap. With M8 and M9 made ideal its own resistance falls to 0.34 and 0.49 ohm, so the rest lies in the M8 and M9 straps, 2 um wide (the widest the kit allows), between the macro and the nearest pads of each rail, 11 um to the west (VSS) and 8.5 um to the east (VDD) of its edges. A bank spans two bump rows and ten M8 pairs, so its current enters the mesh over a footprint 16 times larger. The load around the context SRAM also gives its pins about 2.5 mV in our analysis, and about 3.5 mV (VDD) and 4 mV (VSS) at sign-off if our resistance is taken with sign-off's current, which is already more per milliampere of its current than a bank's whole drop. It remains the worst VSS pin at sign-off. On VDD a standard cell now leads.
 
 Loads
 -----

@@ -321,7 +321,7 @@ The eight banks (fakeram_256x128, 16.72 x 84 um) and the two lane rings (fakeram
 
 In release 1.0 the spare width of the row went into the five channels, which grew to 28.2 um, and at 2.0 in run r04 to 33 um. A channel holds its two macros' input and read-data registers, the tag compares and both BIST collars, about 570 um2 of cells, and the placer puts them at the mouth, next to the crossbar. Most of the lower half of every channel stays empty (the global-route picture of r04 and of the first 2.0 run of this release show it), while the band above the row runs short of tracks.
 
-We therefore size each channel for its mouth and place the row in the middle of the core. Each channel is set to 21.6 um, which the 0.432 um macro grid makes 21.73 um (19.57 um of rows between the halos). The row is then 167.2 + 5 x 21.73 + 4 x 0.13 = 276.4 um, and the spare width becomes two columns of full-height rows at the core's west and east ends, beside the outer banks, 26.8 um on the west and 29.5 um on the east (the snap to the grid puts the odd 2.7 um on the east). In release 2.0 the core is 16.8 um narrower and the row unchanged, so the columns are 18.1 and 21.3 um wide, about 2,850 and 3,360 um2 of rows. Global placement fills each column with the hashing of the lane on its side: the west column takes nearly all the registers of lane 0's block reader, SHA-1, SHA-256 and DER walker, and the east column those of lane 1. The lanes are the largest units, about 3,900 um2 of cells each (run A of runs/r10_aspect2.rst, with the unnamed gates given the unit of the cells they drive), and the ring column, 55 um wide with 120 um of rows above the rings, holds about 6,600 um2 at full density (115.7 um and 6,380 um2 in release 2.0), so a lane cannot stay above its ring. The columns, 4,340 and 4,780 um2, take its hashing. This suits the data flow. A lane's ring is read 64 bits a cycle, so only the ring's read port crosses to the column, while the 512-bit block register stays beside the compressors and the walker, and only digests and keys go back to the lookup queue near the ring. The north band loses that logic, and the crossbar's east-west wires span the 276 um of the row instead of 309 um.
+We therefore size each channel for its mouth and place the row in the middle of the core. Each channel is set to 21.6 um, which the 0.432 um macro grid makes 21.73 um (19.57 um of rows between the halos). The row is then 167.2 + 5 x 21.73 + 4 x 0.13 = 276.4 um, and the spare width becomes two columns of full-height rows at the core's west and east ends, beside the outer banks, 26.8 um on the west and 29.5 um on the east (the snap to the grid puts the odd 2.7 um on the east). In release 2.0 the core is 16.8 um narrower and the row unchanged, so the columns are 18.1 and 21.3 um wide, about 2,850 and 3,360 um2 of rows. Global placement fills each column with the hashing of the lane on its side: the west column takes nearly all the registers of lane 0's block reader, SHA-1, SHA-256 and DER walker, and the east column those of lane 1. The lanes are the largest units, about 3,900 um2 of cells each (run A of runs/r10_aspect2.rst, with the unnamed gates given the unit of the cells they drive), and the ring column, 55 um wide with 120 um of rows above the rings, holds about 6,600 um2 at full density (115.7 um and 6,380 um2 in release 2.0), so a lane cannot stay above its ring. The columns, 4,340 and 4,780 um2, take its hashing. In release 2.0 the columns hold about 2,850 and 3,360 um2 of rows against about 2,000 um2 of hashing a lane, and placement is left free (design review, G-4): in the chosen draw the east column takes lane 1's hashing, the west column ingress and reassembly, whose input pins lie above it, and lane 0's hashing sits above the ring column and in the north band, west of the report queue. This suits the data flow. A lane's ring is read 64 bits a cycle, so only the ring's read port crosses to the column, while the 512-bit block register stays beside the compressors and the walker, and only digests and keys go back to the lookup queue near the ring. The north band loses that logic, and the crossbar's east-west wires span the 276 um of the row instead of 309 um.
 
 The channel width is set by the mouth, where all wires between the channel and the band pass between two macro corners. Over a macro only M5 to M7 are free, so the horizontal wires of the mouth's gcells are few. Channels of 21.6 um (19.6 um of rows) routed globally with no overflow, the tightest gcell at a mouth at 98% of what the detailed router can fill. The first 2.0 run with 32 um channels had no overflow either, at the cost of the empty lower halves. Wider channels of 23.76 and 27 um moved the last tracks of overflow from the mouths to the band above the ring column and cost up to 25 ps of setup, so we keep 21.6 um. runs/r10_aspect2.rst lists every floorplan tried, over three placement draws for the chosen one.
 
