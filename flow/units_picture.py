@@ -24,7 +24,7 @@ UNITS = [
     ("tap", "TAP", (227, 119, 194), [r"u_tap\."]),
     ("mbist", "MBIST", (188, 189, 34), [r"u_mbist\."]),
     ("control", "RESET, CONFIG, SCAN", (23, 190, 207),
-     [r"u_reset\.", r"u_config\.", r"u_scan_bypass\.", r"scan_lockup_", r"[^.]+\$_"]),
+     [r"u_reset\.", r"u_config\.", r"u_scan_bypass\.", r"scan_lockup_", r"(?!clockgate\$)[^.]+\$_"]),
 ]
 OTHERS = [
     ("clock", "CLOCK TREE", (64, 64, 64), [r"clkbuf_", r"macro_clock_"]),
@@ -38,9 +38,11 @@ CLASS_INDEX = {key: index for index, (key, *_) in enumerate(CLASSES)}
 UNIT_COUNT = len(UNITS)
 
 # Names the netlist and the layout tool give to cells of no module. Such a
-# cell takes the unit of the cells it drives, or else of its drivers.
+# cell takes the unit of the cells it drives, or else of its drivers. A
+# register clock gate that synthesis made drives a clock net and so joins
+# the clock tree.
 GENERATED = re.compile(r"_\d+_$|(remap|place|rebuffer|hold|split|wire|load_slew|input|output|max_length|fanout)\d"
-                       r"|clone_|scan_en_")
+                       r"|clone_|scan_en_|clockgate\$_")
 
 # Scan pins join units that share a chain, so they vote only for cells that
 # drive nothing else. Clock pins never vote.

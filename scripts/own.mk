@@ -134,3 +134,20 @@ mutant-proof:
 mutant-proof-bad:
 	! $(call MUTANT_PROOF,g_chain[14].chain_mux,A1,chain_bypass[14],0,$(OWN_BUILD)/proof/mux_a1_0)
 	$(call MUTANT_DIFFERS,$(OWN_BUILD)/proof/mux_a1_0,scan_out[14])
+
+# POWER BY UNIT AND PART
+# Splits the power report of a whole sign-off run by the units of the layout
+# picture and by part. The report and the DEF must come from the same
+# layout: the bad case pairs the report with another DEF and must fail.
+POWER_RUN ?= build/signoff/$(TOP)
+POWER_DEF ?= $(FLOW_BUILD)/6_final.def
+POWER_LEF := $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeram_256x64.lef fakeram7_64x28.lef)
+
+.PHONY: power-units power-units-bad
+
+power-units:
+	python3 scripts/power_units.py $(POWER_RUN) $(POWER_DEF) --lef $(POWER_LEF)
+
+power-units-bad:
+	! python3 scripts/power_units.py $(POWER_RUN) $(POWER_BAD_DEF) --lef $(POWER_LEF)
