@@ -138,7 +138,8 @@ mutant-proof-bad:
 # POWER BY UNIT AND PART
 # Splits the power report of a whole sign-off run by the units of the layout
 # picture and by part. The report and the DEF must come from the same
-# layout: the bad case pairs the report with another DEF and must fail.
+# layout: the bad case renames one instance of the report, and the script
+# must stop on it.
 POWER_RUN ?= build/signoff/$(TOP)
 POWER_DEF ?= $(FLOW_BUILD)/6_final.def
 POWER_LEF := $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
@@ -149,5 +150,12 @@ POWER_LEF := $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p
 power-units:
 	python3 scripts/power_units.py $(POWER_RUN) $(POWER_DEF) --lef $(POWER_LEF)
 
+POWER_BAD := $(OWN_BUILD)/power_bad
+
 power-units-bad:
-	! python3 scripts/power_units.py $(POWER_RUN) $(POWER_BAD_DEF) --lef $(POWER_LEF)
+	rm -rf $(POWER_BAD) && mkdir -p $(POWER_BAD)/power
+	cp $(POWER_RUN)/report.json $(POWER_BAD)/
+	awk -F '\t' 'BEGIN { OFS = "\t" } NR == 2 { $$1 = "no_such_instance" } { print }' \
+	  $(POWER_RUN)/power/instances.tsv > $(POWER_BAD)/power/instances.tsv
+	! python3 scripts/power_units.py $(POWER_BAD) $(POWER_DEF) --lef $(POWER_LEF) > $(POWER_BAD)/run.log 2>&1
+	grep -q 'instance no_such_instance of .* is not in' $(POWER_BAD)/run.log
