@@ -159,3 +159,22 @@ power-units-bad:
 	  $(POWER_RUN)/power/instances.tsv > $(POWER_BAD)/power/instances.tsv
 	! python3 scripts/power_units.py $(POWER_BAD) $(POWER_DEF) --lef $(POWER_LEF) > $(POWER_BAD)/run.log 2>&1
 	grep -q 'instance no_such_instance of .* is not in' $(POWER_BAD)/run.log
+
+# SHIFT HOPS BY CLOCK GATE
+# Hold slack at FF of the scan hops of the final layout, by whether a hop
+# stays behind one register gate, from a whole sign-off run's shift timing.
+# The bad case drops one chain flop's slack from the table and must stop it.
+SHIFT_TABLE ?= $(POWER_RUN)/timing/shift/FF/sta.tsv
+
+.PHONY: shift-hops shift-hops-bad
+
+shift-hops:
+	python3 scripts/shift_hops.py $(FLOW_BUILD)/scan_chains.tsv $(FLOW_BUILD)/6_final.v $(SHIFT_TABLE)
+
+shift-hops-bad:
+	mkdir -p $(OWN_BUILD)/shift_hops_bad
+	flop=$$(awk -F '\t' '$$3 == "flop" && $$2 == "5" { print $$5; exit }' $(FLOW_BUILD)/scan_chains.tsv); \
+	  grep -vF "$$flop/SI" $(SHIFT_TABLE) > $(OWN_BUILD)/shift_hops_bad/sta.tsv; \
+	  ! python3 scripts/shift_hops.py $(FLOW_BUILD)/scan_chains.tsv $(FLOW_BUILD)/6_final.v \
+	    $(OWN_BUILD)/shift_hops_bad/sta.tsv > $(OWN_BUILD)/shift_hops_bad/run.log 2>&1 && \
+	  grep -qF "no hold slack at $$flop/SI" $(OWN_BUILD)/shift_hops_bad/run.log
