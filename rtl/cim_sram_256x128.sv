@@ -52,9 +52,11 @@ module cim_sram_256x128 (
   );
 
   // A clock edge at the macro comes only with an access, or in memory BIST
-  // or scan shift; a gate that stays open is seen here.
+  // or scan shift; a gate that stays open is seen here. An edge whose
+  // reasons are unknown, as in a four-state run before the registers that
+  // form them are loaded, is not judged.
   clock_only_on_access: assert property (@(posedge macro_clk)
-    macro_ce || bist_active || scan_en);
+    $isunknown({macro_ce, bist_active, scan_en}) || macro_ce || bist_active || scan_en);
 
   fakeram_256x128 u_macro (
     .clk     (macro_clk),
