@@ -28,8 +28,11 @@ add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing [top_strap_
 # The M8 and M9 straps run out to the ring. Without it they stopped at the
 # last strap of their net, so the pads of the outer bump rows lay over part
 # of their straps only, and no VSS strap crossed the context SRAM.
+# VDD is the inner ring: on the die of release 2.0 the M8 pair of the top
+# bump row puts its VSS strap across the context SRAM and its VDD strap
+# below it, so the inner ring gives the macro its VDD on M8.
 add_pdn_ring -grid core -layers {M8 M9} -widths $supply_ring_width -spacings $supply_ring_spacing \
-  -core_offsets $supply_ring_offset
+  -core_offsets $supply_ring_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
