@@ -87,7 +87,7 @@ PIN = re.compile(rf"^\s*({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+([\^v])\s+(\S+)\s
 LABEL = re.compile(rf"^\s*({NUMBER})\s+({NUMBER})\s+(?:([\^v])\s+)?"
                    r"(clock \S+ \((?:rise|fall) edge\)|clock source latency|clock network delay \((?:ideal|propagated)\)"
                    r"|input external delay|output external delay|clock uncertainty|clock reconvergence pessimism"
-                   r"|library (?:setup|hold) time|max_delay|min_delay|time borrowed from endpoint"
+                   r"|library (?:setup|hold|recovery|removal) time|max_delay|min_delay|time borrowed from endpoint"
                    r"|time given to startpoint)$")
 TOTAL = re.compile(rf"^\s*({NUMBER})\s+(data arrival time|data required time)$")
 SLACK = re.compile(rf"^\s*({NUMBER})\s+slack \((?:MET|VIOLATED)\)$")
