@@ -155,8 +155,8 @@ proc read_def_view {path} {
       set statement ""
     } elseif {$section eq "supply"} {
       if {[regexp {^\s*- (\S+)} $line -> net]} continue
-      # Straight stripes on the top layers; a via has a single point.
-      if {[regexp {(?:ROUTED|NEW) (M8|M9) (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)} \
+      # Straight stripes and rings on the top layers; a via has a single point.
+      if {[regexp {(?:ROUTED|NEW) (M8|M9) (\d+) \+ SHAPE (?:STRIPE|RING) \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)} \
             $line -> layer width x0 y0 x1 y1]} {
         if {$x1 eq "*"} { set x1 $x0 }
         if {$y1 eq "*"} { set y1 $y0 }
