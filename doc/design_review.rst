@@ -187,7 +187,7 @@ The clock gating section and the floorplan section of the specification for rele
      - The specification put the descriptor queue on the lane's gated clock and let the gate close with a certificate still open, so a description arriving at a closed lane, or a timeout abort of a stalled certificate, would find no clock edge and be lost.
      - high (in the text)
      - The RTL already keeps the descriptor queue and abort flags in the staging unit on the free clock, and the lane stays busy while a certificate is open. The specification now says so.
-     - bench runs timeout and lanes under sign-off (run r14); unit lane bench
+     - bench runs timeout and lanes under sign-off (runs r16 and r17); unit lane bench
    * - G-2
      - The chip-enable leg of a macro gate is tested by neither scan (its output drives only the macro's clock pin) nor MBIST (which holds the gate open): a gate stuck closed passes both and leaves a bank unclocked in use.
      - medium
@@ -197,14 +197,14 @@ The clock gating section and the floorplan section of the specification for rele
      - The scan section asked for a lockup latch at every clock-gate branch, about 1,500 to 2,900 latches over the register gates, while the clock gating section asked for two.
      - low
      - The scan section now names the branches of the lane gates, as the clock gating section does, and register gates are leaves of their branch.
-     - chain table and shift hold at FF of run r14
+     - chain table of runs r16 and r17; shift hold at FF by clock gate of run r16 (`make shift-hops`)
    * - G-4
      - The end columns of release 2.0 (2,850 and 3,360 um2 of rows) cannot hold a lane's hashing of about 2,000 um2 at the placement density, against 61% in release 1.1.
      - medium
      - The section no longer says the columns take each lane's hashing. A region that held each lane's reader, hashers and walker in its column was tried: setup was 250 to 466 ps short at placement and global routing overflowed by 7,324 tracks, so placement stays free, and the chosen floorplan is judged at global route over three draws.
-     - run r14 (global route of three draws)
+     - run r14 (global route of three draws) and the layout picture of run r17
    * - G-5
      - Figures of release 1.1 stood in the release 2.0 floorplan: 80 um left to place, the ring column's rows, the input stream's 0.54 um a pin, and a longest scan hop of 36 um that lane 0's branch exceeds.
      - low
-     - Corrected for release 2.0 (63.8 um, 115.7 um and 6,380 um2, 0.513 um a pin, 1.175 um for the report stream, 1.83 um for the test pins); the hop length is taken from the routed chains.
-     - floorplan check and chain table of run r14
+     - Corrected for release 2.0 (63.8 um, 115.7 um and 6,380 um2, 0.513 um a pin, 1.175 um for the report stream, 1.83 um for the test pins); the hop lengths are taken from the routed chains (up to 311 um into a lane branch).
+     - floorplan check of runs r16 and r17; hop lengths of run r16 in the specification

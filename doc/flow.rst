@@ -58,7 +58,7 @@ Global routing of one clock-tree database of the first floorplan with either gri
 Spare cells
 -----------
 
-The block carries 660 spare cells for metal-only ECOs, 71 um2 in all (0.4% of the cell area), in 55 groups of twelve. flow/spares.tcl places them at the floorplan stage, so they count in the starting utilization, and holds them in place through global placement. Detailed placement then legalizes them with the rest.
+The block carries spare cells for metal-only ECOs in groups of twelve: 660 cells (71 um2, 0.4% of the cell area) in 55 groups on the die of release 1.1, and 576 cells (62 um2) in 48 groups on the smaller die of release 2.0, where the grid clears fewer points. flow/spares.tcl places them at the floorplan stage, so they count in the starting utilization, and holds them in place through global placement. Detailed placement then legalizes them with the rest.
 
 ==================  =====  ==================================================================
 Cell                Count  Connection

@@ -271,9 +271,9 @@ Test enable. Every gate's test enable is `scan_en`, which the RTL connects to th
 
 Clock tree. The tree is built from `clk` through the gates. The clock pin of each lane, macro and register gate is a sink of the `clk` tree, the lane gates get a tree behind them, and a register gate drives its registers directly or through one buffer. The macros no longer hang on leaf nets of the register tree as in release 1.1: each macro's gate stands beside its clock pin and is a sink like any other.
 
-Enable timing. A gate's latch closes at the rising edge at the gate, which comes before the edge at its registers by the gate's own delay and any buffer behind it. An enable therefore has that much less time than a path into the registers that it gates, and the timer checks it as a setup check at the gate's ENA pin (clock-gating check) at SS. Enables are formed from registers by a few levels of logic; the lane gate's enable is a register, and a macro's chip enable comes from registers in the bank and the context cache and from the ring requests in a lane.
+Enable timing. A gate's latch closes at the rising edge at the gate, which comes before the edge at its registers by the gate's own delay and any buffer behind it. An enable therefore has that much less time than a path into the registers that it gates, and the timer checks it as a setup check at the gate's ENA pin (clock-gating check) at SS. Enables are formed from registers by a few levels of logic; the lane gate's enable is a register, and a macro's chip enable comes from registers in the bank and the context cache and from the ring requests in a lane. On the final layout of release 2.0 (run r16) the worst enable has +83.6 ps of setup slack at SS, from the level flags of lane 1's DER walker to its register gates, against +49.6 ps for the worst register path, and the worst enable hold at FF is +54.3 ps.
 
-Lockup latches. The specification asks for a lockup latch wherever a chain crosses clock domains or branches. A branch is the part of the `clk` tree behind a lane gate, which has a subtree and an insertion delay of its own: chains are ordered branch by branch and take a lockup latch at each crossing, two in all, as in release 1.1. A register gate is a leaf of the branch it stands on: in shift its test enable holds it open, it drives its registers directly, and the tree balances it against the branch's other leaves, so a chain passes between register gates of one branch without a latch. Within a branch the chains keep the registers of each register gate together, ordered by where the gates stand, so that most hops join two registers on one gated net and only one hop in 8 to 16 crosses between gates. Every such hop is a shift path timed for hold at FF in shift mode, as any other hop, and hold repair after the tree and at global route covers it. The shift hold figures at FF across register gates are in the run record of release 2.0.
+Lockup latches. The specification asks for a lockup latch wherever a chain crosses clock domains or branches. A branch is the part of the `clk` tree behind a lane gate, which has a subtree and an insertion delay of its own: chains are ordered branch by branch and take a lockup latch at each crossing, two in all, as in release 1.1. A register gate is a leaf of the branch it stands on: in shift its test enable holds it open, it drives its registers directly, and the tree balances it against the branch's other leaves, so a chain passes between register gates of one branch without a latch. Within a branch the chains keep the registers of each register gate together, ordered by where the gates stand, so that most hops join two registers on one gated net and only one hop in 8 to 16 crosses between gates. Every such hop is a shift path timed for hold at FF in shift mode, as any other hop, and hold repair after the tree and at global route covers it. On the final layout of release 2.0 (run r16, sign-off's shift mode at FF, `make shift-hops`), the 19,869 hops behind one register gate have at least +19.9 ps of hold slack, the 1,657 hops across gates +18.9 ps, and the 1,760 hops with no register gate +20.1 ps, after hold repair with its 20 ps margin; no hop needed a latch.
 
 Budgets
 ~~~~~~~
@@ -342,7 +342,7 @@ The pin order is that of the RTL freeze, and only the positions move with the ou
 Scan
 ~~~~
 
-The chains are stitched by placement along strips of each clock branch, so a chain crosses the macro row only between channels and end columns. The longest hop is over a back-to-back bank pair, about 36 um, which adds wire delay and helps hold. Shift hold at FF is repaired with a 15 ps margin after the tree and on global routes.
+The chains are stitched by placement along strips of each clock branch, so a chain crosses the macro row only between channels and end columns. In release 1.1 the longest hop was over a back-to-back bank pair, about 36 um, which adds wire delay and helps hold. In release 2.0 a chain keeps each register gate's flops together and ends a branch where the gates' order leaves it, so hops are longer: a chain enters lane 0's and lane 1's branches through its lockup latch over 311 and 226 um, and hops between gates reach 169 um (run r16). Shift runs at 10 ns, and the slew and hold checks pass on those wires. Shift hold at FF is repaired with a 15 ps margin after the tree and on global routes.
 
 Spare cells
 ~~~~~~~~~~~

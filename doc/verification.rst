@@ -366,6 +366,19 @@ Unknowns after reset
 
 The bench starts the RTL or the synthesized netlist from an unknown state. It holds `rst_n` low for 8 `clk` cycles with `trst_n` low at the same time, releases both and runs 600 cycles at 850 MHz with both streams idle, while it reads IDCODE through the TAP. The stream outputs are sampled in every `clk` cycle from the release of `rst_n`, which is stricter than waiting for initialization to end, and `tdo` at every rising `tck` edge after the release of `trst_n`. `scan_out` is not checked. The run fails if `s_axis_tready` has not risen by the end or IDCODE reads wrong.
 
+In release 2.0 this check first failed on the RTL (run r16): each SRAM wrapper's clock assertion fired on the first macro clock edges, whose access, BIST and scan enables were still unknown in the four-state run. The assertion now leaves out an edge whose reasons are unknown, which changes nothing in two-state runs, and the check passes on the RTL and the synthesized netlist.
+
+Clock gates
+~~~~~~~~~~~
+
+From release 2.0 each SRAM wrapper gates its macro's clock. A gate that stays open changes no output, so the assertion `clock_only_on_access` in each wrapper fails on a macro clock edge without an access, BIST or `scan_en`. The unit benches cover the gates as follows (`make unit`, `make unit-bad`):
+
+- cim_test_tb counts clock edges at each macro: none with test mode alone and no access, 10 of 10 with `scan_en`, exactly two over a write and a read, and 10 of 10 with MBIST selected and no access.
+- Negative runs leave each wrapper's gate open (table 10, lane 11, reassembly 9, test 8 to 10) and must be caught by the wrapper's assertion by name, and close it in MBIST (test 11 to 13), caught by the edge count. Without that count, a gate closed in MBIST passed every bench, since March C- needs a clock only where it accesses.
+- The four-state unit runs hold the wrapper assertions off for the first clock edges, before the collars' registers leave their unknown start.
+
+The register gates that synthesis makes are proved with the rest of the netlist by the equivalence check, which reads synthesis's hints (tools notes). `make shift-hops` gives the hold slack of the scan hops at FF by whether a hop stays behind one register gate, from a whole sign-off run's shift timing, and `make shift-hops-bad` must stop it on a table without one flop's slack. `make power-units` splits a sign-off run's power by unit and by part (macros, registers, clock tree, clock gates, other logic), and `make power-units-bad` must stop it on a report whose instance the DEF lacks.
+
 Cell and clock targets
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -61,3 +61,5 @@ routability target 0.9, reserve 0.15 (chosen)      0       0       0       setup
 =================================================  ======  ======  ======  =====================================
 
 The hot gcells lay where the lane bus runs from reassembly's output registers to lane 0's staging buffer in the north band (x 58 to 75 um, y 128 to 136 um), at the crossbar's middle above the rings (x 150 to 172 um, y 90 to 96 um), and at bank 4's pin edge, where nets between the ring column and the channel east of bank 4 cross the bank on M6 (x 204.6 um, y 70 to 80 um). Total usage stayed at 22 to 25% of the adjusted capacity, and in every run the router reported that all overflowing gcell edges had free tracks beyond the adjustment. The chosen flow routed draws 2 and 3 in detail with no violation (28 s for draw 2 on 5 threads). Draw 2 stays pinned.
+
+With the supply grid of commit 29b8ff0 (the context SRAM's own straps and the supply ring, run r15), the chosen flow routed draws 1, 2 and 3 globally again with no overflow, at +11.8, +35.3 and +89.8 ps of setup at SS and +19.6, +16.9 and +17.2 ps of hold at FF (the flow's own figures after repair). Draw 2 is the layout of runs r16 and r17.
