@@ -74,7 +74,7 @@ AO22x1              55     inputs tied low, dont_touch
 DFFHQNx1            55     clock on `clk`, data tied low, output open, not dont_touch
 ==================  =====  ==================================================================
 
-A group goes on every point of a grid of 30.24 x 27 um over the core whose group clears every macro and its halo by 1 um, and two more groups go up the middle of each of the five macro channels, at a third and two thirds of the macro height. On the layout of release 1.1 that gives 16 groups in the channels, 6 in the end columns beside the banks, 11 in the crossbar band and 22 in the north band among the lanes, reassembly and report. The grid's pitch is that of three to four groups per bank pair and one every 30 um along the band, so an ECO finds a spare group within about 20 um of any cell.
+A group goes on every point of a grid of 30.24 x 27 um over the core whose group clears every macro and its halo by 1 um, and two more groups go up the middle of each of the five macro channels, at a third and two thirds of the macro height. On the layout of release 1.1 that gives 16 groups in the channels, 6 in the end columns beside the banks, 11 in the crossbar band and 22 in the north band among the lanes, reassembly and report. On the smaller die of release 2.0 it gives 48 groups: 16 in the channels, 2 above the lane rings, 10 at the height of the crossbar band and 20 in the north band, and none in the narrower end columns beside the banks. The grid's pitch is that of three to four groups per bank pair and one every 30 um along the band, so an ECO finds a spare group within about 20 um of any cell.
 
 The gates are dont_touch, so that repair neither resizes nor removes them. The flops are not, because the clock tree builder must connect them, and they take the clock so that an ECO can use one as a register of the `clk` domain. With its clock tied low a spare flop is an unclocked register, which the flow's constraint check and sign-off's constrained check both fail (runs/r10_aspect2.rst, run F). The spare flops are not scan flops and stand in no chain. Their data input is constant, so they add clock load and no timing path.
 

@@ -6,78 +6,128 @@ Doorframe-CIM integration notes
 Outline
 -------
 
-The outline is frozen, so the pins, bumps and supply sources stay where the neighbouring blocks expect them while the netlist changes in closure. Release 1.1 moves the block to a die twice as wide as deep, which fits its slot in the chip, so every pin, bump and supply strap lies elsewhere than in release 1.0. The pin order is still that of the RTL freeze.
+The outline is frozen, so the pins, bumps and supply sources stay where the neighbouring blocks expect them while the netlist changes in closure. Release 2.0 gates the clocks of the registers and the SRAMs, which takes the feedback multiplexers of 21,325 register bits out of the netlist, and shrinks the die to keep the starting utilization at 54%. Every pin, bump and supply strap therefore lies elsewhere than in release 1.1 (die 341.280 x 170.640 um). The pin order is still that of the RTL freeze.
 
 =====================  ===============================================
 Item                   Value
 =====================  ===============================================
-Die                    341.280 x 170.640 um (58,236 um2), origin at the lower left corner
-Core                   332.640 x 162.000 um, 4.32 um inside the die on every side, from (4.320, 4.320) to (336.960, 166.320)
-Macro band             the south edge of the core up to y = 88.320 um (the banks are 84 um tall), with the macro row from x = 31.104 to 307.456 um
+Die                    324.432 x 166.320 um (53,960 um2, aspect 1.95), origin at the lower left corner
+Core                   315.792 x 157.680 um, 4.32 um inside the die on every side, from (4.320, 4.320) to (320.112, 162.000)
+Macro band             the south edge of the core up to y = 88.320 um (the banks are 84 um tall), with the macro row from x = 22.464 to 298.816 um
+End columns            full-height rows beside the row, 18.144 um wide on the west (x = 4.320 to 22.464 um) and 21.296 um on the east (x = 298.816 to 320.112 um)
 Signal layers          M2 to M7. M8 and M9 carry supply only.
 =====================  ===============================================
 
-The ten macros of the row and their channel logic fill the south band. A column of full-height rows at each end of the row holds the hashing of the lane on its side, and the crossbar band lies above the row. Ingress, reassembly and the context SRAM sit under the input pins, the report queue and output registers under the report pins, and the MBIST controller and the scan bypass flops near the test pins. The floorplan checks hold the starting utilization within a point of the 54% at which the outline was frozen. On this layout it is 54.2% with the spare cells.
+The ten macros of the row and their channel logic fill the south band, and the crossbar band lies above the row. In the chosen placement the east end column holds the hashing of lane 1, the west column holds the MBIST controller and part of reassembly, whose rest lies in the north-west, and lane 0's hashing sits above the lane rings and in the north band. Ingress and the context SRAM sit under the input pins, the report queue and output registers under the report pins, and the scan bypass flops along the test pins. The floorplan checks hold the starting utilization within a point of the 54% at which the outline was frozen. On this layout it is 54.00% with the spare cells.
 
 Spare cells
 ~~~~~~~~~~~
 
-The block carries 660 spare cells for metal-only ECOs, in 55 groups of 12. A group holds one TIELOx1, two INVx2, one BUFx2, two NAND2x1, two NOR2x1, one each of AOI22x1, OAI22x1 and AO22x1, and one DFFHQNx1. The groups stand on a grid of 30.24 x 27 um wherever they clear the macros, and two more go up each of the five macro channels. That puts 16 groups in the channels, 6 in the end columns, 11 in the crossbar band and 22 in the north band. The placement rule is in the flow notes (section Spare cells).
+The block carries 576 spare cells for metal-only ECOs, in 48 groups of 12. A group holds one TIELOx1, two INVx2, one BUFx2, two NAND2x1, two NOR2x1, one each of AOI22x1, OAI22x1 and AO22x1, and one DFFHQNx1. The groups stand on a grid of 30.24 x 27 um wherever they clear the macros, and two more go up each of the five macro channels. The smaller die clears fewer grid points, so there are 7 groups fewer than in release 1.1. That puts 16 groups in the macro channels, 2 above the lane rings, 10 at the height of the crossbar band and 20 in the north band. No group stands in the end columns beside the banks. The placement rule is in the flow notes (section Spare cells).
 
 Every input of a spare gate is tied to the TIELO of its group, and the gates are dont_touch. The spare flops are clocked by `clk` from a leaf of the tree, with their data tied low and their output open. They stand in no scan chain, and add clock load but no timing path. The cells of group g are named ``spare_<g>_<k>``, its tie cell ``spare_<g>_tie`` and the tie net ``spare_<g>_low``.
 
-The spare cells are ordinary cells of the hand-off netlist (660 ``spare_*`` instances in cim_matcher.v), the SPEF and the GDS, and the abstract covers them with the block's obstructions like every other cell. Their open outputs are among the drivers that the SPEF leaves unannotated (section Hand-off views).
+The spare cells are ordinary cells of the hand-off netlist (576 ``spare_*`` instances in cim_matcher.v), the SPEF and the GDS, and the abstract covers them with the block's obstructions like every other cell. Their open outputs are among the drivers that the SPEF leaves unannotated (section Hand-off views).
 
 Pins
 ----
 
-Every signal pin lies on the north or the west edge. Along a stretch from a to b that holds n pins, pin k (counted from 0 at the stretch's west or south end) is placed at a + (k + 1/2)(b - a)/n and moved to the nearest track of its layer (x = 0.012 + 0.048 j on M5, y = 0.012 + 0.048 j on M4). The middle of the die is x = 170.640 um.
+Every signal pin lies on the north or the west edge. Along a stretch from a to b that holds n pins, pin k (counted from 0 at the stretch's west or south end) is placed at a + (k + 1/2)(b - a)/n and moved to the nearest track of its layer (x = 0.012 + 0.048 j on M5, y = 0.012 + 0.048 j on M4). The middle of the die is x = 162.216 um.
 
 ===============  ==========  ============  ============  =====  ========  ====================================================================
 Stretch          Edge        From (um)     To (um)       Pins   Pitch     Order
 ===============  ==========  ============  ============  =====  ========  ====================================================================
-Input stream     north, M5   x = 4.320     x = 166.640   300    0.541 um  west to east: `s_axis_tready`, `s_axis_tvalid`, `s_axis_tlast`, `s_axis_tuser[0]` to `[2]`, `s_axis_tid[0]` to `[5]`, then for each byte b from 0 to 31 `s_axis_tdata[8b]` to `[8b+7]` followed by `s_axis_tkeep[b]`
-Middle           north, M5   x = 166.640   x = 174.640   2      4.000 um  west to east: `clk`, `rst_n`
-Report stream    north, M5   x = 174.640   x = 336.960   131    1.239 um  west to east: `m_axis_tready`, `m_axis_tvalid`, `m_axis_tlast`, `m_axis_tdata[0]` to `[127]`
-Test             west, M4    y = 92.640    y = 166.320   38     1.939 um  north to south: `tck`, `trst_n`, `tms`, `tdi`, `tdo`, `scan_en`, then `scan_in[i]` and `scan_out[i]` for chain i from 0 to 15
+Input stream     north, M5   x = 4.320     x = 158.216   300    0.513 um  west to east: `s_axis_tready`, `s_axis_tvalid`, `s_axis_tlast`, `s_axis_tuser[0]` to `[2]`, `s_axis_tid[0]` to `[5]`, then for each byte b from 0 to 31 `s_axis_tdata[8b]` to `[8b+7]` followed by `s_axis_tkeep[b]`
+Middle           north, M5   x = 158.216   x = 166.216   2      4.000 um  west to east: `clk`, `rst_n`
+Report stream    north, M5   x = 166.216   x = 320.112   131    1.175 um  west to east: `m_axis_tready`, `m_axis_tvalid`, `m_axis_tlast`, `m_axis_tdata[0]` to `[127]`
+Test             west, M4    y = 92.640    y = 162.000   38     1.825 um  north to south: `tck`, `trst_n`, `tms`, `tdi`, `tdo`, `scan_en`, then `scan_in[i]` and `scan_out[i]` for chain i from 0 to 15
 ===============  ==========  ============  ============  =====  ========  ====================================================================
 
 The north stretches run from the core's west edge to 4 um west of the middle, over the next 8 um, and on to the core's east edge. The test stretch runs from 4.32 um above the macro band to the core's north edge, so its southernmost pin is `scan_out[15]` and its northernmost `tck`. The single source of this order is flow/pins.tcl.
 
-A north pin is a 0.024 x 0.084 um rectangle on M5 that touches the die edge, and a west pin the same turned on M4. flow/pins_frozen.tsv holds the centre of every pin as the frozen floorplan placed it, and the floorplan check compares each pin with it. The pins at the ends of the stretches are:
+A north pin is a 0.024 x 0.084 um rectangle on M5 that touches the die edge, and a west pin the same turned on M4. flow/pins_frozen.tsv holds the centre of every pin as the frozen floorplan of release 2.0 placed it, and the floorplan check compares each pin with it. Every pin of the final layout of the views stands at its frozen centre. The pins at the ends of the stretches are:
 
 ===================  ====================
 Pin                  Centre (um)
 ===================  ====================
-`s_axis_tready`      (4.572, 170.598)
-`s_axis_tkeep[31]`   (166.380, 170.598)
-`clk`                (168.636, 170.598)
-`rst_n`              (172.620, 170.598)
-`m_axis_tready`      (175.260, 170.598)
-`m_axis_tdata[127]`  (336.348, 170.598)
-`tck`                (0.042, 165.372)
-`scan_out[15]`       (0.042, 93.612)
+`s_axis_tready`      (4.572, 166.278)
+`s_axis_tkeep[31]`   (157.980, 166.278)
+`clk`                (160.236, 166.278)
+`rst_n`              (164.220, 166.278)
+`m_axis_tready`      (166.812, 166.278)
+`m_axis_tdata[127]`  (319.548, 166.278)
+`tck`                (0.042, 161.100)
+`scan_out[15]`       (0.042, 93.564)
 ===================  ====================
 
 Bumps and supply
 ----------------
 
-The block has one supply pair, VDD and VSS, which the macros share. We read the chip's bumps as one array on a 50 um pitch, centred on the die, with VDD and VSS in a checkerboard. On this die that is 7 columns by 4 rows, 14 bumps of each net with 16 um pads, and the nearest bumps of a rail are 70.7 um apart. The bump centres are:
+The block has one supply pair, VDD and VSS, which the macros share. We read the chip's bumps as one array on a 50 um pitch, centred on the die, with VDD and VSS in a checkerboard. The die of release 2.0 still takes 7 columns by 4 rows, 14 bumps of each net with 16 um pads, and the nearest bumps of a rail are 70.7 um apart. The pads of the top and bottom rows come within 0.16 um of the die edge. The bump centres are:
 
 =============  ========  ========  =========  =========  =========  =========  =========
-y (um)         x 20.640  x 70.640  x 120.640  x 170.640  x 220.640  x 270.640  x 320.640
+y (um)         x 12.216  x 62.216  x 112.216  x 162.216  x 212.216  x 262.216  x 312.216
 =============  ========  ========  =========  =========  =========  =========  =========
-160.320        VSS       VDD       VSS        VDD        VSS        VDD        VSS
-110.320        VDD       VSS       VDD        VSS        VDD        VSS        VDD
-60.320         VSS       VDD       VSS        VDD        VSS        VDD        VSS
-10.320         VDD       VSS       VDD        VSS        VDD        VSS        VDD
+158.160        VSS       VDD       VSS        VDD        VSS        VDD        VSS
+108.160        VDD       VSS       VDD        VSS        VDD        VSS        VDD
+58.160         VSS       VDD       VSS        VDD        VSS        VDD        VSS
+8.160          VDD       VSS       VDD        VSS        VDD        VSS        VDD
 =============  ========  ========  =========  =========  =========  =========  =========
 
-The M8 straps run east to west and the M9 straps north to south. Both are 2 um wide and run in VDD and VSS pairs on an 8.33 um pitch, six pairs to the bump pitch. A pair is centred on every bump row and column, so two M9 straps of the bump's own net run under each 16 um pad. The straps end at their last crossing inside the core, so the VDD straps span y = 11.4 to 163.4 um and the VSS straps y = 7.2 to 159.2 um. The abstract's VDD and VSS pins are the M8 and M9 straps (section Hand-off views).
+The M8 straps run east to west and the M9 straps north to south. Both are 2 um wide and run in VDD and VSS pairs on an 8.33 um pitch, six pairs to the bump pitch, with a pair centred on every bump row and column. A supply ring of 1.4 um on M8 and M9 runs round the core, with VDD inside and VSS outside, 1 um apart:
 
-The floorplan writes the bump table (cim_matcher.bumps.csv in the views) with one line per feed point: net, bump centre, pad size, then the layer and position of the point. Each bump feeds both of its M9 straps at points 4 um apart, wherever the strap runs under the pad. That is four points a strap for the bumps of the two middle rows. The pads of the bottom and top rows reach past the ends of the straps, to y = 2.3 and 168.3 um, so a VDD bump of the bottom row and a VSS bump of the top row feed each strap at two points, and a VSS bump of the bottom row and a VDD bump of the top row at three. The table has 180 lines, 90 on each rail. These points are the supply sources of every drop analysis of the block.
+=====  ==========================  ==========================
+Ring   West and east sides, x      South and north sides, y
+=====  ==========================  ==========================
+VDD    4.220 and 320.212 um        4.220 and 162.100 um
+VSS    1.820 and 322.612 um        1.820 and 164.500 um
+=====  ==========================  ==========================
 
-Static drop is analysed at SS (0.63 V) for three loads at 1.25 times their power, against 3% of the supply (18.9 mV on each rail). The drop of each load and rail, the worst pins and a drop map are in Doorframe-CIM static IR drop (section Results).
+Every strap runs out to the ring of its net, so the VDD straps end at 3.52 um from the die edge and the VSS straps at 1.12 um. Where a strap of the pitch would fall against the inner ring (VSS at y = 6.08 um and VDD at y = 160.24 um on M8, VDD at x = 5.97 um and VSS at x = 318.45 um on M9) the layout has none, so each net has 18 straps on M8 and 37 on M9. The abstract's VDD and VSS pins are the straps and the ring (section Hand-off views).
+
+The floorplan writes the bump table (cim_matcher.bumps.csv in the views) with one line per feed point: net, bump centre, pad size, then the layer and position of the point. A bump feeds every M9 shape of its own net that runs under its pad, at points 4 um apart. The VDD straps stop at the inner ring, so under a pad of the bottom or top row they take three points where the VSS straps take four. At the west edge the VDD bumps feed the ring's west side (x = 4.220 um, just inside the pad edge at 4.216 um) in place of the missing strap. At the east edge the VDD bumps feed the ring's east side as a third shape, while a VSS bump has a single strap under its pad.
+
+============================================  =====  ============================
+Bumps                                         Count  Feed points of each bump
+============================================  =====  ============================
+middle rows, columns 1 to 6 from the west     12     8 (4 on each of 2 shapes)
+bottom and top rows, VSS, columns 1 to 6      6      8
+bottom and top rows, VDD, columns 1 to 6      6      6 (3 on each of 2 shapes)
+east column, VDD (middle and bottom row)      2      12 and 9 (3 shapes)
+east column, VSS (middle and top row)         2      4 (1 strap)
+============================================  =====  ============================
+
+The table has 209 lines, 105 on VDD and 104 on VSS. Release 1.1 had no ring and its straps ended at their last crossing inside the core, which gave 180. These points are the supply sources of every drop analysis of the block.
+
+Static drop is analysed at SS (0.63 V) for three loads at 1.25 times their power, against 3% of the supply (18.9 mV on each rail), as the IR notes describe. We ran the three loads on the final database of the views (run r18) with its SPEF and the bump table above (scripts/ir_loads.tcl, as `make own-ir OWN_STAGE=final` calls it):
+
+=========  ==========  ================  ================  ======
+Load       Power (mW)  VDD drop          VSS drop          Result
+=========  ==========  ================  ================  ======
+hashing    120.9       9.87 mV (1.57%)   10.03 mV (1.59%)  pass
+shift      19.4        1.74 mV (0.28%)   1.71 mV (0.27%)   pass
+mbist      87.3        7.26 mV (1.15%)   8.42 mV (1.34%)   pass
+=========  ==========  ================  ================  ======
+
+The hashing and MBIST figures rest on the macros' estimated power (35.3 mW of it at 1.25). Run r16, with VSS as the inner ring, read 10.66 mV (1.69%) on VDD for hashing, at the VDD pins of the context SRAM, and sign-off's IR check read 7.83 mV (1.12%) there. The ring was swapped for that reason. The worst pins, drop maps and the context SRAM's connection are in Doorframe-CIM static IR drop (sections Results, Context SRAM supply and Release 2.0).
+
+Power
+~~~~~
+
+Sign-off's power on its own workload is 51.4 mW for release 2.0 (run r16), against 95.3 mW for release 1.1 and the goal of at most 80 mW:
+
+=====================================  ==========  ==========
+Part                                   r11, 1.1    r16, 2.0
+=====================================  ==========  ==========
+Macros, sign-off's estimate (mW)       28.20       28.20
+Macros, Liberty (mW)                   26.67       2.69
+Registers (mW)                         24.90       7.92
+Clock tree and clock gates (mW)        10.73       8.54
+Other logic (mW)                       4.75        4.02
+Total (mW)                             95.26       51.37
+=====================================  ==========  ==========
+
+The macros' Liberty power falls because a macro is now clocked only when it is accessed (section Clock gating). The kit's stand-in views charge it at every clock edge, so 24.0 mW of the saving rests on the macro model, and real SRAMs may draw otherwise. Run r16 was made on the same synthesized netlist and placement draw as the views, before the ring swap, and its power was not repeated on the layout of the views.
 
 Clocks and resets
 -----------------
@@ -99,6 +149,25 @@ Reset      Domain    Minimum length  Effect
 =========  ========  ==============  ====================================================================
 
 `rst_n` does not touch the TAP. Both inputs carry only a wire bound (1,176 ps for `rst_n`, 10 ns for `trst_n`) and no hold check.
+
+Clock gating
+~~~~~~~~~~~~
+
+From release 2.0 nearly every register and every macro stands behind a clock gate. Each gate is the kit's integrated clock gate, whose latch is open while the clock is low.
+
+=============  =====  ======================================  ==========================================
+Gate           Count  Enable                                  Clocks
+=============  =====  ======================================  ==========================================
+Lane gate      2      the lane is busy                        the lane's gated units
+Macro gate     11     an access, or the collar's BIST         one macro's clock pin
+Register gate  1,444  the load enable of 8 to 16 registers    21,325 register bits in all
+=============  =====  ======================================  ==========================================
+
+Every gate's test enable is `scan_en`. While it is high every gate is open, so every register and macro sees every clock edge in shift, as in release 1.1. Test mode no longer opens the lane gates. In capture `scan_en` is low, and the lane and register gates follow their functional enables. `scan_en` must be held low in functional and MBIST operation. We traced the test enable of each of the 1,457 gates in the final database back to the `scan_en` port, through buffers and an even number of inverters.
+
+A macro is clocked only in a cycle with an access, in every cycle while its collar runs BIST, and in shift. In any other cycle its clock pin sees no edge, which a top-level power or IR analysis of the macro views must take into account. The stream registers at the ports are not gated, so no port path starts or ends at a gate's earlier clock edge, and the port budgets are those of release 1.1.
+
+A chain takes a lockup latch wherever it moves between the branches of the two lane gates or between clock domains, two in all. A register gate is a leaf of its branch and is open in shift, so a chain passes between register gates without a latch. The chains keep the registers of each gate together, and sign-off times every hop for hold in shift mode at FF.
 
 Port budgets by mode
 --------------------
@@ -148,8 +217,8 @@ The notes below hold for both kinds of model.
 - The macros have a typical view only, and it serves in every corner.
 - Each model was written from a copy of its mode's constraints without `set_driving_cell`, which would otherwise be folded into every arc from an input. The top gives its own drivers.
 - The setup and hold arcs of the inputs hold the block's derates (5% on cells and nets, 10% on the macros). The delay arcs (clock to output and clock tree) hold none, so the top's cell derate applies to them as in flat timing. The top must not derate the check arcs a second time.
-- An output's tables are indexed by the total capacitance of its net. The model gives the pin the capacitance of the block's own wire to it (up to 3.7 fF), which the top's timer adds to the load.
-- The block's clock insertion delay is held as minimum and maximum clock tree paths from `clk` and `tck`, with a second pair for the `tck` registers behind an inversion. In the SS model, for a sharp edge at the pin, the registers' clock arrives 224 to 307 ps after `clk` and 158 to 185 ps after `tck`, and the top's tree must allow for it. The registers at the ports see it 231 to 252 ps after `clk` (242.8 ps on average) and 166 to 170 ps after `tck`. With an ideal clock at the top, the timer takes the insertion delay off the clock-to-output arcs.
+- An output's tables are indexed by the total capacitance of its net. The model gives the pin the capacitance of the block's own wire to it (up to 1.8 fF), which the top's timer adds to the load.
+- The block's clock insertion delay is held as minimum and maximum clock tree paths from `clk` and `tck`, with a second pair for the `tck` registers behind an inversion. In the SS model, for a sharp rising edge at the pin, the registers' clock arrives 236 to 314 ps after `clk` and 197 to 213 ps after `tck`, and the top's tree must allow for it. The clock of the gated registers passes one or two clock gates on the way. The registers at the ports see it 247 to 267 ps after `clk` (257.9 ps on average) and 197 to 205 ps after `tck`. With an ideal clock at the top, the timer takes the insertion delay off the clock-to-output arcs.
 - The model writer leaves out exceptions with -to or -through. The views therefore take out every arc whose port the block does not time from or to the arc's clock in the model's mode. In the functional models these are the 64 timing groups of `scan_out` (early and late, from `clk` and from `tck`), which that mode leaves untimed. The writer gives `scan_in`, `scan_en` and `s_axis_tlast` (which nothing reads) no arcs in that mode.
 - `rst_n` and `trst_n` carry setup arcs derived as for synchronous inputs, while the block bounds them only with set_max_delay (1,176 ps and 10 ns, clock latency ignored). The top bounds them with its own constraints, and the view check does not compare these arcs.
 - The capture and mbist modes have no model. The top times them with the netlist and SPEF, or leaves them to the block's own sign-off.
@@ -163,11 +232,11 @@ The shift models (library names `cim_matcher_shift_SS` and `cim_matcher_shift_FF
 Port            Arcs                                  Paths in the block
 ==============  ====================================  ==========================================================================
 `scan_in[i]`    setup and hold at `clk`               into the first element of chain i and into its bypass flop
-`scan_en`       setup and hold at `clk`               through its buffer tree to the scan enable of every scan flop
+`scan_en`       setup and hold at `clk`               through its buffer tree to the scan enable of every scan flop and the test enable of every clock gate
 `scan_out[i]`   clock to output from `clk`            early from the bypass flop, late from the last element of the chain, each through the bypass mux and an output buffer
 ==============  ====================================  ==========================================================================
 
-Their other arcs (stream ports, TAP pins and clock tree paths) agree with the functional model of the same corner within 0.01 ps at SS and 0.05 ps at FF, and so does the insertion delay of both clocks.
+Their other arcs (stream ports, TAP pins and clock tree paths) agree with the functional model of the same corner within 0.02 ps at SS and 0.01 ps at FF, and so does the insertion delay of both clocks.
 
 shift.sdc holds the bypass mask's paths to `scan_out` false, since the TAP loads the mask before shifting starts and it holds still while the chains shift. That exception has -to, so the writer leaves it out and gives each `scan_out` an early and a late arc from the falling edge of `tck`, which launches the mask. The block does not time these paths, so the views take out those 32 timing groups, and the top must hold the mask's paths to the rail false as well.
 
@@ -181,32 +250,32 @@ The test pins sit on the west edge, where the chip's test rail runs. Scan runs i
 Scan chains
 ~~~~~~~~~~~
 
-Every `clk` flop is a scan flop apart from the TAP, the synchronizers, the test reset stages in `cim_reset`, the per-chain bypass flops and the 55 spare flops. The two functional reset stages are scanned so that capture can control the reset. A lockup latch (a DLL cell), which adds no shift cycle, stands wherever a chain moves between clock-gate branches or clock domains. The chains of the final layout of release 1.1 (run r11), from the chain order file of `make handoff` on that layout, are:
+Every `clk` flop is a scan flop apart from the TAP, the synchronizers, the test reset stages in `cim_reset`, the per-chain bypass flops and the 48 spare flops. The two functional reset stages are scanned so that capture can control the reset. A lockup latch (a DLL cell), which adds no shift cycle, stands wherever a chain moves between the branches of the lane gates or between clock domains (section Clock gating). The chains of the final layout of release 2.0, from the chain order file of `make handoff` on that layout (run r18), are:
 
 .. Written by scripts/chain_table.py from cim_matcher.scan_chains.tsv.
 
-=====  =====  ==============  =========================================================  ========================================================
-Chain  Flops  Lockup latches  First element (at scan_in)                                 Last element (before scan_out)
-=====  =====  ==============  =========================================================  ========================================================
-0      1,457  0               ``u_ingress.spare[61]$_DFFE_PP_``                          ``u_report.entry[2][162]$_DFFE_PP_``
-1      1,457  0               ``u_report.entry[1][159]$_DFFE_PP_``                       ``u_report.entry[14][224]$_DFFE_PP_``
-2      1,457  0               ``u_report.entry[6][96]$_DFFE_PP_``                        ``u_reassembly.tracker_flow[26]$_DFFE_PP_``
-3      1,457  0               ``u_reassembly.tracker_flow[14]$_DFFE_PP_``                ``u_report.entry[13][134]$_DFFE_PP_``
-4      1,457  0               ``u_report.entry[14][134]$_DFFE_PP_``                      ``u_report.entry[2][113]$_DFFE_PP_``
-5      1,457  0               ``u_report.entry[7][185]$_DFFE_PP_``                       ``u_config.record_word[103]$_DFFE_PP_``
-6      1,456  0               ``g_lane[0].u_lane.u_lookup.queue_key[0][42]$_DFFE_PP_``   ``g_lane[0].u_lane.u_walker.copy[484]$_DFFE_PP_``
-7      1,456  0               ``g_lane[1].u_lane.u_lookup.sha256_slot[1][7]$_DFFE_PP_``  ``g_lane[1].u_lane.u_sha1.w[8][21]$_DFFE_PP_``
-8      1,457  0               ``u_config.record_word[44]$_DFFE_PP_``                     ``g_bank[5].u_bank.u_sram.u_collar.bist_fail$_DFFE_PP_``
-9      1,457  0               ``g_bank[5].u_bank.wdata_q[1]$_DFFE_PP_``                  ``g_lane[1].u_lane.u_staging.slot[7][7]$_DFFE_PP_``
-10     1,456  0               ``g_lane[0].u_lane.u_reader.prefetch[7][20]$_DFFE_PP_``    ``g_lane[0].u_lane.u_walker.copy[123]$_DFFE_PP_``
-11     1,456  0               ``g_lane[1].u_lane.u_staging.slot[0][34]$_DFFE_PP_``       ``g_bank[2].u_bank.word_q[113]$_DFFE_PP_``
-12     1,456  0               ``g_lane[1].u_lane.u_reader.prefetch[5][38]$_DFFE_PP_``    ``g_lane[1].u_lane.u_reader.prefetch[5][33]$_DFFE_PP_``
-13     1,456  0               ``g_bank[2].u_bank.word_q[51]$_DFFE_PP_``                  ``g_bank[6].u_bank.word_q[9]$_DFFE_PP_``
-14     1,456  1               ``g_bank[6].u_bank.word_q[20]$_DFFE_PP_``                  ``g_lane[0].u_lane.u_lookup.sha1_slot[0][37]$_DFFE_PP_``
-15     1,456  1               ``g_lane[0].u_lane.u_walker.copy[96]$_DFFE_PP_``           ``g_lane[1].u_lane.u_lookup.queue_key[0][18]$_DFFE_PP_``
-=====  =====  ==============  =========================================================  ========================================================
+=====  =====  ==============  ======================================================  ====================================================
+Chain  Flops  Lockup latches  First element (at scan_in)                              Last element (before scan_out)
+=====  =====  ==============  ======================================================  ====================================================
+0      1,457  0               ``u_report.entry[14][215]$_DFFE_PP_``                   ``u_reassembly.queue[605]$_DFFE_PP_``
+1      1,457  0               ``u_report.m_axis_tdata[103]$_DFFE_PP_``                ``u_reassembly.queue[144]$_DFFE_PP_``
+2      1,457  0               ``u_reassembly.queue[156]$_DFFE_PP_``                   ``u_report.entry[14][208]$_DFFE_PP_``
+3      1,457  0               ``u_report.entry[10][114]$_DFFE_PP_``                   ``u_reassembly.reports[138]$_DFFE_PP_``
+4      1,457  0               ``u_reassembly.queue[607]$_DFFE_PP_``                   ``u_report.entry[10][124]$_DFFE_PP_``
+5      1,457  0               ``u_config.state[1]$_DFFE_PP_``                         ``u_xbar.lookup_rsp[51]$_DFF_P_``
+6      1,456  0               ``g_lane[0].u_lane.u_sha256.round_key[3]$_DFFE_PP_``    ``g_lane[0].u_lane.u_sha256.w[12][15]$_DFFE_PP_``
+7      1,456  0               ``g_lane[1].u_lane.u_lookup.hits[81]$_DFFE_PP_``        ``g_lane[1].u_lane.u_sha256.w[0][16]$_DFFE_PP_``
+8      1,457  0               ``u_xbar.lookup_rsp[7]$_DFF_P_``                        ``u_xbar.bank_tag_q[6][13]$_DFFE_PP_``
+9      1,457  0               ``u_xbar.bank_tag_q[6][8]$_DFFE_PP_``                   ``g_bank[3].u_bank.addr_q[4]$_DFFE_PP_``
+10     1,456  0               ``g_bank[3].u_bank.addr_q[3]$_DFFE_PP_``                ``g_bank[2].u_bank.word_q[53]$_DFFE_PP_``
+11     1,456  0               ``g_lane[0].u_lane.u_sha256.w[12][7]$_DFFE_PP_``        ``g_lane[0].u_lane.u_sha256.w[4][25]$_DFFE_PP_``
+12     1,456  0               ``g_lane[1].u_lane.u_reader.prefetch[2][7]$_DFFE_PP_``  ``g_lane[1].u_lane.u_sha256.w[11][14]$_DFFE_PP_``
+13     1,456  1               ``g_lane[0].u_lane.u_sha256.w[4][26]$_DFFE_PP_``        ``g_lane[1].u_lane.u_lookup.hits[83]$_DFFE_PP_``
+14     1,456  0               ``g_bank[2].u_bank.word_q[56]$_DFFE_PP_``               ``g_bank[6].u_bank.word_q[45]$_DFFE_PP_``
+15     1,456  1               ``g_bank[6].u_bank.word_q[38]$_DFFE_PP_``               ``g_lane[0].u_lane.u_sha256.round_key[0]$_DFFE_PP_``
+=====  =====  ==============  ======================================================  ====================================================
 
-scripts/chain_table.py writes the table from the chain order file. The chains hold 23,304 scan flops and 2 lockup latches in all. `u_ingress.spare` is the second holding register of the ingress, not a spare cell.
+scripts/chain_table.py writes the table from the chain order file. The chains hold 23,304 scan flops and 2 lockup latches in all, as in release 1.1.
 
 The scan flops have only an inverted output, so the bit inverts at each flop and its polarity alternates along a chain. Lockup latches do not invert.
 
@@ -241,9 +310,9 @@ clock_edge    rise for a scan flop, low for a lockup latch (open while its clock
 
 A pattern goes as follows:
 
-1. Load SCAN_CONFIG with test mode 1 and the bypass mask. Test mode opens every clock gate and holds the functional reset.
-2. Shift with `scan_en` high and `clk` at 10 ns, driving and sampling the scan ports 4 ns after the rising edge. A chain whose bypass bit is set is one flop long and does not invert.
-3. Capture with `scan_en` low at the functional period.
+1. Load SCAN_CONFIG with test mode 1 and the bypass mask. Test mode holds the functional reset.
+2. Shift with `scan_en` high, which opens every clock gate, and `clk` at 10 ns, driving and sampling the scan ports 4 ns after the rising edge. A chain whose bypass bit is set is one flop long and does not invert.
+3. Capture with `scan_en` low at the functional period. The clock gates then follow their enables.
 4. Clear test mode. The `clk` logic is then reset and the memories are initialized as after `rst_n`.
 
 Memory BIST
@@ -256,7 +325,7 @@ Test time
 
 On the chip's test rails the blocks are daisy-chained, and a block whose test is done, or that waits its turn, is bypassed while the others go on (A Novel Test Time Reduction Algorithm for Test Architecture Design for Core-Based System Chips, section 2, Prior Work, and section 4, Experimental Results). Our 16 chains take 16 rail wires. While the block is tested a pattern takes as many shift cycles as its longest chain, and while it is bypassed each wire passes through one bypass flop.
 
-scripts/test_time.py reads the chain order file and the MBIST cycle count and prints the figures. For the final layout of release 1.1 (run r11)::
+scripts/test_time.py reads the chain order file and the MBIST cycle count and prints the figures. For the final layout of release 2.0 (run r18)::
 
   python3 scripts/test_time.py build/handoff/cim_matcher.scan_chains.tsv --mbist-cycles 2567
 
@@ -269,7 +338,7 @@ MBIST, March C- from start to done           2,567        3.020 us at 850 MHz
 MBIST as the bench's `mbist` run drives it   4,981        5.860 us at 850 MHz
 ===========================================  ===========  =====================
 
-Capture cycles come on top of the shift cycles. The March figure is counted from the controller's sequence (TAP instruction map, section Duration). The last row is the `mbist` run of the sign-off on the final netlist of release 1.1, in gate-level simulation, and its count is the same as in release 1.0. It holds the TAP scans at 20 ns, the polls and the reading of MBIST_STATUS.
+Capture cycles come on top of the shift cycles. The March figure is counted from the controller's sequence (TAP instruction map, section Duration). The last row is the `mbist` run of the sign-off on the final netlist of run r16, in gate-level simulation, and its count is the same as in releases 1.0 and 1.1. It holds the TAP scans at 20 ns, the polls and the reading of MBIST_STATUS.
 
 Hand-off views
 --------------
@@ -280,7 +349,7 @@ Hand-off views
 File                                 Contents
 ===================================  ==========================================================================
 cim_matcher.gds                      the layout
-cim_matcher.lef                      abstract: size, signal pins, supply pins on the M8 and M9 straps, obstructions on M1 to M7
+cim_matcher.lef                      abstract: size, signal pins, supply pins on the M8 and M9 straps and ring, obstructions on M1 to M7
 cim_matcher.v                        final netlist with the scan chains, flat, without fillers, taps and decaps
 lib/cim_matcher_{SS,TT,FF}.lib       timing model of the functional mode, one corner each
 lib/cim_matcher_shift_{SS,FF}.lib    timing model of the shift mode, one corner each
@@ -291,13 +360,13 @@ cim_matcher.bumps.csv                bump sites and the feed points of the drop 
 work/                                logs, the tool's own abstract, the constraints from which the models were written, and the tables of arcs compared by the view check (arcs_SS.tsv, arcs_shift_SS.tsv and so on)
 ===================================  ==========================================================================
 
-The abstract has 473 pins, the 471 signal pins on their own layers (M4 on the west edge, M5 on the north edge) and VDD and VSS. The VDD and VSS pins are the M8 and M9 straps of each net, where the grid of the top and the bumps land. Each net has 19 straps on M8, and VDD has 39 on M9 and VSS 40. Obstructions cover the whole block on M1 to M7, since signals are routed up to M7, and there are none on M8 and M9. The top must not route signals over the block, and a top wire on M8 or M9 over it must be of the net of the strap it touches.
+The abstract has 473 pins, the 471 signal pins on their own layers (M4 on the west edge, M5 on the north edge) and VDD and VSS. The VDD and VSS pins are the M8 and M9 straps and the ring of each net, where the grid of the top and the bumps land. Each net has 20 shapes on M8 and 39 on M9, of which two on each layer are its ring. Obstructions cover the whole block on M1 to M7, since signals are routed up to M7, and there are none on M8 and M9. The top must not route signals over the block, and a top wire on M8 or M9 over it must be of the net of the strap it touches.
 
-The netlist and the SPEF use the same flat names. The SPEF annotates every driver of the netlist except the 1,070 outputs that drive nothing, which are those of the 605 spare gates and flops and 465 full-adder carry outputs (CON). ASAP7 has one RC set, so the three SPEF files are the same extraction. Each is written in a session of its own, and the extraction does not repeat exactly, so a few nets differ between the files in the order of their nodes and in the last digit of some values. On the final database of release 1.1, 31 of 124,269 nets differ, every net keeps its total capacitance and its number of segments, and the largest change is 0.03% of the resistance of one net. `make handoff` does not copy the TAP instruction map or the static IR drop notes, which go to integration with the repository's documents.
+The netlist and the SPEF use the same flat names. The SPEF annotates every driver of the netlist except the 532 outputs that drive nothing, which are those of the 528 spare gates and flops and 4 full-adder carry outputs (CON). ASAP7 has one RC set, so the three SPEF files are the same extraction. Each is written in a session of its own, and the extraction does not repeat exactly, so a few nets differ between the files in the order and number of their nodes and in the last digit of some values. In the views of release 2.0, 70 of the 95,795 annotated nets differ between the three files. Every net keeps its total capacitance, 4 nets gain or lose one node and one segment, and the largest change is 0.04% of the resistance of one net. `make handoff` does not copy the TAP instruction map or the static IR drop notes, which go to integration with the repository's documents.
 
 `make check-views` reads each view once against the final database. It checks:
 
-- the size, pins and supply straps of the abstract against the DEF, and its obstructions against the signal layers
+- the size, pins, supply straps and ring of the abstract against the DEF, and its obstructions against the signal layers
 - the ports of the netlist, its instances with their cells and its number of nets against the database
 - the chain order against the netlist, element by element, with the cell, clock net and polarity of each element
 - the arcs of each model against the block's own timing at its ports, with the constraints of the model's mode in the same corner, within 1 ps or 1%, whichever is larger
@@ -307,7 +376,7 @@ The netlist and the SPEF use the same flat names. The SPEF annotates every drive
 
 Both the models and the check take each input of a gate on its own, as sign-off's timer does. With the layout tool's default, which times inputs on one net as switching together, the hold arcs of `m_axis_tready` were 1.1 to 2.1 ps more pessimistic than the block on the final layout of release 1.0 (run r07), and the check failed.
 
-The views of the final layout of release 1.1 (run r11) come from `make handoff` on that layout, which also proved the hand-off netlist equal to the RTL with `scan_en` held at 0. Every check passed, with these figures. The SPEF slacks are the worst of the functional mode at each corner.
+The views of the final layout of release 2.0 (run r18) come from `make handoff` on that layout, which also proved the hand-off netlist equal to the RTL with `scan_en` held at 0. Every check passed, with these figures. The SPEF slacks are the worst of the functional mode at each corner.
 
 =====================================  ==========  ==========  ==========  ==========  ==========
 Figure                                 SS          TT          FF          shift SS    shift FF
@@ -315,23 +384,25 @@ Figure                                 SS          TT          FF          shift
 Check arcs compared                    1,204       1,204       1,204       1,272       1,272
 Worst check arc deviation (ps)         0.01        0.01        0.01        0.01        0.01
 Delay arcs compared                    540         540         540         604         604
-Worst delay arc deviation (ps)         0.67        0.62        0.54        1.47        0.65
-Worst setup slack with the SPEF (ps)   +39.42      +265.53     +341.22     n/a         n/a
-Worst hold slack with the SPEF (ps)    +46.74      +31.93      +16.00      n/a         n/a
+Worst delay arc deviation (ps)         0.80        0.72        0.61        1.51        0.70
+Worst setup slack with the SPEF (ps)   +66.20      +289.63     +370.73     n/a         n/a
+Worst hold slack with the SPEF (ps)    +44.59      +29.81      +18.62      n/a         n/a
 =====================================  ==========  ==========  ==========  ==========  ==========
 
-An arc counts once for each of its tables (rise and fall). The shift models add 68 check arcs (`scan_in` and `scan_en`) and 64 delay arcs (`scan_out`). The worst delay deviations are on late clock-to-output arcs, which the models give up to 1.47 ps (shift SS) above the block on the long `scan_out` paths (about 850 ps). Early arcs lie up to 0.40 ps below the block. Nearly all deviations therefore err on the safe side. The exceptions are one late arc of `m_axis_tdata[92]` in both SS models, 0.15 ps below the block, and early arcs up to 0.03 ps above it. The three tables of `rst_n` and `trst_n` in each model were not compared (section Timing model).
+An arc counts once for each of its tables (rise and fall). The shift models add 68 check arcs (`scan_in` and `scan_en`) and 64 delay arcs (`scan_out`). The worst delay deviations are on late clock-to-output arcs, which the models give up to 1.51 ps (shift SS, `scan_out[12]`) above the block on the long `scan_out` paths (about 830 ps) and up to 0.80 ps above it on `m_axis_tdata` (SS). Early arcs lie up to 0.55 ps below the block. No late arc lies below the block, so the only deviations on the unsafe side are early arcs up to 0.04 ps above it. The three tables of `rst_n` and `trst_n` in each model were not compared (section Timing model).
 
-`make check-views-bad` moves pin `clk` of the abstract by 0.864 um, delays the setup arc of `s_axis_tvalid` in the SS model by 5 ps, and delays the setup arc of `scan_in[3]` in the shift SS model by 5 ps. The check must then fail on the moved pin alone and on the two tables of each delayed arc alone, and it did so on the views of release 1.1. In two further runs outside make on the views of release 1.0, the shift SS check failed on the model as the writer left it, on each table of the 32 timing groups from `tck`, and on a model without the arcs of `scan_out[0]`, on that port alone.
+`make check-views-bad` moves pin `clk` of the abstract by 0.864 um, delays the setup arc of `s_axis_tvalid` in the SS model by 5 ps, and delays the setup arc of `scan_in[3]` in the shift SS model by 5 ps. The check must then fail on the moved pin alone and on the two tables of each delayed arc alone, and it did so on the views of release 2.0. In two further runs outside make on the views of release 1.0, the shift SS check failed on the model as the writer left it, on each table of the 32 timing groups from `tck`, and on a model without the arcs of `scan_out[0]`, on that port alone.
 
 Checked and not checked
 -----------------------
 
-- The TAP sequences, the bypass masks and memory BIST passed in the bench's `mbist` and `resets` runs, on the RTL and in gate-level simulation of the synthesized and the final netlist, in the sign-off of the final layout of release 1.1. Both `mbist_fault` runs passed there too: a stuck bit in every macro of each of the three kinds was flagged and its row located through MBIST_STATUS.
-- The scan shift check passed through all 16 chains under the masks 0x0000, 0xFFFF, 0x5555 and 0xAAAA on the final netlist of release 1.1, and so did the capture-then-exit check in 8 seeds.
+- The TAP sequences, the bypass masks and memory BIST passed in the bench's `mbist` and `resets` runs, on the RTL and in gate-level simulation of the synthesized and the final netlist, in the sign-off of release 2.0 (run r16). Both `mbist_fault` runs passed there too: a stuck bit in every macro of each of the three kinds was flagged and its row located through MBIST_STATUS.
+- The scan shift check passed through all 16 chains under the masks 0x0000, 0xFFFF, 0x5555 and 0xAAAA on the final netlist of run r16, and so did the capture-then-exit check in 8 seeds.
+- Run r16 is the layout before the ring swap, made from the same synthesized netlist and placement draw. The sign-off, power and bench figures above were not repeated on the layout of the views. On that layout `make handoff` (run r18) ran the view check and the equivalence with the RTL, and for these notes we ran the drop analysis, the target figures of scripts/targets.tcl (utilization and port register arrivals) and the trace of the clock gates' test enables, with their output kept outside the build folder.
+- The chip-enable leg of a macro clock gate is tested neither by capture, which cannot observe the macro's clock pin, nor by MBIST, which holds the gate open. A gate stuck closed would pass production test and leave its macro unclocked in use (design review, Clocking and floorplan review for release 2.0, G-2).
 - The bench runs in gate-level simulation take zero delays. Timing rests on sign-off's static checks.
 - The views were written from the final database of the frozen outline and read back against it (section Hand-off views). No top has read the abstract or the models.
 - The timing models cover the functional and shift modes. Capture and mbist have none.
-- The drop figures of the hashing and MBIST loads rest on estimated macro power (Doorframe-CIM static IR drop, section Results).
+- The drop figures of the hashing and MBIST loads rest on estimated macro power (Doorframe-CIM static IR drop, section Macro power).
 - The SRAMs are the kit's stand-in macros. They have a typical view only, and the GDS holds them as empty cells with their LEF pins.
 - There is a single RC corner, so the SPEF files carry no RC spread.

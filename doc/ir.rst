@@ -130,6 +130,33 @@ The first figure is VDD and the second VSS. The ring also lowered the worst pins
 
 The context SRAM now sees less than half its former drop in both analyses, but still more per milliampere than a bank: 1.60 and 2.15 mV/mA at sign-off against 0.55 to 0.65, and 0.79 and 1.20 ohm of its own against 0.26 to 0.34. The grid cannot close that gap. With M8 and M9 made ideal its own resistance falls to 0.34 and 0.49 ohm, so the rest lies in the M8 and M9 straps, 2 um wide (the widest the kit allows), between the macro and the nearest pads of each rail, 11 um to the west (VSS) and 8.5 um to the east (VDD) of its edges. A bank spans two bump rows and ten M8 pairs, so its current enters the mesh over a footprint 16 times larger. The load around the context SRAM also gives its pins about 2.5 mV in our analysis, and about 3.5 mV (VDD) and 4 mV (VSS) at sign-off if our resistance is taken with sign-off's current, which is already more per milliampere of its current than a bank's whole drop. It remains the worst VSS pin at sign-off. On VDD a standard cell now leads.
 
+Release 2.0
+~~~~~~~~~~~
+
+The die of release 2.0 (324.432 x 166.320 um) takes 7 x 4 bumps at x = 12.216 + 50k um and y = 8.16 + 50k um, with the same straps, the context SRAM's own grid and the supply ring. The M8 pair of its top bump row has its VSS strap across the context SRAM (y 156.0 to 162.0 um); the VDD strap of that pair, at 160.24 um, is one that the grid builder leaves out next to the inner ring, as it does the strap beside the ring on each layer, so the nearest M8 VDD strap below the macro is at 151.9 um. With VSS as the inner ring (run r16) no M8 VDD strap crossed the macro, and its VDD straps reached M8 through one M7 strap to the outer ring. The macro's own resistance on VDD rose to 5.94 ohm (0.76 on VSS, banks 0.24 to 0.32), and its VDD pins were the worst of the block in both analyses. VDD is now the inner ring, so its top side crosses the macro as the VSS ring did before.
+
+The two analyses draw different macro power. Sign-off adds the estimate of its limits file to the power that the macro's Liberty view gives in its workload; with the macro clocks gated that Liberty part fell to 0.17 mW for a bank, 0.58 mW for a lane ring and 0.20 mW for the context SRAM, from about 2.4 mW each in release 1.1. Our analysis draws the estimate times 1.25 at 0.63 V, whatever the activity (see Macro power). We compare the macros by the drop per milliampere of their own current, which gating does not change.
+
+Drop at the pins and per milliampere of the macro's own current on the final layout of release 2.0, with VSS inside (run r16) and VDD inside (run r17, the release layout). Sign-off draws its Liberty power plus the estimate at 0.7 V (context SRAM 0.80 mW, 1.14 mA; bank 3.17 mW, 4.53 mA; lane ring 2.38 mW, 3.40 mA); our hashing load draws the estimate times 1.25 at 0.63 V (0.75 mW, 1.19 mA; 3.75 mW, 5.95 mA; 2.25 mW, 3.57 mA). The figures come from each run's voltage files, read per macro supply pin.
+
+==============  ====  ======================  ======================  ======================  ======================
+Pins            Rail  Sign-off, r16           Sign-off, r17           Own hashing, r16        Own hashing, r17
+==============  ====  ======================  ======================  ======================  ======================
+Context SRAM    VDD   7.83 mV, 6.88 /mA       2.66 mV, 2.34 /mA       10.66 mV, 8.95 /mA      4.89 mV, 4.11 /mA
+Context SRAM    VSS   2.29 mV, 2.02 /mA       2.44 mV, 2.15 /mA       4.41 mV, 3.71 /mA       4.56 mV, 3.83 /mA
+Banks           VDD   2.36 to 2.91 mV,        2.34 to 2.90 mV,        4.73 to 5.23 mV,        4.72 to 5.22 mV,
+                      0.52 to 0.64 /mA        0.52 to 0.64 /mA        0.80 to 0.88 /mA        0.79 to 0.88 /mA
+Banks           VSS   2.29 to 3.16 mV,        2.34 to 3.17 mV,        4.54 to 5.37 mV,        5.01 to 5.96 mV,
+                      0.51 to 0.70 /mA        0.52 to 0.70 /mA        0.76 to 0.90 /mA        0.84 to 1.00 /mA
+Lane rings      VDD   3.68 to 3.80 mV         3.67 to 3.79 mV         4.83 to 4.87 mV         4.85 to 4.86 mV
+Lane rings      VSS   3.48 to 3.80 mV         3.57 to 3.84 mV         5.29 to 5.45 mV         5.30 to 5.49 mV
+Standard cells  VDD   5.02 mV                 4.82 mV                 10.10 mV                9.87 mV
+Standard cells  VSS   5.73 mV                 5.32 mV                 10.52 mV                10.03 mV
+==============  ====  ======================  ======================  ======================  ======================
+
+With VDD inside, the context SRAM's VDD drop fell to a third in both analyses, and sign-off's worst pin of the block is now a clock buffer (5.32 mV, 0.76%), against 19.62 mV (2.80%) in release 1.1. The context SRAM still sees 3.4 to 4.5 times a bank's drop per milliampere at sign-off and 4 to 5 times in our analysis, for the reason given above: its current enters the mesh over a 14.6 x 6 um footprint between pads of each rail 8 to 11 um away, and the load around it already puts more on its pins than a bank's whole drop per milliampere. The aim of no more drop per milliampere than a bank is therefore not met, and stays open. Our three loads on the layout of r17: hashing 9.87 mV (1.57%) on VDD and 10.03 mV (1.59%) on VSS at 120.9 mW, shift 1.74 and 1.71 mV, MBIST 7.26 mV (1.15%) and 8.42 mV (1.34%).
+
+
 Loads
 -----
 
