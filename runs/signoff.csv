@@ -1,15 +1,15 @@
 name,figure,value
 cim_matcher,bench_block_cycles,80
-cim_matcher,cell_area_um2,16025.5
+cim_matcher,cell_area_um2,16115.1
 cim_matcher,core_area_um2,49794.1
 cim_matcher,die_area_um2,53959.5
 cim_matcher,excepted_endpoints,26935
 cim_matcher,exceptions,23
-cim_matcher,hold_slack_ns,0.018863
+cim_matcher,hold_slack_ns,0.018221
 cim_matcher,max_delays_ns,11.176
 cim_matcher,period_ns,1.176
-cim_matcher,power_mw,51.3734
-cim_matcher,setup_slack_ns,0.04958
+cim_matcher,power_mw,51.4095
+cim_matcher,setup_slack_ns,0.076832
 cim_matcher,synth_cells,72891
 cim_matcher,timed_endpoints,223712
-cim_matcher,wire_length_um,919865
+cim_matcher,wire_length_um,919238
