@@ -1,6 +1,46 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 of `cim_matcher` is commit eeaed9e, which adds to commit 04b3f0e the runs/signoff.csv of run r17 and the documents. It gates the clocks of the registers and of the SRAMs by their enables, lays the smaller netlist out on a die of 324.432 x 166.320 um (aspect 1.95, 53,960 um2) that keeps the starting utilization at 54%, and strengthens the supply grid at the context SRAM. Ports, pin order, modes and constraints are those of release 1.1. The pins, the bumps (still 7 x 4) and the supply sources moved with the outline.
+
+A clean clone of commit 04b3f0e beside the project's checkout, with an empty build folder, ran `make signoff` (run r17): the flow to GDS, and then, from the same folder, the whole sign-off run with `--record` and the project's own checks on the final layout.
+
+::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  slack        84 of 84 items passed, 1734 s
+  PASS  power        4 of 4 items passed, 1808 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+
+The lock check compared the specification's locked files (the clone sat beside the project's checkout). Every own check passed on the final layout. Setup is +76.8 ps at SS and hold +18.2 ps at FF over the four modes, power 51.4 mW, sign-off IR 0.76%. CI passed on commit 3f767c0 (9 steps, 0 failed); the later commits change run records and documents only.
+
+Run r16 (commit 05cd979, the same netlist and floorplan with the supply ring of VSS inside) wrote the first record of release 2.0. Its setup slack was 27 ps from the layout of the final grid, beyond the record's 2% of the period, so r17 wrote the record anew. The run with the release bars (`--release`) on commit eeaed9e was not made in this session; the first attempt (on 66fb458) stopped before sign-off at the check that the supply sources in the configuration are those of the floorplan, which commit 04b3f0e mends. Power on sign-off's workload fell from 95.3 mW in release 1.1 to 51.4 mW (goal: at most 80 mW). runs/r16_release20.rst has the figures against release 1.1 by part and by unit, and runs/r14_gating_floorplan.rst the synthesis settings and the floorplans tried.
+
+What changed from release 1.1:
+
+- Synthesis puts a clock gate on every set of 8 to 16 register bits that load under one enable: 1,444 gates for 21,325 bits. The stream registers whose enables come from the ports keep their multiplexers. Cell area fell from 14,492 to 12,200 um2 at synthesis.
+- Each SRAM wrapper gates its macro's clock by the chip enable, open in MBIST and scan shift, with an assertion that fails on a macro clock edge without an access (a change after the freeze, in doc/freeze.rst). Every gate's test enable is `scan_en`, the lane gates' included, so the gates follow their enables in capture.
+- The scan step puts the register gates' test enables on `scan_en`, and the chains keep each gate's registers together, which took the hold buffers after the tree from 18,226 to 7,076. The specification's clocking section states how the lockup-latch rule applies to the gates (two latches, as before).
+- The die shrank to keep 54%, with 4 bump rows. Placement is routability-driven, and global routing leaves 15% of each layer to the detailed router instead of 25%: three placement draws route globally with no overflow.
+- The context SRAM has M5 to M7 straps of its own, and an M8/M9 ring ties the ends of every top strap, with VDD inside (IR notes, section Context SRAM supply).
+- Equivalence with the gating runs on the synthesis hints in CI. The chain 14 mutant proof runs in the equivalence checker.
+- The unit benches check the macro gates: open with an access, in MBIST and in shift, and closed otherwise, each seen to fail on a planted fault.
+
+The clocking and floorplan sections were reviewed against the specification alone before the first routed run; the five findings are G-1 to G-5 in the design review.
+
+Known limits
+~~~~~~~~~~~~
+
+- The macros' clock-pin power is the kit's stand-in view, so 24.0 of the 43.9 mW saved rests on the macro model.
+- The context SRAM's pins see several times a bank's drop per milliampere in both analyses, which the grid cannot close.
+- The chip-enable leg of each macro clock gate is not covered by production test (G-2).
+- The block is about twice the planned 50,000 instances and has 11 macros, not 12. No top has read the views. Capture and MBIST have no timing model.
+- The report queue's count compare is a mutant that no input can reach.
+
 Release 1.1
 -----------
 

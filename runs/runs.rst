@@ -19,6 +19,11 @@ r10    2026-12-23  global route  +37.5    0         +15.0     0           n/a   
 r11    2026-12-23  sign-off      +49.0    0         +15.0     0           0      18,037    SIGNOFF PASS at aspect 2.0, figures recorded
 r12    2026-12-23  release       +49.0    0         +15.0     0           0      18,037    SIGNOFF PASS with the release bars, release 1.1
 r13    2026-12-23  hand-off      n/a      n/a       n/a       n/a         n/a    n/a       views of the release 1.1 layout read back, shift models added
+r14    2026-12-23  global route  +35.3    0         +16.9     0           n/a    n/a       clock gating 8 to 16 bits, die 324.4 x 166.3, routability placement, draws 1 to 3 clean
+r15    2026-12-23  IR            n/a      n/a       n/a       0           n/a    n/a       release 1.1: context SRAM's own straps and a supply ring, IR 2.80% to 1.32%
+r16    2026-12-24  sign-off      +49.6    0         +18.9     0           0      16,026    SIGNOFF PASS of release 2.0, 51.4 mW, figures recorded
+r17    2026-12-24  sign-off      +76.8    0         +18.2     0           0      16,115    SIGNOFF PASS cim_matcher in a clean clone of 04b3f0e, figures recorded
+r18    2026-12-24  hand-off      n/a      n/a       n/a       n/a         n/a    n/a       views of the release 2.0 layout read back
 =====  ==========  ============  =======  ========  ========  ==========  =====  ========  ============================================================
 
 The WNS and hold of r05 are the flow's own at the final stage. Sign-off's own timing on that layout reads +43.3 ps of setup at SS and +8.9 ps of hold (shift mode at FF), and no mode or corner has negative slack. Its sign-off verdict was FAIL (gatesim, electrical, record), with every slack item passing; the r05 record has the classes and the timing figures. r04b is the routed run at aspect 1.5 whose slew finding led to the margin at global route.
