@@ -13,7 +13,8 @@ A clean clone of commit 04b3f0e beside the project's checkout, with an empty bui
   PASS  lock         3 of 3 items passed, 0 s
   PASS  slack        84 of 84 items passed, 1734 s
   PASS  power        4 of 4 items passed, 1808 s
-  N/A   levels       no macro is a hardened block with a gds and no netlist
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS cim_matcher: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
   N/A   record       14 figures were written to runs/signoff.csv, not compared
 
 The lock check compared the specification's locked files (the clone sat beside the project's checkout). Every own check passed on the final layout. Setup is +76.8 ps at SS and hold +18.2 ps at FF over the four modes, power 51.4 mW, sign-off IR 0.76%. CI passed on commit 3f767c0 (9 steps, 0 failed); the later commits change run records and documents only.
