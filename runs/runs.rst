@@ -21,8 +21,9 @@ r12    2026-12-23  release       +49.0    0         +15.0     0           0     
 r13    2026-12-23  hand-off      n/a      n/a       n/a       n/a         n/a    n/a       views of the release 1.1 layout read back, shift models added
 r14    2026-12-23  global route  +35.3    0         +16.9     0           n/a    n/a       clock gating 8 to 16 bits, die 324.4 x 166.3, routability placement, draws 1 to 3 clean
 r15    2026-12-23  IR            n/a      n/a       n/a       0           n/a    n/a       release 1.1: context SRAM's own straps and a supply ring, IR 2.80% to 1.32%
-r16    2026-12-24  sign-off      +49.6    0         +18.9     0           0      16,026    SIGNOFF PASS of release 2.0, 51.4 mW, figures recorded
-r17    2026-12-24  sign-off      +76.8    0         +18.2     0           0      16,115    SIGNOFF PASS cim_matcher in a clean clone of 04b3f0e, figures recorded
+r16    2026-12-24  sign-off      +49.6    0         +18.9     0           0      16,026    SIGNOFF PASS, 51.4 mW; own X check failed on the RTL assertion, then fixed
+r17a   2026-12-24  release       n/a      n/a       n/a       0           n/a    n/a       stopped before sign-off: stale supply sources; partial run +76.8 ps, off r16's record
+r17    2026-12-24  sign-off      +76.8    0         +18.2     0           0      16,115    SIGNOFF PASS in a clean clone of 04b3f0e, figures recorded; release 2.0 (eeaed9e)
 r18    2026-12-24  hand-off      n/a      n/a       n/a       n/a         n/a    n/a       views of the release 2.0 layout read back
 =====  ==========  ============  =======  ========  ========  ==========  =====  ========  ============================================================
 
