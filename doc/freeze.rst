@@ -30,6 +30,17 @@ test enable of every clock gate on      the macro is accessed. Each wrapper now 
                                         test mode, so that every register shifts and every gate follows its enable in
                                         capture; `cim_lane` takes `scan_en` in place of `test_mode`. Ports of the block are
                                         unchanged.
+Macro clock gate enable is the chip     In release 2.0 the enable was `macro_ce || bist_active`, so MBIST held every macro
+enable alone (`cim_sram_256x128`,       gate open, and the gate's chip-enable leg was tested by neither scan nor March C-. A
+`cim_sram_256x64`, `cim_sram_64x28`)    gate stuck closed in use passed both (design review, Clocking and floorplan review
+                                        for release 2.0, G-2). The enable is now `macro_ce` alone, the chip enable as the
+                                        collar drives it in every mode, and the test enable stays `scan_en`. March C-'s own
+                                        accesses open the gate, so a gate that cannot open fails the March at its macro and
+                                        MBIST_STATUS names it. The macro changes state only at an edge with its chip enable,
+                                        so function is unchanged. The wrappers' assertion allows a macro clock edge only
+                                        with `macro_ce` or `scan_en`, and the collar's `bist_active` output is left open.
+                                        Faults 11 to 16 of the unit test bench's negative runs show it. Made on the routed
+                                        layout of release 2.0 as a metal-only ECO for release 2.1.
 ======================================  ====================================================================================
 
 North-edge pin order

@@ -31,8 +31,8 @@ Report             `cim_report`                    Takes finished records from e
 Configuration      `cim_config`                    Decodes configuration beats, table writes and reads, registers, counters.
 Test               `cim_tap`, `cim_mbist`,         TAP and its data registers, March C- controller, per-chain bypass flops,
                    `cim_scan_bypass`, `cim_reset`  reset synchronizer and test-exit reset.
-Wrappers           `cim_sram_*`, `cim_clock_gate`, Macro with its BIST collar, ICG with test enable, two-flop synchronizer.
-                   `cim_sync`
+Wrappers           `cim_sram_*`,                   Macro with its BIST collar, ICG with test enable, two-flop synchronizer.
+                   `cim_clock_gate`, `cim_sync`
 =================  ==============================  =========================================================
 
 The input stream
@@ -230,7 +230,7 @@ Memory BIST
 
 One March C- controller (up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), all-zero and all-one words) broadcasts operations over a registered bus to a collar at each macro. Each collar compares its own reads and keeps a sticky fail bit and the first failing address. The 64-row macro acts only on addresses below 64, which keeps the March order. The TAP starts a run across a synchronizer, and only the done bit crosses back through one. Fail bits and addresses are stable before done rises. A run takes about 2,600 `clk` cycles.
 
-The macros' clock gates stay open while a collar's BIST is active, so March C- clocks every macro in every cycle, as in release 1.1.
+A macro's clock gate opens only for the chip enable that its collar drives (Clock gating below), so March C- clocks a macro only in the cycles that access it, all 2,560 operations at a 256-row macro and 640 at the context SRAM. The March's own accesses therefore test the gate's enable. A gate that cannot open leaves the read data at one word, which cannot match both the all-zero and the all-one reads of row 0, so the macro's fail flag is set with first failing address 0.
 
 Macro order in the status register: banks 0 to 7, the context SRAM, then lane rings 0 to LANES-1 (11 macros at two lanes).
 
@@ -257,7 +257,7 @@ From release 2.0 the clocks of nearly all registers and of every macro are gated
 Gate           Where                                    Enable                           Clocks
 =============  =======================================  ===============================  ====================================
 Lane gate      `cim_lane`, one per lane (RTL)           the lane is busy (a register)    the lane's gated units
-Macro gate     each SRAM wrapper, 11 (RTL)              the macro's chip enable, or BIST  one macro clock pin
+Macro gate     each SRAM wrapper, 11 (RTL)              the macro's chip enable          one macro clock pin
 Register gate  made by synthesis, 1,491 in all          the enable of 8 to 16 registers  those registers
 =============  =======================================  ===============================  ====================================
 
@@ -265,13 +265,15 @@ Register gates are inferred. Every RTL register that holds its value under a con
 
 The minimum of 8 bits is chosen from the kit's Liberty and the tree. A closed gate still costs about 1.5 to 1.7 flop clock pins in every cycle: its internal power with the enable low is about 0.3 of a flop's clock-pin energy (ICGx3 against DFFHQNx1, typical corner), but its clock pin is 2.19 fF against 0.47 fF, which the tree charges at every edge. Each gate is also one more sink of the tree and one more enable path timed against an earlier edge (below). At 8 bits a closed gate saves the clock pins of about 6 flops or more. With a minimum of 4 bits, synthesis made 3,865 gates for 157 more gated bits; with 16 it made 1,400 and left 1,348 bits ungated. The maximum of 16 bits is what one ICGx3 drives within the clock slew limit without a tree of its own, so a register gate is a leaf driver: the tree builder adds at most a buffer behind it, and placement puts it beside its registers, its only loads.
 
-Macro gates are written in the SRAM wrappers. The macro is clocked only in a cycle with an access (its chip enable, which the bank, the lane ring and the context cache form from registers or from the ring's read and write requests), in every cycle while its collar's BIST is active, and in scan shift. An assertion in each wrapper fails when the macro gets a clock edge without one of the three, since a gate that stays open changes no output.
+Macro gates are written in the SRAM wrappers. A macro gate's enable is `macro_ce`, the chip enable as the collar drives it in every mode. In functional operation that is the chip enable that the bank, the lane ring and the context cache form from registers or from the ring's read and write requests, and while the collar's BIST is active it is the March's own access. Its test enable is `scan_en`. The macro is therefore clocked only in a cycle with an access and in scan shift. The assertion `clock_only_on_access` in each wrapper fails when the macro gets a clock edge without `macro_ce` or `scan_en`, since a gate that stays open changes no output.
 
-Test enable. Every gate's test enable is `scan_en`, which the RTL connects to the lane and macro gates, and the scan step of the flow to the register gates, whose test enable synthesis leaves tied low. In shift every gate is open and every register shifts. In capture `scan_en` is low, so each lane and register gate follows its functional enable, and the capture patterns test the enables and the gates through the registers behind them. A macro gate drives only its macro's clock pin, which capture cannot observe, and MBIST holds it open, so the chip-enable leg of a macro gate is tested by neither: a gate stuck closed would pass both and leave its macro unclocked in use. The specification keeps the macros clocked in every BIST cycle, and this test gap stays open (design review, release 2.0). The plan opened the lane gates with test mode, which would have held them open in capture as well; `scan_en` replaces it for all gates. In functional and MBIST modes `scan_en` is low.
+Release 2.0 also opened the gate in every cycle while the collar's BIST was active (`macro_ce || bist_active`). The chip-enable leg was then tested by neither scan nor March C-, and a gate stuck closed would have passed both and left its macro unclocked in use. Release 2.1 drops that term (design review, Clocking and floorplan review for release 2.0, G-2). The macro changes state only at an edge with its chip enable, so function is unchanged.
+
+Test enable. Every gate's test enable is `scan_en`, which the RTL connects to the lane and macro gates, and the scan step of the flow to the register gates, whose test enable synthesis leaves tied low. In shift every gate is open and every register shifts. In capture `scan_en` is low, so each lane and register gate follows its functional enable, and the capture patterns test the enables and the gates through the registers behind them. A macro gate drives only its macro's clock pin, which capture cannot observe, so its chip-enable leg is tested by March C- instead (Memory BIST above). The plan opened the lane gates with test mode, which would have held them open in capture as well; `scan_en` replaces it for all gates. In functional and MBIST modes `scan_en` is low. In MBIST it must be, because a gate held open by `scan_en` would hide a gate that cannot open.
 
 Clock tree. The tree is built from `clk` through the gates. The clock pin of each lane, macro and register gate is a sink of the `clk` tree, the lane gates get a tree behind them, and a register gate drives its registers directly or through one buffer. The macros no longer hang on leaf nets of the register tree as in release 1.1: each macro's gate stands beside its clock pin and is a sink like any other.
 
-Enable timing. A gate's latch closes at the rising edge at the gate, which comes before the edge at its registers by the gate's own delay and any buffer behind it. An enable therefore has that much less time than a path into the registers that it gates, and the timer checks it as a setup check at the gate's ENA pin (clock-gating check) at SS. Enables are formed from registers by a few levels of logic; the lane gate's enable is a register, and a macro's chip enable comes from registers in the bank and the context cache and from the ring requests in a lane. On the final layout of release 2.0 (run r16) the worst enable has +83.6 ps of setup slack at SS, from the level flags of lane 1's DER walker to its register gates, against +49.6 ps for the worst register path, and the worst enable hold at FF is +54.3 ps.
+Enable timing. A gate's latch closes at the rising edge at the gate, which comes before the edge at its registers by the gate's own delay and any buffer behind it. An enable therefore has that much less time than a path into the registers that it gates, and the timer checks it as a setup check at the gate's ENA pin (clock-gating check) at SS. Enables are formed from registers by a few levels of logic; the lane gate's enable is a register, and a macro's chip enable comes from registers in the bank and the context cache and from the ring requests in a lane, or in MBIST from the collar's register of the broadcast bus. On the final layout of release 2.0 (run r16) the worst enable has +83.6 ps of setup slack at SS, from the level flags of lane 1's DER walker to its register gates, against +49.6 ps for the worst register path, and the worst enable hold at FF is +54.3 ps.
 
 Lockup latches. The specification asks for a lockup latch wherever a chain crosses clock domains or branches. A branch is the part of the `clk` tree behind a lane gate, which has a subtree and an insertion delay of its own: chains are ordered branch by branch and take a lockup latch at each crossing, two in all, as in release 1.1. A register gate is a leaf of the branch it stands on: in shift its test enable holds it open, it drives its registers directly, and the tree balances it against the branch's other leaves, so a chain passes between register gates of one branch without a latch. Within a branch the chains keep the registers of each register gate together, ordered by where the gates stand, so that most hops join two registers on one gated net and only one hop in 8 to 16 crosses between gates. Every such hop is a shift path timed for hold at FF in shift mode, as any other hop, and hold repair after the tree and at global route covers it. On the final layout of release 2.0 (run r16, sign-off's shift mode at FF, `make shift-hops`), the 19,869 hops behind one register gate have at least +19.9 ps of hold slack, the 1,657 hops across gates +18.9 ps, and the 1,760 hops with no register gate +20.1 ps, after hold repair with its 20 ps margin; no hop needed a latch.
 

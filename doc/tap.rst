@@ -50,7 +50,7 @@ SCAN_CONFIG and MBIST_CONTROL are cleared by Test-Logic-Reset:
 =============  =======  ============  ====================================================================
 Register       Bits     Field         Effect
 =============  =======  ============  ====================================================================
-SCAN_CONFIG    0        test mode     1 opens every clock gate and holds the functional reset
+SCAN_CONFIG    0        test mode     1 holds the functional reset. The clock gates open only with `scan_en`, not with test mode.
 SCAN_CONFIG    16:1     bypass mask   bit i + 1 set puts chain i through its bypass flop
 MBIST_CONTROL  0        BIST select   1 holds the functional reset and hands every macro port to its collar
 MBIST_CONTROL  1        run           1 with select 1 starts March C-, which runs once. Clearing run stops it and clears done.
@@ -109,7 +109,7 @@ Memory BIST
 
 The `mbist` run drives this in its tasks start_bist and run_bist, and the `mbist_fault` runs (`+test=mbist_fault` with `+macro_sa0` or `+macro_sa1`) the same with stuck bits in the macros.
 
-1. Instruction scan of 0011, then a data scan of 2 bits with `tdi` 1, 0 (select 1, run 0). The functional reset is now held, so `s_axis_tready` and `m_axis_tvalid` stay low. The bench checks them for 70 `clk` cycles before it goes on, but a run may follow the select at once, as the stage "mbist rst_n" does.
+1. Instruction scan of 0011, then a data scan of 2 bits with `tdi` 1, 0 (select 1, run 0). `scan_en` stays low until the March has ended. The functional reset is now held, so `s_axis_tready` and `m_axis_tvalid` stay low. The bench checks them for 70 `clk` cycles before it goes on, but a run may follow the select at once, as the stage "mbist rst_n" does.
 2. Instruction scan of 0011, then a data scan of 2 bits with `tdi` 1, 1. The March starts once run has passed its two-flop synchronizer into `clk`.
 3. Instruction scan of 0100, then `tms` 1 to Select-DR, and poll. A poll is `tms` 0, 0 (Capture-DR, Shift-DR), after which `tdo` shows done.
 4. While done is 0 the poll ends with `tms` 1, 1, 1 (Exit1-DR, Update-DR, Select-DR), five `tck` cycles a poll. The bench gives up after 400 polls.
@@ -117,6 +117,8 @@ The `mbist` run drives this in its tasks start_bist and run_bist, and the `mbist
 6. Instruction scan of 0011 and a data scan of 2 bits with `tdi` 0, 0. The functional reset is released eight cycles later and the contexts and the table are initialized as after `rst_n`.
 
 A passing March reads 0x0000000000000000000000001 (done alone), as in the `mbist` run. With `+macro_sa1=90,165` the `mbist_fault` run reads 0x5A5A1A5A5A5A5A5A5A5A5AFFF, which is done, all eleven fail flags, first failing address 90 (0x5A) in every 256-row macro and 26 (0x1A) in the context SRAM, where row 90 is row 26.
+
+From release 2.1 a macro's clock gate opens only for the accesses that its collar makes, so the March also tests the gate's enable. A macro whose gate cannot open returns one word at every read, and its fail flag is set with first failing address 0 while the other macros read clean. `scan_en` holds every gate open, which would hide such a gate (Doorframe-CIM specification, section Memory BIST).
 
 Pulsing `trst_n` during the March clears select and run, which stops the March and releases the functional reset (stage "mbist trst_n").
 

@@ -14,7 +14,6 @@ module cim_sram_256x64 (
 );
 
   logic             macro_clk;
-  logic             bist_active;
   logic             macro_ce;
   logic             macro_we;
   logic [7:0]       macro_addr;
@@ -36,27 +35,29 @@ module cim_sram_256x64 (
     .macro_addr     (macro_addr),
     .macro_wdata    (macro_wdata),
     .macro_rdata    (rdata),
-    .bist_active    (bist_active),
+    .bist_active    (),
     .bist_fail      (bist_fail),
     .bist_fail_addr (bist_fail_addr)
   );
 
   // CLOCK GATE
-  // The macro is clocked only in a cycle with an access, and in every cycle
-  // of memory BIST and scan shift.
+  // The macro is clocked only in a cycle with an access, as the collar
+  // drives it in every mode, and in every cycle of scan shift. Memory BIST's
+  // own accesses open the gate, so March C- fails at a gate that cannot
+  // open (design review G-2).
   cim_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (macro_ce || bist_active),
+    .enable      (macro_ce),
     .test_enable (scan_en),
     .gated_clk   (macro_clk)
   );
 
-  // A clock edge at the macro comes only with an access, or in memory BIST
-  // or scan shift; a gate that stays open is seen here. An edge whose
-  // reasons are unknown, as in a four-state run before the registers that
-  // form them are loaded, is not judged.
+  // A clock edge at the macro comes only with an access or in scan shift;
+  // a gate that stays open is seen here. An edge whose reasons are unknown,
+  // as in a four-state run before the registers that form them are loaded,
+  // is not judged.
   clock_only_on_access: assert property (@(posedge macro_clk)
-    $isunknown({macro_ce, bist_active, scan_en}) || macro_ce || bist_active || scan_en);
+    $isunknown({macro_ce, scan_en}) || macro_ce || scan_en);
 
   fakeram_256x64 u_macro (
     .clk     (macro_clk),

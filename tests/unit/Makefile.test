@@ -87,28 +87,42 @@ FAULT_EDIT_7 := /dr_shift <= dr_capture/,/dr_shifted;/s/state == SHIFT_DR)/state
 # Macro clock gates held open. The outputs do not change, so only the
 # wrappers' assertions can see these.
 FAULT_FILE_8 := rtl/cim_sram_256x128.sv
-FAULT_EDIT_8 := s/\.enable      (macro_ce || bist_active)/.enable      (1'b1)/
+FAULT_EDIT_8 := s/\.enable      (macro_ce)/.enable      (1'b1)/
 FAULT_CATCH_8 := Assertion failed in .*\.u_bank\.clock_only_on_access
 FAULT_FILE_9 := rtl/cim_sram_64x28.sv
-FAULT_EDIT_9 := s/\.enable      (macro_ce || bist_active)/.enable      (1'b1)/
+FAULT_EDIT_9 := s/\.enable      (macro_ce)/.enable      (1'b1)/
 FAULT_CATCH_9 := Assertion failed in .*\.u_context\.clock_only_on_access
 FAULT_FILE_10 := rtl/cim_sram_256x64.sv
-FAULT_EDIT_10 := s/\.enable      (macro_ce || bist_active)/.enable      (1'b1)/
+FAULT_EDIT_10 := s/\.enable      (macro_ce)/.enable      (1'b1)/
 FAULT_CATCH_10 := Assertion failed in .*\.u_lane\.clock_only_on_access
 
-# Macro clock gates closed in MBIST cycles without an access. March C- needs
-# a clock only with ce, so the MBIST status stays clean and only the bench's
-# count of macro clock edges can see these.
+# Macro clock gates held closed. March C- reads a word that never changes,
+# so the macro's fail flag in the MBIST status must name it.
 FAULT_FILE_11 := rtl/cim_sram_256x128.sv
-FAULT_EDIT_11 := s/\.enable      (macro_ce || bist_active)/.enable      (macro_ce)/
-FAULT_CATCH_11 := ERROR.*macro clock edges 0, 10 and 10 .* with MBIST selected
+FAULT_EDIT_11 := s/\.enable      (macro_ce)/.enable      (1'b0)/
+FAULT_CATCH_11 := ERROR.*MBIST fail flag of the bank macro .* is 1 with good macros
 FAULT_FILE_12 := rtl/cim_sram_64x28.sv
-FAULT_EDIT_12 := s/\.enable      (macro_ce || bist_active)/.enable      (macro_ce)/
-FAULT_CATCH_12 := ERROR.*macro clock edges 10, 0 and 10 .* with MBIST selected
+FAULT_EDIT_12 := s/\.enable      (macro_ce)/.enable      (1'b0)/
+FAULT_CATCH_12 := ERROR.*MBIST fail flag of the context macro .* is 1 with good macros
 FAULT_FILE_13 := rtl/cim_sram_256x64.sv
-FAULT_EDIT_13 := s/\.enable      (macro_ce || bist_active)/.enable      (macro_ce)/
-FAULT_CATCH_13 := ERROR.*macro clock edges 10, 10 and 0 .* with MBIST selected
-FAULTS := 1 2 3 4 5 6 7 8 9 10 11 12 13
+FAULT_EDIT_13 := s/\.enable      (macro_ce)/.enable      (1'b0)/
+FAULT_CATCH_13 := ERROR.*MBIST fail flag of the lane macro .* is 1 with good macros
+
+# Release 2.0's enable, open in every cycle with the collar active. It
+# changes no output, so the assertion must catch it by name.
+REVERT_ENABLE := s/^  logic             macro_ce;/  logic             bist_active;\n&/; \
+                 s/\.bist_active    ()/.bist_active    (bist_active)/; \
+                 s/\.enable      (macro_ce)/.enable      (macro_ce || bist_active)/
+FAULT_FILE_14 := rtl/cim_sram_256x128.sv
+FAULT_EDIT_14 := $(REVERT_ENABLE)
+FAULT_CATCH_14 := Assertion failed in .*\.u_bank\.clock_only_on_access
+FAULT_FILE_15 := rtl/cim_sram_64x28.sv
+FAULT_EDIT_15 := $(REVERT_ENABLE)
+FAULT_CATCH_15 := Assertion failed in .*\.u_context\.clock_only_on_access
+FAULT_FILE_16 := rtl/cim_sram_256x64.sv
+FAULT_EDIT_16 := $(REVERT_ENABLE)
+FAULT_CATCH_16 := Assertion failed in .*\.u_lane\.clock_only_on_access
+FAULTS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 
 CATCH = $(or $(FAULT_CATCH_$*),ERROR|BENCH FAIL)
 

@@ -348,6 +348,7 @@ module cim_test_tb;
     bank_writes = 0;
     context_accesses = 0;
     lane_reads = 0;
+    clear_macro_edges();
     write_data(IR_MBIST_CONTROL, 2, 128'b11);
     load_instruction(IR_MBIST_STATUS);
     polls = 0;
@@ -362,6 +363,25 @@ module cim_test_tb;
   function automatic logic [7:0] status_address(input logic [STATUS_W-1:0] status, input int index);
     return status[1 + MACROS + 8 * index +: 8];
   endfunction
+
+  function automatic string macro_name(input int index);
+    case (index)
+      BANK_INDEX:    return "bank";
+      CONTEXT_INDEX: return "context";
+      LANE_INDEX:    return "lane";
+      default:       return $sformatf("absent %0d", index);
+    endcase
+  endfunction
+
+  // Each flag is checked on its own and named, so a failing run shows which
+  // macro March C- found.
+  task automatic check_fail_flags(input logic [STATUS_W-1:0] status, input logic [MACROS-1:0] expected,
+                                  input string when);
+    for (int m = 0; m < MACROS; m++)
+      check(status[1 + m] == expected[m],
+            $sformatf("MBIST fail flag of the %s macro (status bit %0d) is %b %s, expected %b",
+                      macro_name(m), 1 + m, status[1 + m], when, expected[m]));
+  endtask
 
   // FAULT INJECTION
   // Once the first read pass reaches FAULT_ADDRESS, one read data bit of the
@@ -444,6 +464,15 @@ module cim_test_tb;
     clear_macro_edges();
     repeat (cycles) @(negedge clk);
     check_macro_edges(expected, when);
+  endtask
+
+  // March C- accesses a 256-row macro in all 2,560 operations and the
+  // context macro in the 640 that fall on its 64 rows. A macro must see one
+  // clock edge for each access and none between them.
+  task automatic check_march_edges(input string when);
+    check(bank_clock_edges == 10 * 256 && context_clock_edges == 10 * 64 && lane_clock_edges == 10 * 256,
+          $sformatf("macro clock edges %0d, %0d and %0d (bank, context, lane) over March C- %s, expected 2560, 640 and 2560",
+                    bank_clock_edges, context_clock_edges, lane_clock_edges, when));
   endtask
 
   // RESET MEASUREMENT
@@ -598,14 +627,15 @@ module cim_test_tb;
     repeat (6) @(posedge clk);
     check(hold === 1'b1 && reset === 1'b1 && bist.active === 1'b1,
           $sformatf("BIST select gave hold %b, reset %b, bus active %b", hold, reset, bist.active));
-    count_macro_edges(10, 10, "with MBIST selected and no access");
+    count_macro_edges(10, 0, "with MBIST selected and no access");
 
     // MBIST run on good macros
     run_mbist(status);
     $display("MBIST run took %0d clk cycles from clear to done", run_cycles);
     check(status[0] == 1'b1, "MBIST done seen");
     check(run_cycles == 10 * 256 + 4, $sformatf("MBIST run took %0d cycles, expected 2564", run_cycles));
-    check(status[MACROS:1] == '0, $sformatf("MBIST fail bits %b on good macros", status[MACROS:1]));
+    check_fail_flags(status, '0, "with good macros");
+    check_march_edges("with good macros");
     check(bank_writes == 5 * 256 && bank_reads == 5 * 256,
           $sformatf("bank macro saw %0d writes and %0d reads, expected 1280 each", bank_writes, bank_reads));
     check(context_accesses == 10 * 64,
@@ -623,8 +653,8 @@ module cim_test_tb;
     run_mbist(status);
     fault_armed = 1'b0;
     check(status[0] == 1'b1, "MBIST done seen with fault");
-    check(status[MACROS:1] == MACROS'(1) << LANE_INDEX,
-          $sformatf("MBIST fail bits %b with a lane fault", status[MACROS:1]));
+    check_fail_flags(status, MACROS'(1) << LANE_INDEX, "with a stuck lane bit");
+    check_march_edges("with a stuck lane bit");
     check(status_address(status, LANE_INDEX) == 8'(FAULT_ADDRESS),
           $sformatf("first failing address %0d, expected %0d", status_address(status, LANE_INDEX), FAULT_ADDRESS));
     check(status_address(status, BANK_INDEX) == 8'd0 && status_address(status, CONTEXT_INDEX) == 8'd0,
