@@ -146,6 +146,25 @@ ECO round
 
 flow/eco.tcl repairs the final layout on sign-off's own parasitics (parasitics/SS.spef and FF.spef of a sign-off run). It removes the fillers, repairs setup and then hold with a 10 ps margin inside an incremental global route, and legalizes only the new and resized cells while the others are locked. Every net on a changed cell loses its wires and is routed again, the rows are filled, and the result is written to build/cim_matcher/eco/ with the same file names as the main run. `make eco eco-gds` reruns it.
 
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+Release 2.1 is release 2.0's routed layout with eleven connections changed; the present RTL is not laid out for it. `make eco-metal` first rebuilds release 2.0's layout from its commit (eeaed9e) in build/base/src, with that commit's own makefile and scripts, at the fixed thread count: the database comes out byte for byte that of release 2.0 (run r17's). flow/eco_metal.tcl then reads that final database and, for each SRAM macro, follows the macro's clock pin back through buffers to its clock gate, takes the net on the macro's chip-enable pin (`ce_in`), and moves the gate's enable pin (ENA) onto it. The net that the enable leaves keeps only its driver and loses its wires; the chip-enable net loses its wires and is routed again, by an incremental global route and the detailed router on M2 to M7. Fill, taps, the grid and the clock tree stay as they are. The stage fails if a gate is not found, if any cell was added, removed, resized, moved or turned, or on a rule violation, and writes build/eco_metal/ with the final database, DEF, netlist, SPEF and GDS, the floorplan DEF, bump table and chain order of release 2.0, and these reports:
+
+==========================  ================================================================
+Report                      Holds
+==========================  ================================================================
+eco_connections.tsv         each pin moved: gate, old and new net, macro, old and new driver
+eco_unloaded.txt            cells whose only load the ECO took away
+eco_paths.tsv               setup at SS and hold at FF at each gate's enable and at the other pins of the nets that gained it
+eco_nets.tsv                every net whose connections or wires differ from release 2.0's DEF
+final.txt                   cell counts, slack, the cells changed (all zero) and the nets touched
+==========================  ================================================================
+
+scripts/eco_diff.py compares the two DEF files: every component keeps its master, place and orientation, the die, rows, tracks, pins and the supply grid stay, and it lists each net whose connections or wires changed, telling the touched nets from neighbours that the router moved. `make eco-diff-bad` gives it a copy with one filler moved by a site and one supply segment dropped, and it must fail on both. Sign-off's frozen check then compares the final layout with release 2.0's DEF (signoff/cim_matcher.toml, section [frozen]).
+
+The eleven cells that drove the old enables (an OR2 at each bank, an OR3 and a NAND2 at the lane rings, an inverter at the context SRAM) stay in place with no load, since a metal-only change removes no cell. They still switch with their inputs. Sign-off's structure check does not report a cell without a load, so none is listed in the configuration; eco_unloaded.txt names them.
+
 Trial run
 ~~~~~~~~~
 

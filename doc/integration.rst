@@ -3,6 +3,28 @@ Doorframe-CIM integration notes
 
 `cim_matcher` is the certificate-chain indicator matcher of one 200GbE port of the TLS inspection chip. It takes the handshake byte stream of up to 64 flows on a 256-bit AXI4-Stream and sends one report per certificate on a 128-bit AXI4-Stream. It is one flat hard block in ASAP7 at 850 MHz, with two lanes and 11 SRAM macros: eight 256x128 hash-table banks, one 64x28 context SRAM and two 256x64 lane rings. Ports, registers and records are given in the interface specification (Doorframe-CIM interface, sections Ports and Registers), and the TAP in the TAP instruction map.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's layout with a metal-only ECO: the clock gate of each of the 11 SRAM macros takes its enable from the macro's chip-enable net instead of from the net that also opened it in MBIST (design review G-2; the freeze notes list the RTL change). No cell was added, removed, resized or moved, fill and taps are where they were, the clock tree, pins, outline and supply grid are unchanged, and 22 nets were touched: the 11 chip-enable nets, each with one pin more and routed again on M2 to M7, and the 11 former enable nets, each left with its driver alone and no wire. Sign-off's frozen check compared the layout with release 2.0's (cells added, removed, resized and moved all 0, nets rerouted 22). The views of both releases were written by the same scripts (`make views-diff`, run r20):
+
+===================================  =====================================================================================
+View                                 Release 2.1 against release 2.0
+===================================  =====================================================================================
+cim_matcher.lef                      the same file
+cim_matcher.bumps.csv                the same file
+constraints/\*.sdc                   the same files
+cim_matcher.scan_chains.tsv          the same chains; only the comment naming the database differs
+cim_matcher.v                        the same instances; the ENA pins of the 11 macro clock gates are on other nets
+cim_matcher.gds                      new: the wires of the 22 touched nets
+spef/\*.spef                         new: the 22 nets, and coupling on their neighbours
+lib/\*.lib                           the same arcs in every model; 1,033 to 1,198 tables per model differ, by at most 6.39 ps at SS, 4.02 ps at TT and 2.61 ps at FF
+===================================  =====================================================================================
+
+The largest change in the models is the setup arc of `s_axis_tdata[225]`: the net from its input buffer reads 6.47 fF in release 2.1 against 7.65 fF, and its wires did not change, so the difference is coupling to a neighbour that the ECO rerouted or removed. Every model was read back against its own layout within 0.81 ps (section Hand-off views), and the top-level read (section of that name) gave the figures of release 2.0's views within 0.03 ps at every port group.
+
+Chip integration takes the new GDS, netlist and SPEF, and the new models, and redoes its timing with them, its GDS merge and its chip-level checks (DRC, LVS). The abstract, the bumps, the pins and the constraints are those of release 2.0, so the top's floorplan, grid and routing stand. The ECO changes no function in use: a macro is written or read only at a clock edge with its chip enable, and the gate now passes exactly those edges, in MBIST too. What changes for test is that March C- now opens each macro's gate by its own accesses, so a gate that cannot open fails March C- at that macro and is named in MBIST_STATUS (TAP instruction map).
+
 Outline
 -------
 
@@ -202,17 +224,17 @@ Each mode times the streams and the TAP with the budgets above. The case analysi
 Timing model
 ------------
 
-There is a functional model at each corner and a shift-mode model at SS and FF, one Liberty file each. The top uses the functional models to time its paths to the block's stream ports and TAP pins, and the shift models to time the test rail:
+There is a functional model at each corner and a model of each test mode (shift, capture and MBIST) at SS and FF, one Liberty file each. The top uses the functional models to time its paths to the block's stream ports and TAP pins, the shift models to time the test rail, and the capture and MBIST models for those modes:
 
-=======  ========  ===========  =================================  ==================
+=======  ========  ===========  =================================  ===================================
 Corner   Supply    Temperature  Use at the block                   Models
-=======  ========  ===========  =================================  ==================
-SS       0.63 V    100 C        setup and hold                     functional, shift
+=======  ========  ===========  =================================  ===================================
+SS       0.63 V    100 C        setup and hold                     functional, shift, capture, MBIST
 TT       0.70 V    25 C         clock slew                         functional
-FF       0.77 V    0 C          hold                               functional, shift
-=======  ========  ===========  =================================  ==================
+FF       0.77 V    0 C          hold                               functional, shift, capture, MBIST
+=======  ========  ===========  =================================  ===================================
 
-The notes below hold for both kinds of model.
+The notes below hold for every model.
 
 - The macros have a typical view only, and it serves in every corner.
 - Each model was written from a copy of its mode's constraints without `set_driving_cell`, which would otherwise be folded into every arc from an input. The top gives its own drivers.
@@ -221,7 +243,6 @@ The notes below hold for both kinds of model.
 - The block's clock insertion delay is held as minimum and maximum clock tree paths from `clk` and `tck`, with a second pair for the `tck` registers behind an inversion. In the SS model, for a sharp rising edge at the pin, the registers' clock arrives 236 to 314 ps after `clk` and 197 to 213 ps after `tck`, and the top's tree must allow for it. The clock of the gated registers passes one or two clock gates on the way. The registers at the ports see it 247 to 267 ps after `clk` (257.9 ps on average) and 197 to 205 ps after `tck`. With an ideal clock at the top, the timer takes the insertion delay off the clock-to-output arcs.
 - The model writer leaves out exceptions with -to or -through. The views therefore take out every arc whose port the block does not time from or to the arc's clock in the model's mode. In the functional models these are the 64 timing groups of `scan_out` (early and late, from `clk` and from `tck`), which that mode leaves untimed. The writer gives `scan_in`, `scan_en` and `s_axis_tlast` (which nothing reads) no arcs in that mode.
 - `rst_n` and `trst_n` carry setup arcs derived as for synchronous inputs, while the block bounds them only with set_max_delay (1,176 ps and 10 ns, clock latency ignored). The top bounds them with its own constraints, and the view check does not compare these arcs.
-- The capture and mbist modes have no model. The top times them with the netlist and SPEF, or leaves them to the block's own sign-off.
 
 Shift models
 ~~~~~~~~~~~~
@@ -241,6 +262,26 @@ Their other arcs (stream ports, TAP pins and clock tree paths) agree with the fu
 shift.sdc holds the bypass mask's paths to `scan_out` false, since the TAP loads the mask before shifting starts and it holds still while the chains shift. That exception has -to, so the writer leaves it out and gives each `scan_out` an early and a late arc from the falling edge of `tck`, which launches the mask. The block does not time these paths, so the views take out those 32 timing groups, and the top must hold the mask's paths to the rail false as well.
 
 The hops from flop to flop inside the chains are not in the models. The flow repairs their hold in shift mode, and the block's sign-off times them.
+
+Capture and MBIST models
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The capture models (`cim_matcher_capture_SS` and `cim_matcher_capture_FF`) and the MBIST models (`cim_matcher_mbist_SS` and `cim_matcher_mbist_FF`) are written as the shift models are, from capture.sdc and mbist.sdc without `set_driving_cell`, each in a session of its own on the SPEF of its corner. Both modes run `clk` at the functional period. Capture holds test mode at 1 and `scan_en` at 0, and MBIST holds BIST select at 1 with no path from `scan_en`. Neither mode times `scan_in` or `scan_out` (section Port budgets by mode), so the writer gives `scan_in` and `scan_en` no arcs, and the views take out the 64 timing groups of `scan_out` as in the functional models.
+
+Capture and MBIST change nothing on the paths from and to the ports. Both models hold exactly the arcs of the functional model, and each of their 1,744 tables agrees with the functional model of the same corner within 0.02 ps at SS and 0.01 ps at FF. The largest difference is on the late clock-to-output arc of `m_axis_tdata[75]` at SS and on the `tck` clock tree path behind the inversion at FF. A top may therefore time capture and MBIST with the functional models, but the hand-off carries all four so that each mode reads a model of its own constraints.
+
+`make check-views` reads each model back against the final database in its own mode, as for the other models. On the final layout in build/cim_matcher, whose view check repeated every figure of run r18 (section Hand-off views), every check passed:
+
+=====================================  ==========  ==========  ==========  ==========
+Figure                                 capture SS  capture FF  mbist SS    mbist FF
+=====================================  ==========  ==========  ==========  ==========
+Check arcs compared                    1,204       1,204       1,204       1,204
+Worst check arc deviation (ps)         0.01        0.01        0.01        0.01
+Delay arcs compared                    540         540         540         540
+Worst delay arc deviation (ps)         0.80        0.61        0.80        0.61
+=====================================  ==========  ==========  ==========  ==========
+
+The worst delay arcs are the late clock-to-output arcs of `m_axis_tdata[41]` at SS and `m_axis_tdata[48]` at FF. `make check-views-bad` also delays the setup arc of `m_axis_tready` in the capture SS model and the setup arc of `tdi` in the MBIST FF model by 5 ps, and the check failed on the two tables of each delayed arc alone.
 
 Test access
 -----------
@@ -343,7 +384,7 @@ Capture cycles come on top of the shift cycles. The March figure is counted from
 Hand-off views
 --------------
 
-`make handoff` brings the layout up to date, writes the views from the final database into build/handoff/ and checks them against it. `make handoff-views` and `make check-views` do either step on the final database as it stands, into the folder that HANDOFF names. The abstract, the netlist and the chain order come from one layout-tool session. Each timing model is written in a session of its own, because with several corners loaded every model takes the slow corner's clock-to-output, which in the fast model would hide hold misses at the top.
+`make handoff` brings the layout up to date, writes the views from the final database into build/handoff/, checks them against it and reads them under a small top (section Top-level read). `make handoff-views` and `make check-views` do either step on the final database as it stands, into the folder that HANDOFF names. The abstract, the netlist and the chain order come from one layout-tool session. Each timing model is written in a session of its own, because with several corners loaded every model takes the slow corner's clock-to-output, which in the fast model would hide hold misses at the top.
 
 ===================================  ==========================================================================
 File                                 Contents
@@ -353,11 +394,13 @@ cim_matcher.lef                      abstract: size, signal pins, supply pins on
 cim_matcher.v                        final netlist with the scan chains, flat, without fillers, taps and decaps
 lib/cim_matcher_{SS,TT,FF}.lib       timing model of the functional mode, one corner each
 lib/cim_matcher_shift_{SS,FF}.lib    timing model of the shift mode, one corner each
+lib/cim_matcher_capture_{SS,FF}.lib  timing model of the capture mode, one corner each
+lib/cim_matcher_mbist_{SS,FF}.lib    timing model of the MBIST mode, one corner each
 spef/cim_matcher_{SS,TT,FF}.spef     parasitics of the final netlist
 constraints/\*.sdc                   the block's constraints: func, shift, capture and mbist, which read clocks, ports and derates
 cim_matcher.scan_chains.tsv          scan chain order, traced in the final database
 cim_matcher.bumps.csv                bump sites and the feed points of the drop analysis
-work/                                logs, the tool's own abstract, the constraints from which the models were written, and the tables of arcs compared by the view check (arcs_SS.tsv, arcs_shift_SS.tsv and so on)
+work/                                logs, the tool's own abstract, the constraints from which the models were written, the tables of arcs compared by the view check (arcs_SS.tsv, arcs_shift_SS.tsv and so on) and the logs of the top-level read (top_func_SS.log and so on)
 ===================================  ==========================================================================
 
 The abstract has 473 pins, the 471 signal pins on their own layers (M4 on the west edge, M5 on the north edge) and VDD and VSS. The VDD and VSS pins are the M8 and M9 straps and the ring of each net, where the grid of the top and the bumps land. Each net has 20 shapes on M8 and 39 on M9, of which two on each layer are its ring. Obstructions cover the whole block on M1 to M7, since signals are routed up to M7, and there are none on M8 and M9. The top must not route signals over the block, and a top wire on M8 or M9 over it must be of the net of the strap it touches.
@@ -393,16 +436,74 @@ An arc counts once for each of its tables (rise and fall). The shift models add 
 
 `make check-views-bad` moves pin `clk` of the abstract by 0.864 um, delays the setup arc of `s_axis_tvalid` in the SS model by 5 ps, and delays the setup arc of `scan_in[3]` in the shift SS model by 5 ps. The check must then fail on the moved pin alone and on the two tables of each delayed arc alone, and it did so on the views of release 2.0. In two further runs outside make on the views of release 1.0, the shift SS check failed on the model as the writer left it, on each table of the 32 timing groups from `tck`, and on a model without the arcs of `scan_out[0]`, on that port alone.
 
+Top-level read
+--------------
+
+`make check-top-views` reads the views under a small top, as the chip's integration will. The top is the netlist tests/cases/top_two_matchers.v, which holds the chip's two matchers, `port0` and `port1`, under one `clk` and one `tck`. Every other port of each matcher goes to a top port of its own (`port0_s_axis_tdata` and so on). Each session reads the kit's cells of one corner, the hand-off abstract and one model, links the top and times, at both matchers, every port that the model's mode times. The functional, shift, capture and MBIST models are read at SS and at FF, eight sessions in all, and each writes work/top_<mode>_<corner>.log in the hand-off folder.
+
+The top is constrained as the block's ports are:
+
+- `clk` at 1,176 ps (10 ns in shift) and `tck` at 20 ns on the clock ports, propagated, with 35 ps of setup and 8 ps of hold uncertainty
+- a BUFx4_ASAP7_75t_R at every input, the clock ports included, and 10 fF at every output
+- 5% derates on cell and net delays, which reach the model's delay arcs and leave its check arcs alone
+- the budgets of section Port budgets by mode as input and output delays, with every minimum at 0, on the ports that the mode times. `s_axis_tlast` reaches no register and has no arc, and the resets carry only a wire bound, so neither is timed.
+
+The budgets count from the mean clock arrival at the block's registers. The top's own registers therefore stand on virtual clocks that lag the clock port by the block's insertion delay, taken midway between the model's shortest and longest clock tree path, with 0.95 times that lag early and 1.05 times late. We do not time the top with ideal clocks, because the layout tool then takes the longest insertion delay off the clock-to-output arcs and the shortest off the check arcs, which flatters both by up to the spread of the tree (80 ps for `clk` at SS). The clock ports drive both matchers through one buffer, so the edge at their pins is slower (75 to 79 ps at SS) and the tree longer than for the sharp edge of section Timing model:
+
+======  =====  =========================  =========
+Corner  Clock  Shortest to longest (ps)   Lag (ps)
+======  =====  =========================  =========
+SS      `clk`  285.0 to 365.0             325.0
+SS      `tck`  218.2 to 236.9             227.5
+FF      `clk`  163.6 to 216.9             190.2
+FF      `tck`  139.0 to 147.3             143.1
+======  =====  =========================  =========
+
+The check prints one line for each finding and a PASS or FAIL line for each session. It fails on:
+
+- a pin that is in the abstract or the model but not in the other, and a top port that reaches no pin of a matcher. The layout tool links such a top with a warning and leaves the connection out.
+- a port that the budgets time where the model has no setup arc or no hold arc
+- a negative setup or hold slack at any port
+- a view that is missing or does not read, and a session that ends without its PASS line
+
+We ran `make handoff-views check-views check-top-views` with HANDOFF=build/views_dev and LAYOUT_THREADS=4 on the final layout in build/cim_matcher, whose view check repeated every figure of run r18, and every session passed. The worst slacks of each port group over both matchers were as follows, in ps. In brackets is the block's own worst slack of the group, from its flat timing of the final database with the SPEF and the mode's constraints, in a session outside make.
+
+============================  =====================  =====================  =====================  =====================
+Ports                         SS setup               SS hold                FF setup               FF hold
+============================  =====================  =====================  =====================  =====================
+`s_axis_*` inputs             128.23 (121.26)        121.55 (107.87)        369.62 (374.25)        51.32 (41.20)
+`s_axis_tready`               237.06 (231.67)        156.80 (157.44)        446.94 (446.63)        65.14 (79.24)
+`m_axis_tready`               138.00 (131.10)        126.13 (112.45)        362.05 (366.70)        65.65 (55.53)
+`m_axis_*` outputs            184.41 (179.02)        120.69 (121.07)        376.12 (375.78)        47.72 (58.27)
+`tms`, `tdi`                  11,560.82 (11,561.13)  111.71 (107.55)        11,768.96 (11,768.15)  47.99 (44.67)
+`tdo`                         1,671.73 (1,677.43)    10,192.56 (10,201.79)  1,820.68 (1,824.19)    10,084.58 (10,090.04)
+`scan_in`, `scan_en` (shift)  4,230.43 (4,223.55)    101.95 (88.29)         5,074.93 (5,079.57)    40.71 (30.59)
+`scan_out` (shift)            5,345.18 (5,360.56)    114.41 (114.79)        5,639.31 (5,633.28)    44.99 (58.93)
+============================  =====================  =====================  =====================  =====================
+
+The capture and MBIST sessions gave the functional figures within 0.01 ps. The shift sessions gave the same hold slacks at the stream and TAP ports, and setup slacks at the `clk` ports 8,824 ps longer, by the longer period. The top's slacks lie within 15.4 ps of the block's own, on either side. Its clock reaches the matchers through one buffer with a slower edge, and its lag is the middle of the tree, not the mean of the registers from which the budgets count. The read is therefore a check of the views and the budgets, while the block's timing rests on its sign-off. Note that the top's hold slacks at the inputs are up to 13.7 ps larger than the block's (`s_axis_tkeep[22]` and `m_axis_tready` at SS).
+
+`make check-top-views-bad` damages one view at a time and runs the functional SS session on it: a model without the setup arc of `s_axis_tvalid`, an abstract without pin `m_axis_tvalid`, and a model whose setup arc of `m_axis_tready` is 1 ns late. The check must fail on each for that reason alone, at both matchers, and it did::
+
+  TOP-VIEWS-FAIL func_SS port0_s_axis_tvalid: the model has no setup arc for it
+  TOP-VIEWS-FAIL func_SS port1_s_axis_tvalid: the model has no setup arc for it
+  TOP-VIEWS FAIL func_SS
+  TOP-VIEWS-FAIL func_SS link: port0/m_axis_tvalid is in the model, not in the abstract
+  TOP-VIEWS-FAIL func_SS link: port1/m_axis_tvalid is in the model, not in the abstract
+  TOP-VIEWS FAIL func_SS
+  TOP-VIEWS-FAIL func_SS port0_m_axis_tready: setup slack -862.00 ps
+  TOP-VIEWS-FAIL func_SS port1_m_axis_tready: setup slack -862.00 ps
+  TOP-VIEWS FAIL func_SS
+
 Checked and not checked
 -----------------------
 
 - The TAP sequences, the bypass masks and memory BIST passed in the bench's `mbist` and `resets` runs, on the RTL and in gate-level simulation of the synthesized and the final netlist, in the sign-off of release 2.0 (run r16). Both `mbist_fault` runs passed there too: a stuck bit in every macro of each of the three kinds was flagged and its row located through MBIST_STATUS.
 - The scan shift check passed through all 16 chains under the masks 0x0000, 0xFFFF, 0x5555 and 0xAAAA on the final netlist of run r16, and so did the capture-then-exit check in 8 seeds.
 - Run r16 is the layout before the ring swap, made from the same synthesized netlist and placement draw. The sign-off, power and bench figures above were not repeated on the layout of the views. On that layout `make handoff` (run r18) ran the view check and the equivalence with the RTL, and for these notes we ran the drop analysis, the target figures of scripts/targets.tcl (utilization and port register arrivals) and the trace of the clock gates' test enables, with their output kept outside the build folder.
-- The chip-enable leg of a macro clock gate is tested neither by capture, which cannot observe the macro's clock pin, nor by MBIST, which holds the gate open. A gate stuck closed would pass production test and leave its macro unclocked in use (design review, Clocking and floorplan review for release 2.0, G-2).
+- Release 2.0: the chip-enable leg of a macro clock gate was tested neither by capture, which cannot observe the macro's clock pin, nor by MBIST, which held the gate open, so a gate stuck closed would pass production test (design review G-2). From release 2.1 March C- opens the gate by its own accesses. Sign-off's faults check holds a gate closed in the final netlist at a bank, a lane ring and the context SRAM, and gate-level MBIST must then fail and name that macro (run r20, and the whole sign-off runs of release 2.1).
 - The bench runs in gate-level simulation take zero delays. Timing rests on sign-off's static checks.
-- The views were written from the final database of the frozen outline and read back against it (section Hand-off views). No top has read the abstract or the models.
-- The timing models cover the functional and shift modes. Capture and mbist have none.
+- The views were written from the final database of the frozen outline and read back against it (section Hand-off views). The only top that has read the abstract and the models is the small one of the top-level read, which has no tree, no wires and no registers of its own.
 - The drop figures of the hashing and MBIST loads rest on estimated macro power (Doorframe-CIM static IR drop, section Macro power).
 - The SRAMs are the kit's stand-in macros. They have a typical view only, and the GDS holds them as empty cells with their LEF pins.
 - There is a single RC corner, so the SPEF files carry no RC spread.

@@ -154,7 +154,7 @@ Standard cells  VDD   5.02 mV                 4.82 mV                 10.10 mV  
 Standard cells  VSS   5.73 mV                 5.32 mV                 10.52 mV                10.03 mV
 ==============  ====  ======================  ======================  ======================  ======================
 
-With VDD inside, the context SRAM's VDD drop fell to a third in both analyses, and sign-off's worst pin of the block is now a clock buffer (5.32 mV, 0.76%), against 19.62 mV (2.80%) in release 1.1. The context SRAM still sees 3.4 to 4.5 times a bank's drop per milliampere at sign-off and 4 to 5 times in our analysis, for the reason given above: its current enters the mesh over a 14.6 x 6 um footprint between pads of each rail 8 to 11 um away, and the load around it already puts more on its pins than a bank's whole drop per milliampere. The aim of no more drop per milliampere than a bank is therefore not met, and stays open. Our three loads on the layout of r17: hashing 9.87 mV (1.57%) on VDD and 10.03 mV (1.59%) on VSS at 120.9 mW, shift 1.74 and 1.71 mV, MBIST 7.26 mV (1.15%) and 8.42 mV (1.34%).
+With VDD inside, the context SRAM's VDD drop fell to a third in both analyses, and sign-off's worst pin of the block is now a clock buffer (5.32 mV, 0.76%), against 19.62 mV (2.80%) in release 1.1. The context SRAM still sees 3.4 to 4.5 times a bank's drop per milliampere at sign-off and 4 to 5 times in our analysis, for the reason given above: its current enters the mesh over a 14.6 x 6 um footprint between pads of each rail 8 to 11 um away, and the load around it already puts more on its pins than a bank's whole drop per milliampere. No requirement asks for a bank's drop per milliampere: the limit is 3% of the supply on each rail, and the context SRAM's pins read 2.66 mV (VDD) and 2.44 mV (VSS) at sign-off and 4.89 and 4.56 mV in our hashing load, 0.38% and 0.35%, and 0.78% and 0.72%, of their supplies. The drop per milliampere was this analysis's own yardstick for the connection, and a 14.6 x 6 um macro between pads 8 to 11 um away cannot match a bank that spans two bump rows. It is a property of the grid at that macro, kept here with its figures, and not an open item. Our three loads on the layout of r17: hashing 9.87 mV (1.57%) on VDD and 10.03 mV (1.59%) on VSS at 120.9 mW, shift 1.74 and 1.71 mV, MBIST 7.26 mV (1.15%) and 8.42 mV (1.34%).
 
 
 Loads

@@ -104,3 +104,75 @@ eco-gds: $(ECO_BUILD)/6_final.gds
 $(ECO_BUILD)/6_final.gds: $(ECO_DB) flow/gds.py
 	klayout -zz -r flow/gds.py -rd def_file=$(ECO_BUILD)/6_final.def -rd gds_file=$@ -rd top=$(TOP) \
 	  > $(ECO_BUILD)/gds.log 2>&1
+
+# RELEASE 2.0'S LAYOUT AND THE METAL-ONLY ECO
+# A release after 2.0 is release 2.0's routed layout with the connections
+# that flow/eco_metal.tcl changes; the present RTL is never laid out anew
+# for it. Release 2.0's layout is rebuilt from its commit, by that commit's
+# own makefile, in a folder of its own; its stages run at a fixed thread
+# count and give release 2.0's database byte for byte. The checkout needs
+# the history that holds BASE_COMMIT.
+BASE_COMMIT := eeaed9e14524ade034a735a6b833d318b7c468a5
+BASE_SOURCE := build/base/src
+BASE_BUILD := $(BASE_SOURCE)/build/$(TOP)
+BASE_DB := $(BASE_BUILD)/6_final.odb
+ECO_METAL := build/eco_metal
+ECO_METAL_DB := $(ECO_METAL)/6_final.odb
+ECO_METAL_GDS := $(ECO_METAL)/6_final.gds
+# Files of the floorplan and the chains, which a metal-only change keeps.
+BASE_KEPT := 2_floorplan.def bumps.csv scan_chains.tsv
+
+.PHONY: base eco-metal eco-metal-gds eco-metal-picture eco-diff-bad
+
+base:
+	@if [ "$$(cat $(BASE_SOURCE)/.commit 2>/dev/null)" != "$(BASE_COMMIT)" ]; then \
+	  rm -rf $(BASE_SOURCE) build/base/source.tar && mkdir -p $(BASE_SOURCE) && \
+	  git archive --format=tar -o build/base/source.tar $(BASE_COMMIT) && \
+	  tar -xf build/base/source.tar -C $(BASE_SOURCE) && rm build/base/source.tar && \
+	  echo $(BASE_COMMIT) > $(BASE_SOURCE)/.commit || \
+	  { echo "base: commit $(BASE_COMMIT) is not in this checkout's history"; exit 1; }; \
+	fi
+	(cd $(BASE_SOURCE) && env -u MAKEFLAGS -u MFLAGS make gds) > build/base/gds.log 2>&1 \
+	  || { tail -n 5 build/base/gds.log; exit 1; }
+
+# The ECO's stamp is taken after release 2.0's layout is brought up to date.
+eco-metal: base
+	$(MAKE) eco-metal-gds
+
+eco-metal-gds: $(ECO_METAL_GDS)
+
+$(eval $(call content_stamp,eco_metal,$(BASE_DB) flow/eco_metal.tcl scripts/eco_diff.py $(BACKEND_COMMON)))
+
+$(ECO_METAL_DB): $(STAMPS)/eco_metal.sha256
+	rm -rf $(ECO_METAL) && mkdir -p $(ECO_METAL)
+	cp $(addprefix $(BASE_BUILD)/,$(BASE_KEPT)) $(ECO_METAL)/
+	$(BACKEND_ENV) BASE_DB=$(BASE_DB) RESULTS=$(ECO_METAL) \
+	  $(call LAYOUT,flow/eco_metal.tcl,$(ECO_METAL)/eco.log) \
+	  || { grep -E '^(FLOW-FAIL|Error)' $(ECO_METAL)/eco.log; rm -f $@; exit 1; }
+	python3 scripts/eco_diff.py $(BASE_BUILD)/6_final.def $(ECO_METAL)/6_final.def \
+	  --report $(ECO_METAL)/reports/eco_nets.tsv > $(ECO_METAL)/eco_diff.log \
+	  || { cat $(ECO_METAL)/eco_diff.log; rm -f $@; exit 1; }
+	cat $(ECO_METAL)/eco_diff.log
+
+$(ECO_METAL_GDS): $(ECO_METAL_DB) flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(ECO_METAL)/6_final.def -rd gds_file=$@ -rd top=$(TOP) \
+	  > $(ECO_METAL)/gds.log 2>&1
+
+eco-metal-picture: $(ECO_METAL)/final.png
+
+$(ECO_METAL)/final.png: $(ECO_METAL_DB) flow/units_picture.py
+	python3 flow/units_picture.py $(ECO_METAL)/6_final.def $@ --lef $(PICTURE_LEF) \
+	  > $(ECO_METAL)/final_picture.log 2>&1 || { tail -n 3 $(ECO_METAL)/final_picture.log; exit 1; }
+
+# The comparison must fail on a copy of the ECO's DEF with one cell moved
+# by a site and one special wire dropped.
+ECO_DIFF_BAD := build/flow/eco_diff_bad
+
+eco-diff-bad: $(ECO_METAL_DB)
+	mkdir -p $(ECO_DIFF_BAD)
+	awk -f tests/cases/eco_def_damaged.awk $(ECO_METAL)/6_final.def > $(ECO_DIFF_BAD)/6_final.def
+	! python3 scripts/eco_diff.py $(BASE_BUILD)/6_final.def $(ECO_DIFF_BAD)/6_final.def \
+	  > $(ECO_DIFF_BAD)/check.log 2>&1
+	grep -q '^ECO-DIFF-FAIL cell .* moved from PLACED' $(ECO_DIFF_BAD)/check.log
+	grep -q '^ECO-DIFF-FAIL special nets (supply grid) differ' $(ECO_DIFF_BAD)/check.log
+	grep -qx 'ECO-DIFF FAIL' $(ECO_DIFF_BAD)/check.log

@@ -40,7 +40,7 @@ endef
 .PHONY: FORCE
 FORCE:
 
-.PHONY: synth floorplan place picture pin-table check-floorplan check-floorplan-bad check-flow-bad equiv early
+.PHONY: synth floorplan place picture pin-table check-floorplan check-floorplan-bad check-flow-bad equiv equiv-run early
 
 # SYNTHESIS
 synth: $(NETLIST) $(HIERARCHY)
@@ -122,6 +122,10 @@ EQUIV_DIR ?= $(FLOW_BUILD)/equiv
 EQUIV_NETLIST ?= $(FLOW_BUILD)/3_3_place_dp.v
 
 equiv: $(PLACED)
+	$(MAKE) equiv-run
+
+# The proof alone, of whatever netlist EQUIV_NETLIST names.
+equiv-run: $(NETLIST)
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(call REFERENCE,$(TOP),$(RTL_FILES),$(EQUIV_DIR)/in/ref.v)
 	$(call NETLIST_COPY,$(EQUIV_NETLIST),$(EQUIV_DIR)/in/net.v)

@@ -1,6 +1,6 @@
 # Inputs from the environment: RESULTS, HANDOFF, VIEW and, for a timing
-# view, VIEW_SDC. VIEW is abstract, a corner (SS, TT or FF), or shift_ and a
-# corner for a shift-mode model.
+# view, VIEW_SDC. VIEW is abstract, a corner (SS, TT or FF), or a test mode
+# (shift_, capture_ or mbist_) and a corner for that mode's model.
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 source $flow_dir/checks.tcl
@@ -15,8 +15,8 @@ set_thread_count $flow_threads
 # The abstract, the netlist and the chain order come from one session.
 # Each timing corner has a session of its own, because with several
 # corners loaded every model takes the slow corner's clock-to-output.
-if {$view ne "abstract" && ![regexp {^(shift_)?(SS|TT|FF)$} $view -> shift_prefix view_corner]} {
-  error "views: VIEW is $view, not abstract, SS, TT, FF or shift_ and a corner"
+if {$view ne "abstract" && ![regexp {^(shift_|capture_|mbist_)?(SS|TT|FF)$} $view -> mode_prefix view_corner]} {
+  error "views: VIEW is $view, not abstract, SS, TT, FF or a test mode and a corner"
 }
 
 # Strap rectangles of a supply net, in microns
@@ -322,11 +322,11 @@ file mkdir $handoff/spef $handoff/lib
 # PARASITICS
 # The kit's extraction rules hold a single RC model, so the three corners'
 # files are the same extraction. Reading the file back is what annotates
-# the timer, and also proves that the file reads. A shift model reads the
-# file that the functional session of its corner wrote, so that both
-# models rest on the parasitics that the top receives.
+# the timer, and also proves that the file reads. A test-mode model reads
+# the file that the functional session of its corner wrote, so that every
+# model rests on the parasitics that the top receives.
 set spef $handoff/spef/${top_module}_$view_corner.spef
-if {$shift_prefix eq ""} {
+if {$mode_prefix eq ""} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
 }

@@ -1,6 +1,6 @@
 # Inputs from the environment: RESULTS (the folder of the final layout),
-# HANDOFF and CHECK (abstract, SS, TT, FF, or shift_ and a corner for a
-# shift-mode model). LEF_VIEW, NETLIST_VIEW,
+# HANDOFF and CHECK (abstract, SS, TT, FF, or shift_, capture_ or mbist_
+# and a corner for a test-mode model). LEF_VIEW, NETLIST_VIEW,
 # CHAINS_VIEW, LIB_VIEW and SPEF_VIEW name a file to check in place of the
 # hand-off's own, and ARCS the table of compared arcs.
 set flow_dir [file join [file dirname [info script]] .. flow]
@@ -9,8 +9,8 @@ source $flow_dir/checks.tcl
 set results $::env(RESULTS)
 set handoff $::env(HANDOFF)
 set check $::env(CHECK)
-if {$check ne "abstract" && ![regexp {^(shift_)?(SS|TT|FF)$} $check -> shift_prefix view_corner]} {
-  error "check_views: CHECK is $check, not abstract, SS, TT, FF or shift_ and a corner"
+if {$check ne "abstract" && ![regexp {^(shift_|capture_|mbist_)?(SS|TT|FF)$} $check -> mode_prefix view_corner]} {
+  error "check_views: CHECK is $check, not abstract, SS, TT, FF or a test mode and a corner"
 }
 
 set faults 0
@@ -818,7 +818,7 @@ if {$check eq "abstract"} {
 # A shift model is read against the block in shift mode. The SPEF of its
 # corner is checked once, with the functional model.
 set flow_corners [dict get {SS slow TT typical FF fast} $view_corner]
-set mode [expr {$shift_prefix eq "" ? "func" : "shift"}]
+set mode [expr {$mode_prefix eq "" ? "func" : [string trimright $mode_prefix _]}]
 source $flow_dir/load.tcl
 read_db $results/6_final.odb
 read_spef [view_file SPEF $results/6_final.spef]

@@ -4,8 +4,16 @@ patience = 3
 
 [files]
 synth = "build/cim_matcher/synth/cim_matcher.v"
-def = "build/cim_matcher/6_final.def"
-gds = "build/cim_matcher/6_final.gds"
+def = "build/eco_metal/6_final.def"
+gds = "build/eco_metal/6_final.gds"
+
+# METAL-ONLY ECO
+# The final layout is release 2.0's routed database, rebuilt from its
+# commit, with the macro clock gates' enables moved onto the macros' chip
+# enables (flow/eco_metal.tcl). Only wires and connections may change.
+[frozen]
+start = "build/base/src/build/cim_matcher/6_final.def"
+keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 
 # MODES
 [[mode]]
