@@ -181,13 +181,13 @@ From release 2.0 nearly every register and every macro stands behind a clock gat
 Gate           Count  Enable                                  Clocks
 =============  =====  ======================================  ==========================================
 Lane gate      2      the lane is busy                        the lane's gated units
-Macro gate     11     an access, or the collar's BIST         one macro's clock pin
+Macro gate     11     an access (the macro's chip enable)     one macro's clock pin
 Register gate  1,444  the load enable of 8 to 16 registers    21,325 register bits in all
 =============  =====  ======================================  ==========================================
 
 Every gate's test enable is `scan_en`. While it is high every gate is open, so every register and macro sees every clock edge in shift, as in release 1.1. Test mode no longer opens the lane gates. In capture `scan_en` is low, and the lane and register gates follow their functional enables. `scan_en` must be held low in functional and MBIST operation. We traced the test enable of each of the 1,457 gates in the final database back to the `scan_en` port, through buffers and an even number of inverters.
 
-A macro is clocked only in a cycle with an access, in every cycle while its collar runs BIST, and in shift. In any other cycle its clock pin sees no edge, which a top-level power or IR analysis of the macro views must take into account. The stream registers at the ports are not gated, so no port path starts or ends at a gate's earlier clock edge, and the port budgets are those of release 1.1.
+A macro is clocked only in a cycle with an access, in function and in MBIST alike, and in shift (release 2.0 also clocked it in every cycle while its collar ran BIST). In any other cycle its clock pin sees no edge, which a top-level power or IR analysis of the macro views must take into account. The stream registers at the ports are not gated, so no port path starts or ends at a gate's earlier clock edge, and the port budgets are those of release 1.1.
 
 A chain takes a lockup latch wherever it moves between the branches of the two lane gates or between clock domains, two in all. A register gate is a leaf of its branch and is open in shift, so a chain passes between register gates without a latch. The chains keep the registers of each gate together, and sign-off times every hop for hold in shift mode at FF.
 

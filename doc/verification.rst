@@ -371,10 +371,11 @@ In release 2.0 this check first failed on the RTL (run r16): each SRAM wrapper's
 Clock gates
 ~~~~~~~~~~~
 
-From release 2.0 each SRAM wrapper gates its macro's clock. A gate that stays open changes no output, so the assertion `clock_only_on_access` in each wrapper fails on a macro clock edge without an access, BIST or `scan_en`. The unit benches cover the gates as follows (`make unit`, `make unit-bad`):
+From release 2.0 each SRAM wrapper gates its macro's clock. A gate that stays open changes no output, so the assertion `clock_only_on_access` in each wrapper fails on a macro clock edge without an access or `scan_en` (release 2.0 also allowed one in any MBIST cycle). The unit benches cover the gates as follows (`make unit`, `make unit-bad`):
 
-- cim_test_tb counts clock edges at each macro: none with test mode alone and no access, 10 of 10 with `scan_en`, exactly two over a write and a read, and 10 of 10 with MBIST selected and no access.
-- Negative runs leave each wrapper's gate open (table 10, lane 11, reassembly 9, test 8 to 10) and must be caught by the wrapper's assertion by name, and close it in MBIST (test 11 to 13), caught by the edge count. Without that count, a gate closed in MBIST passed every bench, since March C- needs a clock only where it accesses.
+- cim_test_tb counts clock edges at each macro: none with test mode alone and no access, 10 of 10 with `scan_en`, exactly two over a write and a read, none with MBIST selected and no access, and one for each access of March C- (2,560 at the bank and the lane ring, 640 at the context SRAM). It checks each macro's MBIST fail flag on its own, read through the TAP.
+- Negative runs leave each wrapper's gate open (table 10, lane 11, reassembly 9, test 8 to 10) and must be caught by the wrapper's assertion by name. Test 11 to 13 hold a gate closed, which March C- catches by that macro's fail flag (release 2.0's enable let such a gate pass, design review G-2), and test 14 to 16 restore release 2.0's enable, which the assertion catches in the first MBIST cycle without an access.
+- At gate level, sign-off's faults check holds the gate of a bank, a lane ring and the context SRAM closed in the final netlist of the metal-only ECO; gate-level MBIST must then fail, and the own MBIST record check must name that macro (section Gate-level MBIST record).
 - The four-state unit runs hold the wrapper assertions off for the first clock edges, before the collars' registers leave their unknown start.
 
 The register gates that synthesis makes are proved with the rest of the netlist by the equivalence check, which reads synthesis's hints (tools notes). `make shift-hops` gives the hold slack of the scan hops at FF by whether a hop stays behind one register gate, from a whole sign-off run's shift timing, and `make shift-hops-bad` must stop it on a table without one flop's slack. `make power-units` splits a sign-off run's power by unit and by part (macros, registers, clock tree, clock gates, other logic), and `make power-units-bad` must stop it on a report whose instance the DEF lacks.
