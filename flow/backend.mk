@@ -176,3 +176,25 @@ eco-diff-bad: $(ECO_METAL_DB)
 	grep -q '^ECO-DIFF-FAIL cell .* moved from PLACED' $(ECO_DIFF_BAD)/check.log
 	grep -q '^ECO-DIFF-FAIL special nets (supply grid) differ' $(ECO_DIFF_BAD)/check.log
 	grep -qx 'ECO-DIFF FAIL' $(ECO_DIFF_BAD)/check.log
+
+# Sign-off's slack at the pins that the ECO touched, from a whole sign-off
+# run, beside the layout tool's. The bad case drops the setup slack of one
+# gate enable from a copy of the run's functional SS table.
+ECO_RUN ?= build/signoff/$(TOP)
+ECO_PATHS_BAD := build/flow/eco_paths_bad
+
+.PHONY: eco-paths eco-paths-bad
+
+eco-paths:
+	python3 scripts/eco_paths.py $(ECO_METAL)/reports/eco_paths.tsv $(ECO_RUN)
+
+eco-paths-bad:
+	rm -rf $(ECO_PATHS_BAD) && mkdir -p $(ECO_PATHS_BAD)
+	cp -r $(ECO_RUN)/timing $(ECO_PATHS_BAD)/
+	pin=$$(awk -F '\t' '$$2 == "setup" && $$1 ~ /ENA$$/ { gsub(/\\/, "", $$1); print $$1; exit }' \
+	  $(ECO_METAL)/reports/eco_paths.tsv); \
+	for mode in func capture mbist shift; do \
+	  grep -vF "$$pin" $(ECO_RUN)/timing/$$mode/SS/sta.tsv > $(ECO_PATHS_BAD)/timing/$$mode/SS/sta.tsv; \
+	done; \
+	! python3 scripts/eco_paths.py $(ECO_METAL)/reports/eco_paths.tsv $(ECO_PATHS_BAD) > $(ECO_PATHS_BAD)/run.log 2>&1 && \
+	grep -qF "ECO-PATHS-FAIL $$pin: no setup slack in any mode" $(ECO_PATHS_BAD)/run.log
