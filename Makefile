@@ -80,6 +80,7 @@ check-floorplan-final:
 	  PIN_TABLE=$(PIN_TABLE) CHAINS=$(SIGNOFF_LAYOUT)/scan_chains.tsv $(FLOORPLAN_CHECK)
 
 include scripts/handoff.mk
+include tests/faults/faults.mk
 
 clean:
 	rm -rf $(FLOW_BUILD) $(SIGNOFF_BUILD) build/own build/base $(ECO_METAL)

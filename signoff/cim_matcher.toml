@@ -116,3 +116,52 @@ reason = "fail flags and first failing addresses are stable before done rises, a
 what = "unread_input"
 names = ["s_axis_tlast"]
 reason = "the port carries the classifier's segment end for the neighbour's framing only; the block parses by handshake lengths"
+
+# MACRO CLOCK GATE FAULTS
+# Each fault holds one macro's clock gate closed in the built final DEF
+# (ENA onto a tie-low net, tests/faults/macro_gate_fault.py). March C- must
+# then fail at that macro: sign-off's gate-level mbist run fails, and the
+# own record check (tests/faults/faults.mk) names the macro from
+# MBIST_STATUS. A gate-level sign-off run takes about half an hour, so
+# those three run with the release bars only.
+[[fault]]
+name = "bank3_gate_closed"
+build = "python3 tests/faults/macro_gate_fault.py --def build/eco_metal/6_final.def --macro 'g_bank[3]'"
+fails = "gatesim:final/test=mbist"
+needs = ["build/eco_metal/6_final.def", "build/cim_matcher/synth/cim_matcher.v"]
+release = true
+
+[[fault]]
+name = "bank3_gate_closed_record"
+build = "python3 tests/faults/macro_gate_fault.py --def build/eco_metal/6_final.def --macro 'g_bank[3]'"
+command = "make mbist-record RECORD_DEF=build/eco_metal/6_final.def"
+says = "MBIST fail record: g_bank[3] bank 3"
+needs = ["build/eco_metal/6_final.def"]
+
+[[fault]]
+name = "ring0_gate_closed"
+build = "python3 tests/faults/macro_gate_fault.py --def build/eco_metal/6_final.def --macro 'g_lane[0]'"
+fails = "gatesim:final/test=mbist"
+needs = ["build/eco_metal/6_final.def", "build/cim_matcher/synth/cim_matcher.v"]
+release = true
+
+[[fault]]
+name = "ring0_gate_closed_record"
+build = "python3 tests/faults/macro_gate_fault.py --def build/eco_metal/6_final.def --macro 'g_lane[0]'"
+command = "make mbist-record RECORD_DEF=build/eco_metal/6_final.def"
+says = "MBIST fail record: g_lane[0] lane ring 0"
+needs = ["build/eco_metal/6_final.def"]
+
+[[fault]]
+name = "context_gate_closed"
+build = "python3 tests/faults/macro_gate_fault.py --def build/eco_metal/6_final.def --macro u_reassembly.u_context_sram"
+fails = "gatesim:final/test=mbist"
+needs = ["build/eco_metal/6_final.def", "build/cim_matcher/synth/cim_matcher.v"]
+release = true
+
+[[fault]]
+name = "context_gate_closed_record"
+build = "python3 tests/faults/macro_gate_fault.py --def build/eco_metal/6_final.def --macro u_reassembly.u_context_sram"
+command = "make mbist-record RECORD_DEF=build/eco_metal/6_final.def"
+says = "MBIST fail record: u_reassembly context SRAM"
+needs = ["build/eco_metal/6_final.def"]
