@@ -192,7 +192,7 @@ The clock gating section and the floorplan section of the specification for rele
      - The chip-enable leg of a macro gate was tested by neither scan (its output drives only the macro's clock pin) nor MBIST (which held the gate open through `bist_active`): a gate stuck closed passed both and left a bank unclocked in use.
      - medium
      - The gate's enable is `macro_ce` alone, the chip enable as the collar drives it in every mode, and its test enable stays `scan_en`. March C-'s own accesses now open the gate, so a gate that cannot open fails the March at its macro, whose fail flag MBIST_STATUS shows. The macro changes state only at an edge with its chip enable, so function is unchanged. Release 2.1 makes the change as a metal-only ECO on the routed layout of release 2.0 (RTL freeze, section Changes after the freeze).
-     - unit test bench (`make unit`): no macro clock edge with MBIST selected and no access, one edge for each March access. `make unit-bad`: faults 11 to 13 hold the bank, context and lane wrapper's gate closed and are caught by that macro's fail flag read through the TAP, faults 14 to 16 restore release 2.0's enable in each wrapper and are caught by `clock_only_on_access`, and faults 8 to 10 hold each gate open. At gate level, [[fault]] entries in the sign-off configuration hold the gate of one bank, one lane ring and the context SRAM closed in the final netlist (run r19).
+     - unit test bench (`make unit`): no macro clock edge with MBIST selected and no access, one edge for each March access. `make unit-bad`: faults 11 to 13 hold the bank, context and lane wrapper's gate closed and are caught by that macro's fail flag read through the TAP, faults 14 to 16 restore release 2.0's enable in each wrapper and are caught by `clock_only_on_access`, and faults 8 to 10 hold each gate open. At gate level, [[fault]] entries in the sign-off configuration hold the gate of one bank, one lane ring and the context SRAM closed in the final netlist: the own MBIST record check names each macro (run r20), and sign-off's gate-level mbist run fails with each at the release bars (run r22). On release 2.0's netlist the stuck chip-enable leg passed March C- at all three (run r20).
    * - G-3
      - The scan section asked for a lockup latch at every clock-gate branch, about 1,500 to 2,900 latches over the register gates, while the clock gating section asked for two.
      - low

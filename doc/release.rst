@@ -1,6 +1,33 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 of `cim_matcher` is commit 572f358. It is release 2.0's routed layout with a metal-only ECO that closes design review finding G-2: the clock gate of each of the 11 SRAM macros takes its enable from the macro's chip-enable net alone, in MBIST as in function, and no longer from a net that the collar's BIST bit also drove. March C-'s own accesses now open each gate, so a gate that cannot open fails the March at its macro and MBIST_STATUS names it. Ports, pins, outline, bumps, supply grid, modes and constraints are those of release 2.0, and so are every cell and its place.
+
+A clean clone of commit 572f358 beside the project's checkout, with an empty build folder, started `make signoff SIGNOFF_FLAGS="--release -j 8"` (run r22) at 11:06 on 2026-12-24. Every check up to goals passed (frozen, equiv, rtl, gatesim, slack, power, ir, drc, lvs and mutants among them); at the time of writing it was still in its faults check, whose three gate-level entries each run sign-off's whole gate-level simulation of the final netlist with a gate closed, and its verdict is not recorded here.
+
+Run r21 (a clean clone of commit e30d213, the same layout) ran the whole sign-off with `--record` and wrote runs/signoff.csv: SIGNOFF PASS cim_matcher with 29 checks passed, and every own check passed. Its figures equal release 2.0's but for the wire length (919,238 to 919,147 um) and the cell count of the present RTL's synthesis (72,891 to 72,994), which sign-off takes as the reference of the ECO netlist: power 51.4 mW, setup +76.8 ps at SS, hold +18.2 ps at FF, cell area 16,115 um2, sign-off IR 0.76%.
+
+What changed from release 2.0:
+
+- RTL: in the three SRAM wrappers the gate's enable is `macro_ce`, and the assertion allows a macro clock edge only with `macro_ce` or `scan_en` (freeze notes). The unit test bench checks one macro clock edge per March access and none in an idle MBIST cycle, and catches a gate held closed by that macro's fail flag and release 2.0's enable by the assertion.
+- Layout: `make signoff` rebuilds release 2.0's layout from commit eeaed9e with that commit's own makefile (byte for byte run r17's database), and flow/eco_metal.tcl moves the ENA pin of each macro gate, found from the macro's clock pin, onto the net of its `ce_in` pin, and routes the 22 touched nets again on M2 to M7. Cells added, removed, resized and moved: 0 (sign-off's frozen check, with release 2.0's DEF as its start). The 11 cells that drove the former enables stay, without a load.
+- Proof: equiv proves the ECO netlist against the present RTL synthesized, rtl against the RTL. Sign-off's slack at the 22 touched pins: the gates' enables +116.1 ps of setup at SS and +148.4 ps of hold at FF at the worst, the chip-enable pins +190.7 and +37.7 ps (make eco-paths, run r21).
+- Test: [[fault]] entries hold the gate of bank 3, lane ring 0 and the context SRAM closed in the final netlist. The own MBIST record check names each macro; sign-off's gate-level mbist run must fail with each, at the release bars. On release 2.0's netlist the same stuck leg passed March C- at all three macros (run r20).
+- Hand-off: capture and MBIST timing models at SS and FF; a top-level read of the LEF and the models under a top with two matchers (`make check-top-views`); `make views-diff` lists which views changed from release 2.0 (integration notes, section Release 2.1).
+- The context SRAM's drop per milliampere is kept in the IR notes as a property of the grid, not an open item (2.66 and 2.44 mV at sign-off, 4.89 and 4.56 mV in our hashing load, against a limit of 3% of the supply).
+
+Known limits
+~~~~~~~~~~~~
+
+- The macros' clock-pin power is the kit's stand-in view, so 24.0 of release 2.0's 43.9 mW saving rests on the macro model.
+- The block is about twice the planned 50,000 instances and has 11 macros, not 12.
+- The 11 cells left without a load by the ECO still switch with their inputs.
+- The top-level read uses a top without a tree, wires or registers; the block's own timing rests on its sign-off.
+- The report queue's count compare is a mutant that no input can reach.
+
 Release 2.0
 -----------
 
@@ -19,7 +46,7 @@ A clean clone of commit 04b3f0e beside the project's checkout, with an empty bui
 
 The lock check compared the specification's locked files (the clone sat beside the project's checkout). Every own check passed on the final layout. Setup is +76.8 ps at SS and hold +18.2 ps at FF over the four modes, power 51.4 mW, sign-off IR 0.76%. CI passed on commit 3f767c0 (9 steps, 0 failed); the later commits change run records and documents only.
 
-Run r16 (commit 05cd979, the same netlist and floorplan with the supply ring of VSS inside) wrote the first record of release 2.0. Its setup slack was 27 ps from the layout of the final grid, beyond the record's 2% of the period, so r17 wrote the record anew. The run with the release bars (`--release`) on commit eeaed9e was not made in this session; the first attempt (on 66fb458) stopped before sign-off at the check that the supply sources in the configuration are those of the floorplan, which commit 04b3f0e mends. Power on sign-off's workload fell from 95.3 mW in release 1.1 to 51.4 mW (goal: at most 80 mW). runs/r16_release20.rst has the figures against release 1.1 by part and by unit, and runs/r14_gating_floorplan.rst the synthesis settings and the floorplans tried.
+Run r16 (commit 05cd979, the same netlist and floorplan with the supply ring of VSS inside) wrote the first record of release 2.0. Its setup slack was 27 ps from the layout of the final grid, beyond the record's 2% of the period, so r17 wrote the record anew. A clean clone of commit eeaed9e beside the project's checkout, with an empty build folder, later ran `make signoff SIGNOFF_FLAGS=--release` (run r19): SIGNOFF PASS cim_matcher with 29 checks passed, the record check 16 of 16 items, and every own check passing, with r17's figures. The first attempt at the release bars (on 66fb458) had stopped before sign-off at the check that the supply sources in the configuration are those of the floorplan, which commit 04b3f0e mends. Power on sign-off's workload fell from 95.3 mW in release 1.1 to 51.4 mW (goal: at most 80 mW). runs/r16_release20.rst has the figures against release 1.1 by part and by unit, and runs/r14_gating_floorplan.rst the synthesis settings and the floorplans tried.
 
 What changed from release 1.1:
 
@@ -38,7 +65,7 @@ Known limits
 
 - The macros' clock-pin power is the kit's stand-in view, so 24.0 of the 43.9 mW saved rests on the macro model.
 - The context SRAM's pins see several times a bank's drop per milliampere in both analyses, which the grid cannot close.
-- The chip-enable leg of each macro clock gate is not covered by production test (G-2).
+- The chip-enable leg of each macro clock gate is not covered by production test (G-2; closed in release 2.1).
 - The block is about twice the planned 50,000 instances and has 11 macros, not 12. No top has read the views. Capture and MBIST have no timing model.
 - The report queue's count compare is a mutant that no input can reach.
 
