@@ -60,4 +60,4 @@ lane ring 0    final/test=mbist fails, on the traffic that the run sends around 
 context SRAM   final/test=mbist passes from all four starts; workload fails       mbist fails: March C- fail flags 00100000000
 =============  =================================================================  ======================================================
 
-That is the escape which release 2.1 closes: with the chip-enable leg of release 2.0's gate stuck, March C- passes at every one of the three macros, and the gate-level mbist run passes outright at a bank and at the context SRAM; only functional traffic shows it. Each gatesim run took 7.5 to 46 minutes at `-j 4`. The three gate-level [[fault]] entries on release 2.1's netlist ran in the release run (r22).
+That is the escape which release 2.1 closes: with the chip-enable leg of release 2.0's gate stuck, March C- passes at every one of the three macros, and the gate-level mbist run passes outright at a bank and at the context SRAM; only functional traffic shows it. Each gatesim run took 7.5 to 46 minutes at `-j 4`. On release 2.1's layout the faults check with the bank 3 entries alone (`--only faults --release`, build/faults_dev/faults21_bank3, 10:44 to 12:41 beside the other runs) passed 2 of 2: the record check printed 'MBIST fail record: g_bank[3] bank 3', and the gate-level entry was caught by gatesim:final/test=mbist, failing from all four starts with 'March C- fail flags 00000001000' (bank 3's bit). The lane ring 0 and context SRAM gate-level entries on release 2.1 run only in the release run (r22).
