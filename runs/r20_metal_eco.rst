@@ -60,4 +60,4 @@ lane ring 0    final/test=mbist fails, on the traffic that the run sends around 
 context SRAM   final/test=mbist passes from all four starts; workload fails       mbist fails: March C- fail flags 00100000000
 =============  =================================================================  ======================================================
 
-That is the escape which release 2.1 closes: with the chip-enable leg of release 2.0's gate stuck, March C- passes at every one of the three macros, and the gate-level mbist run passes outright at a bank and at the context SRAM; only functional traffic shows it. Each gatesim run took 7.5 to 46 minutes at `-j 4`. On release 2.1's layout the faults check with the bank 3 entries alone (`--only faults --release`, build/faults_dev/faults21_bank3, 10:44 to 12:41 beside the other runs) passed 2 of 2: the record check printed 'MBIST fail record: g_bank[3] bank 3', and the gate-level entry was caught by gatesim:final/test=mbist, failing from all four starts with 'March C- fail flags 00000001000' (bank 3's bit). The lane ring 0 and context SRAM gate-level entries on release 2.1 run only in the release run (r22).
+That is the escape which release 2.1 closes: with the chip-enable leg of release 2.0's gate stuck, March C- passes at every one of the three macros, and the gate-level mbist run passes outright at a bank and at the context SRAM; only functional traffic shows it. Each gatesim run took 7.5 to 46 minutes at `-j 4`. On release 2.1's layout the faults check with the bank 3 entries alone (`--only faults --release`, build/faults_dev/faults21_bank3, 10:44 to 12:41 beside the other runs) passed 2 of 2: the record check printed 'MBIST fail record: g_bank[3] bank 3', and the gate-level entry was caught by gatesim:final/test=mbist, failing from all four starts with 'March C- fail flags 00000001000' (bank 3's bit). In the release run r22 (still running at 14:45) the gate-level runs of the bank 3 and context SRAM entries had failed March C- at their own macro, 'March C- fail flags 00000001000' and '00100000000' in the final netlist's mbist run (also after trst_n and after rst_n), read from the fault copies' logs before the faults check printed its verdict; lane ring 0's entry was still in its resets runs.
