@@ -122,7 +122,7 @@ reason = "the port carries the classifier's segment end for the neighbour's fram
 # (ENA onto a tie-low net, tests/faults/macro_gate_fault.py). March C- must
 # then fail at that macro: sign-off's gate-level mbist run fails, and the
 # own record check (tests/faults/faults.mk) names the macro from
-# MBIST_STATUS. A gate-level sign-off run takes about half an hour, so
+# MBIST_STATUS. A gate-level sign-off run took about an hour here, so
 # those three run with the release bars only.
 [[fault]]
 name = "bank3_gate_closed"
