@@ -28,7 +28,7 @@ r18    2026-12-24  hand-off      n/a      n/a       n/a       n/a         n/a   
 r19    2026-12-24  release       +76.8    0         +18.2     0           0      16,115    SIGNOFF PASS with the release bars on release 2.0 (eeaed9e), clean clone
 r20    2026-12-24  ECO           n/a      n/a       n/a       n/a         0      n/a       metal-only ECO: 0 cells changed, 22 nets; partial sign-off, views, faults
 r21    2026-12-24  sign-off      +76.8    0         +18.2     0           0      16,115    SIGNOFF PASS of release 2.1 in a clean clone of e30d213, figures recorded
-r22    2026-12-24  release       n/a      n/a       n/a       0           0      n/a       release bars on 572f358: every check through goals passed; no verdict yet (faults)
+r22    2026-12-24  release       n/a      n/a       n/a       0           0      n/a       release bars on 572f358: every check through goals passed; stopped in faults, no verdict
 =====  ==========  ============  =======  ========  ========  ==========  =====  ========  ============================================================
 
 The WNS and hold of r05 are the flow's own at the final stage. Sign-off's own timing on that layout reads +43.3 ps of setup at SS and +8.9 ps of hold (shift mode at FF), and no mode or corner has negative slack. Its sign-off verdict was FAIL (gatesim, electrical, record), with every slack item passing; the r05 record has the classes and the timing figures. r04b is the routed run at aspect 1.5 whose slew finding led to the margin at global route.
