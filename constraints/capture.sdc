@@ -1,6 +1,7 @@
 # CLK
 # Launch-off-capture: both edges at the functional period.
-create_clock -name clk -period 1176 [get_ports clk]
+source [file join [file dirname [info script]] grade.sdc]
+create_clock -name clk -period $clk_period [get_ports clk]
 source [file join [file dirname [info script]] clocks.sdc]
 
 # MODE

@@ -1,5 +1,6 @@
 # CLK
-create_clock -name clk -period 1176 [get_ports clk]
+source [file join [file dirname [info script]] grade.sdc]
+create_clock -name clk -period $clk_period [get_ports clk]
 source [file join [file dirname [info script]] clocks.sdc]
 
 # MODE

@@ -3,8 +3,8 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 # An output port has no library limit of its own, and the report stream
 # left at 431 ps. The neighbour samples these ports within one clk period,
-# so each edge is held to 100 ps at the 10 fF load, a little under a tenth
-# of the period, which one output buffer meets.
+# so each edge is held to 100 ps at the 10 fF load, at most a tenth of
+# the period at either grade, which one output buffer meets.
 set_max_transition 100 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -12,16 +12,16 @@ source /opt/signoff/sdc.tcl
 # INPUT STREAM
 set stream_in [get_ports s_axis_t* -filter "direction == input"]
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 470 $stream_in
+set_input_delay {*}$outside -max $stream_in_budget $stream_in
 set_input_delay {*}$outside -min 0 $stream_in
-set_output_delay {*}$outside -max 470 [get_ports s_axis_tready]
+set_output_delay {*}$outside -max $stream_in_budget [get_ports s_axis_tready]
 set_output_delay {*}$outside -min 0 [get_ports s_axis_tready]
 
 # REPORT STREAM
-set_input_delay {*}$outside -max 530 [get_ports m_axis_tready]
+set_input_delay {*}$outside -max $report_budget [get_ports m_axis_tready]
 set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
 set report_out [get_ports m_axis_t* -filter "direction == output"]
-set_output_delay {*}$outside -max 530 $report_out
+set_output_delay {*}$outside -max $report_budget $report_out
 set_output_delay {*}$outside -min 0 $report_out
 
 # TAP
@@ -42,8 +42,9 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # RESETS
 # rst_n is asserted asynchronously and released through the two-flop
-# synchronizer in cim_reset, so only its wire delay is bounded.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
+# synchronizer in cim_reset, so only its wire delay is bounded, by one
+# functional period of the grade.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer absorbs any hold miss of the asynchronous rst_n.
 set_false_path -hold -from [get_ports rst_n]
 # trst_n resets the TAP asynchronously and is held for a whole tck period,

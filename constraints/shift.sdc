@@ -1,6 +1,7 @@
 # CLK
 # The tester shifts at 100 MHz.
-create_clock -name clk -period 10000 [get_ports clk]
+source [file join [file dirname [info script]] grade.sdc]
+create_clock -name clk -period $shift_period [get_ports clk]
 source [file join [file dirname [info script]] clocks.sdc]
 
 # MODE

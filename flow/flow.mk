@@ -6,6 +6,9 @@ RTL_FILES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/
 FLOW_BUILD ?= build/$(TOP)
 FLOW_SDC ?= constraints/func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
+# The layout is made against the 1 GHz grade's constraints
+# (constraints/grade.sdc) and signed off at both grades.
+FLOW_GRADE ?= 1000
 # Each stage lists the scripts it sources, so that an edit reruns the
 # stage that reads it and those after it, and no earlier one.
 STAGE_COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl flow/hierarchy.tcl flow/parasitics.tcl
@@ -18,7 +21,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 HIERARCHY := $(SYNTH_DIR)/hierarchy.sv
 FLOORPLAN := $(FLOW_BUILD)/2_floorplan.odb
 PLACED := $(FLOW_BUILD)/3_3_place_dp.def
-LAYOUT_ENV = THREADS=$(LAYOUT_THREADS) SDC=$(FLOW_SDC) NETLIST=$(NETLIST) \
+LAYOUT_ENV = THREADS=$(LAYOUT_THREADS) SDC=$(FLOW_SDC) CIM_GRADE=$(FLOW_GRADE) NETLIST=$(NETLIST) \
   HIERARCHY=$(HIERARCHY) RESULTS=$(FLOW_BUILD)
 
 # CONTENT STAMPS
@@ -35,6 +38,14 @@ $(STAMPS)/$(1).sha256: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 endef
 
+# The grade counts as an input of every stage that reads the constraints.
+GRADE_STAMP = $(STAMPS)/grade
+$(GRADE_STAMP): FORCE
+	@mkdir -p $(@D)
+	@echo $(FLOW_GRADE) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+SDC_INPUTS = $(SDC_FILES) $(GRADE_STAMP)
+
 # A stage that fails loses its half-written database.
 .DELETE_ON_ERROR:
 .PHONY: FORCE
@@ -45,13 +56,13 @@ FORCE:
 # SYNTHESIS
 synth: $(NETLIST) $(HIERARCHY)
 
-$(eval $(call content_stamp,synth,$(RTL_FILES) tools/synth.tcl $(SDC_FILES)))
+$(eval $(call content_stamp,synth,$(RTL_FILES) tools/synth.tcl $(SDC_INPUTS)))
 $(eval $(call content_stamp,hierarchy,$(RTL_FILES)))
 
 $(NETLIST): $(STAMPS)/synth.sha256
 	mkdir -p $(SYNTH_DIR)
 	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/rtl.f
-	$(call SYNTHESIZE,$(TOP),$(SYNTH_DIR)/rtl.f,$(FLOW_SDC),$(SYNTH_DIR))
+	CIM_GRADE=$(FLOW_GRADE) $(call SYNTHESIZE,$(TOP),$(SYNTH_DIR)/rtl.f,$(FLOW_SDC),$(SYNTH_DIR))
 
 $(HIERARCHY): $(STAMPS)/hierarchy.sha256
 	mkdir -p $(SYNTH_DIR)
@@ -60,7 +71,7 @@ $(HIERARCHY): $(STAMPS)/hierarchy.sha256
 # FLOORPLAN AND PLACEMENT
 floorplan: $(FLOORPLAN)
 
-$(eval $(call content_stamp,floorplan,$(NETLIST) $(HIERARCHY) $(FLOORPLAN_SCRIPTS) $(SDC_FILES)))
+$(eval $(call content_stamp,floorplan,$(NETLIST) $(HIERARCHY) $(FLOORPLAN_SCRIPTS) $(SDC_INPUTS)))
 
 $(FLOORPLAN): $(STAMPS)/floorplan.sha256
 	mkdir -p $(FLOW_BUILD)
@@ -68,7 +79,7 @@ $(FLOORPLAN): $(STAMPS)/floorplan.sha256
 
 place: $(PLACED)
 
-$(eval $(call content_stamp,place,$(FLOORPLAN) $(PLACE_SCRIPTS) $(SDC_FILES)))
+$(eval $(call content_stamp,place,$(FLOORPLAN) $(PLACE_SCRIPTS) $(SDC_INPUTS)))
 
 $(PLACED): $(STAMPS)/place.sha256
 	$(LAYOUT_ENV) $(call LAYOUT,flow/place.tcl,$(FLOW_BUILD)/place.log)

@@ -129,15 +129,17 @@ report_checks -path_delay min -scenes {fast shift_fast} -group_path_count 10 > $
 
 # GATE TO DETAILED ROUTING
 # Detailed routing starts only with no overflow and setup within 5% of the
-# period at SS. A layout that misses is kept under another name.
+# grade's period at SS. A layout that misses is kept under another name.
 set setup_slack [worst_slack -max -scene slow]
+set allowed [expr {0.05 * [get_property [get_clocks clk] period]}]
 set faults 0
 if {$overflow > 0} {
   puts "FLOW-FAIL global route leaves an overflow of $overflow tracks"
   incr faults
 }
-if {$setup_slack < -59.0} {
-  puts [format "FLOW-FAIL setup slack %.1f ps at SS is beyond the 59 ps allowed before detailed routing" $setup_slack]
+if {$setup_slack < -$allowed} {
+  puts [format "FLOW-FAIL setup slack %.1f ps at SS is beyond the %.0f ps allowed before detailed routing" \
+    $setup_slack $allowed]
   incr faults
 }
 if {$faults} {
