@@ -104,9 +104,9 @@ foreach port [get_ports *] {
 puts "check_top_views: [llength $matchers] matchers of [llength $model_pins] pins linked with $model_name"
 
 # CLOCKS
-# The block's clk period in this mode, and tck
-set clk_period [expr {$mode eq "shift" ? 10000 : 1176}]
-create_clock -name clk -period $clk_period [get_ports clk]
+# The block's clk period in this mode at the grade (CIM_GRADE), and tck
+source [file join [file dirname [info script]] .. constraints grade.sdc]
+create_clock -name clk -period [expr {$mode eq "shift" ? $shift_period : $clk_period}] [get_ports clk]
 create_clock -name tck -period 20000 [get_ports tck]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -159,10 +159,10 @@ set_timing_derate -late 1.05 -net_delay
 # and the resets carry only the block's wire bound.
 set all_modes {func shift capture mbist}
 set budgets [list \
-  stream_in {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tid[*] s_axis_tuser[*] s_axis_tvalid} in clk 470 $all_modes \
-  stream_ready {s_axis_tready} out clk 470 $all_modes \
-  report_ready {m_axis_tready} in clk 530 $all_modes \
-  report_out {m_axis_tdata[*] m_axis_tlast m_axis_tvalid} out clk 530 $all_modes \
+  stream_in {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tid[*] s_axis_tuser[*] s_axis_tvalid} in clk $stream_in_budget $all_modes \
+  stream_ready {s_axis_tready} out clk $stream_in_budget $all_modes \
+  report_ready {m_axis_tready} in clk $report_budget $all_modes \
+  report_out {m_axis_tdata[*] m_axis_tlast m_axis_tvalid} out clk $report_budget $all_modes \
   tap_in {tms tdi} in tck 8000 $all_modes \
   tap_out {tdo} out tck 8000 $all_modes \
   scan_in {scan_in[*] scan_en} in clk 4000 shift \

@@ -11,11 +11,19 @@ file mkdir $out
 set supply 0.63
 set limit_pct 3.0
 set margin 1.25
-set functional_period 1176.0
+# The grade's clk period (CIM_GRADE), as the constraints set it.
+source [file join [file dirname [info script]] .. constraints grade.sdc]
+set functional_period [expr {double($clk_period)}]
 set shift_period 10000.0
 set tck_period 20000.0
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_64x28}
-set macro_estimate_mw [dict create fakeram_256x128 3.0 fakeram_256x64 1.8 fakeram7_64x28 0.6]
+# The specification's macro power at 850 MHz; a macro's accesses follow the
+# clock, so another grade scales it by the frequency (3.53, 2.12 and 0.71 mW
+# at 1 GHz, as that grade's limits state).
+set macro_estimate_mw [dict create]
+foreach {macro mw} {fakeram_256x128 3.0 fakeram_256x64 1.8 fakeram7_64x28 0.6} {
+  dict set macro_estimate_mw $macro [expr {$mw * 1176.0 / $functional_period}]
+}
 
 # LOADS
 # Period, activity of the input stream ports, whether the macros draw their

@@ -5,6 +5,8 @@ FLOW_BUILD ?= build/$(TOP)
 OWN_STAGE ?= placed
 OWN_BUILD ?= build/own/$(OWN_STAGE)
 OWN_TIMEOUT ?= 1800
+# The speed grade of the period-dependent checks (targets, IR): 1000 or 850.
+OWN_GRADE ?= 1000
 
 ifeq ($(OWN_STAGE),final)
 OWN_DB ?= $(FLOW_BUILD)/6_final.odb
@@ -87,8 +89,8 @@ own-xcheck-bad:
 # CELL AND CLOCK TARGETS
 own-targets: $(OWN_DB)
 	mkdir -p $(OWN_BUILD)
-	DESIGN=$(OWN_DB) STAGE=$(OWN_STAGE) SPEF=$(OWN_SPEF) FLOORPLAN=$(FLOW_BUILD)/2_floorplan.def \
-	  timeout $(OWN_TIMEOUT) $(call OWN_LAYOUT,scripts/targets.tcl,$(OWN_BUILD)/targets.log) \
+	CIM_GRADE=$(OWN_GRADE) DESIGN=$(OWN_DB) STAGE=$(OWN_STAGE) SPEF=$(OWN_SPEF) \
+	  FLOORPLAN=$(FLOW_BUILD)/2_floorplan.def timeout $(OWN_TIMEOUT) $(call OWN_LAYOUT,scripts/targets.tcl,$(OWN_BUILD)/targets.log) \
 	  || { grep -E '^(TARGETS|Error)' $(OWN_BUILD)/targets.log; exit 1; }
 	grep '^FIGURE' $(OWN_BUILD)/targets.log
 	grep -qx 'TARGETS PASS' $(OWN_BUILD)/targets.log
@@ -98,7 +100,7 @@ own-targets: $(OWN_DB)
 own-targets-bad:
 	mkdir -p $(OWN_BUILD)
 	sh tests/cases/targets_slvt.def.sh $(OWN_BUILD)/targets_slvt.def
-	! DESIGN=$(OWN_BUILD)/targets_slvt.def STAGE=placed FLOORPLAN=$(OWN_BUILD)/targets_slvt.def \
+	! CIM_GRADE=$(OWN_GRADE) DESIGN=$(OWN_BUILD)/targets_slvt.def STAGE=placed FLOORPLAN=$(OWN_BUILD)/targets_slvt.def \
 	  $(call OWN_LAYOUT,scripts/targets.tcl,$(OWN_BUILD)/targets_bad.log)
 	grep -q '^TARGETS-FAIL SLVT cells are 60.00%' $(OWN_BUILD)/targets_bad.log
 	grep -q '^TARGETS-FAIL starting utilization' $(OWN_BUILD)/targets_bad.log
@@ -109,7 +111,7 @@ own-ir: $(addprefix own-ir-,$(IR_LOADS))
 
 $(addprefix own-ir-,$(IR_LOADS)): own-ir-%: $(OWN_DB)
 	mkdir -p $(OWN_BUILD)/ir
-	DESIGN=$(OWN_DB) BUMPS=$(OWN_BUMPS) LOAD=$* OUT=$(OWN_BUILD)/ir/$* SPEF=$(OWN_SPEF) \
+	CIM_GRADE=$(OWN_GRADE) DESIGN=$(OWN_DB) BUMPS=$(OWN_BUMPS) LOAD=$* OUT=$(OWN_BUILD)/ir/$* SPEF=$(OWN_SPEF) \
 	  timeout $(OWN_TIMEOUT) $(call OWN_LAYOUT,scripts/ir_loads.tcl,$(OWN_BUILD)/ir/$*.log) \
 	  || { grep -E '^(FIGURE|IR|Error)' $(OWN_BUILD)/ir/$*.log; exit 1; }
 	grep '^FIGURE' $(OWN_BUILD)/ir/$*.log
@@ -118,7 +120,7 @@ $(addprefix own-ir-,$(IR_LOADS)): own-ir-%: $(OWN_DB)
 # A bump table with a line that names no supply net.
 own-ir-bad: $(OWN_DB)
 	mkdir -p $(OWN_BUILD)/ir
-	! DESIGN=$(OWN_DB) BUMPS=tests/cases/ir_bumps_unparsed.csv LOAD=shift OUT=$(OWN_BUILD)/ir/bad \
+	! CIM_GRADE=$(OWN_GRADE) DESIGN=$(OWN_DB) BUMPS=tests/cases/ir_bumps_unparsed.csv LOAD=shift OUT=$(OWN_BUILD)/ir/bad \
 	  $(call OWN_LAYOUT,scripts/ir_loads.tcl,$(OWN_BUILD)/ir/bad.log)
 	grep -q 'unparsed bump line' $(OWN_BUILD)/ir/bad.log
 

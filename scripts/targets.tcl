@@ -1,7 +1,9 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set design $::env(DESIGN)
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
-set period 1176.0
+# The grade's clk period (CIM_GRADE), as the constraints set it.
+source [file join [file dirname [info script]] .. constraints grade.sdc]
+set period [expr {double($clk_period)}]
 set tck_period 20000.0
 set slvt_limit_pct 32.0
 set skew_limit_pct 5.0
