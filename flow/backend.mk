@@ -4,7 +4,7 @@
 
 SHIFT_SDC ?= constraints/shift.sdc
 BACKEND_ENV = $(LAYOUT_ENV) SHIFT_SDC=$(SHIFT_SDC)
-BACKEND_COMMON := $(STAGE_COMMON) flow/report.tcl flow/macros.tcl $(SDC_FILES)
+BACKEND_COMMON = $(STAGE_COMMON) flow/report.tcl flow/macros.tcl $(SDC_INPUTS)
 
 CTS_DB := $(FLOW_BUILD)/4_cts.odb
 GRT_DB := $(FLOW_BUILD)/5_1_grt.odb
@@ -198,3 +198,30 @@ eco-paths-bad:
 	done; \
 	! python3 scripts/eco_paths.py $(ECO_METAL)/reports/eco_paths.tsv $(ECO_PATHS_BAD) > $(ECO_PATHS_BAD)/run.log 2>&1 && \
 	grep -qF "ECO-PATHS-FAIL $$pin: no setup slack in any mode" $(ECO_PATHS_BAD)/run.log
+
+# TIMING CLASSES
+# Setup paths at SS below PATHS_MARGIN, by class, on one stage's database
+# (flow/paths.tcl, then scripts/timing_classes.py): count, worst slack, and
+# its cell, wire and skew parts.
+PATHS_STAGE ?= 4_cts
+PATHS_MARGIN ?= 0
+PATHS_PARASITICS ?= placement
+
+.PHONY: paths paths-bad
+
+paths:
+	$(LAYOUT_ENV) DB=$(FLOW_BUILD)/$(PATHS_STAGE).odb MARGIN=$(PATHS_MARGIN) \
+	  PARASITICS=$(PATHS_PARASITICS) LABEL=$(PATHS_STAGE) \
+	  $(call LAYOUT,flow/paths.tcl,$(FLOW_BUILD)/paths_$(PATHS_STAGE).log) \
+	  || { tail -n 5 $(FLOW_BUILD)/paths_$(PATHS_STAGE).log; exit 1; }
+	python3 scripts/timing_classes.py $(FLOW_BUILD)/reports/paths_$(PATHS_STAGE).tsv --margin-ps $(PATHS_MARGIN) \
+	  | tee $(FLOW_BUILD)/reports/paths_$(PATHS_STAGE).txt
+
+# A sign-off table with a cut slack row must stop the class report.
+PATHS_BAD := build/flow/paths_bad
+
+paths-bad:
+	mkdir -p $(PATHS_BAD)
+	printf 'slack\tmax\tsetup\t0\t0.010\n' > $(PATHS_BAD)/sta.tsv
+	! python3 scripts/timing_classes.py $(PATHS_BAD)/sta.tsv > $(PATHS_BAD)/run.log 2>&1
+	grep -q '^timing_classes: short slack row' $(PATHS_BAD)/run.log
