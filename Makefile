@@ -43,35 +43,49 @@ unit-bad:
 # LAYOUT
 flow-ci: place check-floorplan check-floorplan-bad check-flow-bad equiv early
 
-# The layout of the present RTL, from synthesis to GDS. A release's layout
-# is release 2.0's with the metal-only ECO (flow/backend.mk).
+# The layout of the present RTL, from synthesis to GDS, against the 1 GHz
+# grade's constraints.
 layout: gds picture
 
 # SIGN-OFF
-# Brings release 2.0's layout and the ECO on it up to date, synthesizes the
-# present RTL (sign-off's reference for the ECO netlist), then runs the
-# whole sign-off and the project's own checks on the ECO's layout.
-SIGNOFF_LAYOUT := $(ECO_METAL)
+# Lays the present RTL out (or brings the layout up to date), then runs the
+# whole sign-off of each grade on it, one after the other, and the
+# project's own checks at both grades.
+SIGNOFF_LAYOUT := $(FLOW_BUILD)
+SIGNOFF_CONFIGS := $(TOP) $(TOP)_1ghz
 
-signoff: eco-metal synth
+signoff: gds
 	$(MAKE) signoff-run own-final
 
 # The supply sources in the configuration must be those of this floorplan.
 # SIGNOFF_FLAGS takes --record after a change that moves the main figures,
-# and --release for a release.
+# and --release for a release. Both configurations run even if the first
+# fails.
 SIGNOFF_FLAGS ?=
 
-signoff-run:
+# The 1 GHz grade's design description: design.json with clk at 1.0 ns.
+GRADE_DESIGN := $(SIGNOFF_BUILD)/design_1ghz.json
+
+$(GRADE_DESIGN): design.json scripts/grade_design.py
+	mkdir -p $(@D)
+	python3 scripts/grade_design.py design.json $@ --period-ns 1.0
+
+signoff-run: $(GRADE_DESIGN)
 	python3 scripts/power_sources.py $(SIGNOFF_LAYOUT)/bumps.csv $(SIGNOFF_LAYOUT)/power.toml
 	cmp $(SIGNOFF_LAYOUT)/power.toml signoff/$(TOP).power.toml || \
 	  { echo "signoff/$(TOP).power.toml is stale: copy $(SIGNOFF_LAYOUT)/power.toml over it"; exit 1; }
-	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD)/$(TOP)
+	status=0; for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD)/$$config || status=1; \
+	done; exit $$status
 
 # The own checks read only the final files, so they run from their own
 # makefile, which has no rules for the stages.
+# The targets and IR depend on the period, and run at both grades.
 own-final: check-floorplan-final
 	$(MAKE) -f scripts/own.mk own-checks OWN_STAGE=final FLOW_BUILD=$(SIGNOFF_LAYOUT) \
-	  OWN_SYNTH_NETLIST=$(NETLIST)
+	  OWN_SYNTH_NETLIST=$(NETLIST) OWN_GRADE=1000
+	$(MAKE) -f scripts/own.mk own-targets own-ir OWN_STAGE=final FLOW_BUILD=$(SIGNOFF_LAYOUT) \
+	  OWN_BUILD=build/own/final_850 OWN_GRADE=850
 
 # The floorplan check on the final layout adds its wires to the layer check
 # and the chains as routed, with the repair's buffers and inverters.
@@ -83,4 +97,4 @@ include scripts/handoff.mk
 include tests/faults/faults.mk
 
 clean:
-	rm -rf $(FLOW_BUILD) $(SIGNOFF_BUILD) build/own build/base $(ECO_METAL)
+	rm -rf $(FLOW_BUILD) $(SIGNOFF_BUILD) build/own

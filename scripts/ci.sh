@@ -22,16 +22,16 @@ step() {
 
 # A partial sign-off run counts only when its verdict line says so.
 signoff_partial() {
-  local log=$1
-  shift
-  signoff run signoff/cim_matcher.toml "$@" > "$log" 2>&1
+  local config=$1 log=$2
+  shift 2
+  signoff run "signoff/$config.toml" "$@" > "$log" 2>&1
   local status=$?
   cat "$log"
   [ $status -eq 0 ] && tail -n 1 "$log" | grep -Eq '^SIGNOFF (PARTIAL|OPEN)'
 }
 
 # FUNCTION, BESIDE THE LAYOUT
-step function signoff_partial build/ci/function.out --only lock,design,bench,coverage,mutants -j 4 \
+step function signoff_partial cim_matcher build/ci/function.out --only lock,design,bench,coverage,mutants -j 4 \
   --out build/signoff/ci_function &
 function_job=$!
 
@@ -41,8 +41,15 @@ step floorplan make check-floorplan
 step floorplan_bad make check-floorplan-bad
 step flow_bad make check-flow-bad
 step equivalence make equiv
-step early signoff_partial build/ci/early.out --early build/cim_matcher/3_3_place_dp.def -j 4 \
+step early signoff_partial cim_matcher build/ci/early.out --early build/cim_matcher/3_3_place_dp.def -j 4 \
   --out build/signoff/ci_early
+# The 1 GHz grade's early run needs its design description.
+early_1ghz() {
+  make build/signoff/design_1ghz.json &&
+    signoff_partial cim_matcher_1ghz build/ci/early_1ghz.out --early build/cim_matcher/3_3_place_dp.def -j 4 \
+      --out build/signoff/ci_early_1ghz
+}
+step early_1ghz early_1ghz
 
 # UNIT BENCHES AND THE MUTANT PROOF
 step unit make unit

@@ -16,11 +16,14 @@ HANDOFF_CHECKS := abstract $(HANDOFF_CORNERS) $(HANDOFF_TEST_VIEWS)
 
 .PHONY: handoff handoff-views check-views check-views-bad check-top-views check-top-views-bad
 
-# The views are those of the release's layout, release 2.0's with the
-# metal-only ECO; the hand-off netlist is proved against the present RTL.
-handoff: eco-metal synth
-	$(MAKE) handoff-views check-views check-top-views FLOW_BUILD=$(ECO_METAL)
-	$(MAKE) equiv-run EQUIV_NETLIST=$(HANDOFF)/$(TOP).v EQUIV_DIR=$(ECO_METAL)/equiv_handoff
+# The views are those of the present layout, made against the 1 GHz
+# grade's constraints; the top-level read runs at both grades, and the
+# hand-off netlist is proved against the present RTL.
+handoff: gds synth
+	$(MAKE) handoff-views check-views
+	$(MAKE) check-top-views FLOW_GRADE=1000
+	$(MAKE) check-top-views FLOW_GRADE=850
+	$(MAKE) equiv-run EQUIV_NETLIST=$(HANDOFF)/$(TOP).v EQUIV_DIR=$(FLOW_BUILD)/equiv_handoff
 
 handoff-views:
 	rm -rf $(HANDOFF)
@@ -103,12 +106,13 @@ HANDOFF_TOP_SESSIONS := $(foreach mode,func $(HANDOFF_TEST_MODES),$(addprefix $(
 check-top-views:
 	status=0; \
 	for session in $(HANDOFF_TOP_SESSIONS); do \
+	  log=$(HANDOFF)/work/top_$(FLOW_GRADE)_$$session.log; \
 	  $(LAYOUT_ENV) HANDOFF=$(HANDOFF) MODE=$${session%_*} CORNER=$${session##*_} \
-	    $(call LAYOUT,scripts/check_top_views.tcl,$(HANDOFF)/work/top_$$session.log); \
-	  grep -E '^(TOP-VIEWS|FIGURE|Error)' $(HANDOFF)/work/top_$$session.log; \
-	  grep -qx "TOP-VIEWS PASS $$session" $(HANDOFF)/work/top_$$session.log || status=1; \
+	    $(call LAYOUT,scripts/check_top_views.tcl,$$log); \
+	  grep -E '^(TOP-VIEWS|FIGURE|Error)' $$log; \
+	  grep -qx "TOP-VIEWS PASS $$session" $$log || status=1; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "check-top-views: PASS"; else echo "check-top-views: FAIL"; fi; \
+	if [ $$status -eq 0 ]; then echo "check-top-views $(FLOW_GRADE): PASS"; else echo "check-top-views $(FLOW_GRADE): FAIL"; fi; \
 	exit $$status
 
 # A model without the setup arc of s_axis_tvalid, an abstract without pin
@@ -137,19 +141,23 @@ check-top-views-bad:
 	test "$$(grep -c '^TOP-VIEWS-FAIL' $(TOP_BAD)/slack.log)" -eq 2
 	grep -h '^TOP-VIEWS' $(TOP_BAD)/arc.log $(TOP_BAD)/lef.log $(TOP_BAD)/slack.log
 
-# VIEWS AGAINST RELEASE 2.0
-# Release 2.0's views, written by the same scripts from its layout, and the
-# list of views that the metal-only ECO changed. The bad case drops one
-# timing arc from a copy of the release's SS model.
-HANDOFF_BASE := build/handoff_base
+# VIEWS AGAINST AN EARLIER RELEASE
+# HANDOFF_BASE names the hand-off folder of an earlier release, written by
+# make handoff in a checkout of that release's commit. The comparison
+# lists the views that differ. The bad case drops one timing arc from a
+# copy of the present SS model.
+HANDOFF_BASE ?=
 
 .PHONY: views-diff views-diff-bad
 
-views-diff: base
-	$(MAKE) handoff-views FLOW_BUILD=$(BASE_BUILD) HANDOFF=$(HANDOFF_BASE)
+views-diff:
+	@test -n "$(HANDOFF_BASE)" && test -d "$(HANDOFF_BASE)" || \
+	  { echo "views-diff: give HANDOFF_BASE, an earlier release's hand-off folder"; exit 1; }
 	python3 scripts/views_diff.py $(HANDOFF_BASE) $(HANDOFF)
 
 views-diff-bad:
+	@test -n "$(HANDOFF_BASE)" && test -d "$(HANDOFF_BASE)" || \
+	  { echo "views-diff-bad: give HANDOFF_BASE, an earlier release's hand-off folder"; exit 1; }
 	rm -rf $(HANDOFF)/work/views_bad && mkdir -p $(HANDOFF)/work/views_bad/lib
 	awk -v pin=s_axis_tvalid -v type=setup_rising -f tests/cases/lib_arc_removed.awk \
 	  $(HANDOFF)/lib/$(TOP)_SS.lib > $(HANDOFF)/work/views_bad/lib/$(TOP)_SS.lib
