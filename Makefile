@@ -55,7 +55,7 @@ SIGNOFF_LAYOUT := $(FLOW_BUILD)
 SIGNOFF_CONFIGS := $(TOP) $(TOP)_1ghz
 
 signoff: gds
-	$(MAKE) signoff-run own-final
+	$(MAKE) signoff-run sdc-bounds own-final
 
 # The supply sources in the configuration must be those of this floorplan.
 # SIGNOFF_FLAGS takes --record after a change that moves the main figures,
@@ -77,6 +77,20 @@ signoff-run: $(GRADE_DESIGN)
 	status=0; for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD)/$$config || status=1; \
 	done; exit $$status
+
+# Every bound derived from the period follows each grade's period, in the
+# constraints as sign-off read them. The bad case holds the 1 GHz run to
+# the 850 MHz period.
+.PHONY: sdc-bounds sdc-bounds-bad
+
+sdc-bounds:
+	python3 scripts/sdc_bounds.py $(SIGNOFF_BUILD)/$(TOP) --period-ns 1.176
+	python3 scripts/sdc_bounds.py $(SIGNOFF_BUILD)/$(TOP)_1ghz --period-ns 1.0
+
+sdc-bounds-bad:
+	! python3 scripts/sdc_bounds.py $(SIGNOFF_BUILD)/$(TOP)_1ghz --period-ns 1.176 > $(SIGNOFF_BUILD)/sdc_bounds_bad.log
+	grep -q '^SDC-BOUNDS-FAIL func: clk period 1 ns, not 1.176' $(SIGNOFF_BUILD)/sdc_bounds_bad.log
+	grep -q '^SDC-BOUNDS-FAIL shift: bound rst_n 1 ns, not the period 1.176' $(SIGNOFF_BUILD)/sdc_bounds_bad.log
 
 # The own checks read only the final files, so they run from their own
 # makefile, which has no rules for the stages.
