@@ -208,3 +208,53 @@ The clock gating section and the floorplan section of the specification for rele
      - low
      - Corrected for release 2.0 (63.8 um, 115.7 um and 6,380 um2, 0.513 um a pin, 1.175 um for the report stream, 1.83 um for the test pins); the hop lengths are taken from the routed chains (up to 311 um into a lane branch).
      - floorplan check of runs r16 and r17; hop lengths of run r16 in the specification
+
+Review of the 1 GHz grade for release 3.0
+-----------------------------------------
+
+The grade changes timing classes that the architecture fixes at one cycle, so its plan (the grade's limits, the constraints by grade, RTL only where a class is cell-limited, threshold voltage by plan, a new layout) was reviewed against the specification and the plan alone, with concrete cases worked on the sign-off tables of release 2.1 at 850 MHz (run r21's layout). To first order each setup slack at SS loses 176 ps at 1 GHz, and a port path gains the smaller outside budget back (70 ps inputs, 80 ps outputs). On that count 374 endpoints of release 2.1 would miss. Four findings of a first reading (SG-1 to SG-4) were checked and three came out with other figures, given here; SG-5 to SG-7 are the review's own. Ports at 1 GHz (`m_axis_tready` +39.8 ps to first order), hold at FF (independent of the period), shift at 10 ns, IR (about 1.9% in our hashing load) and the SLVT room of the SHA rounds found no fault. The first layout at the grade (run r23) then closed every class without an RTL change, since synthesis at 1.0 ns and repair after the tree shorten the paths that the first-order count takes as they were.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - Register gate enables: in release 2.1 the worst, `clockgate$_1292/ENA` of lane 0's walker (its `level_end` registers, the one-cycle stack update), has +100.6 ps at SS at 850 MHz (not lane 1's +83.6 ps of run r16), so about -75 ps at 1 GHz, and at-speed capture times the same enable. 72 of 1,444 gates fall below +176 ps: 40 in the walkers and 32 in reassembly.
+     - high
+     - A class of its own in the specification's 1 GHz section, inside the threshold-voltage plan and the 32% share. Synthesis at the grade's clock and repair after the tree close it: no gate needed its feedback multiplexer back.
+     - run r23: register gate enables +81.1 ps at SS at 1 GHz in func and capture (`scripts/timing_classes.py` on sign-off's tables); run r24 at both grades
+   * - SG-2
+     - Macro gate enables: release 2.1 put ten of the eleven gates' enables on the last hold buffer before `ce_in`; the context SRAM gate had +116.1 ps at SS (about -60 ps at 1 GHz) with +198.5 ps of hold it did not need, and lane ring 1's +174.0 ps (about -2 ps). The context SRAM's address pins, launched from the same ingress register, were shorter still (`addr_in[3]` about -29 ps), behind hold buffers too.
+     - high
+     - The new layout takes each gate's enable from the chip enable's net as synthesis leaves it, ahead of the hold repair, which buffers only the macro's own pins; the hold repair runs against the 1 GHz setup at SS. Paths through the macros rest on a typical-only view and are marked as estimates.
+     - run r23: macro gate enables +132.9 ps, `ce_in` +153.1 ps, macro read and write +128.7 ps at SS at 1 GHz (func and mbist); run r24
+   * - SG-3
+     - Crossing bounds: `set_max_delay 1176` between `tck` and `clk` and from `rst_n` is one 850 MHz period; left in a 1 GHz set it is 1.176 periods, and no limit catches it (the only one bounds the longest `set_max_delay`, `trst_n`'s 10 ns, and the recorded sum moves by 1.6%, inside the record check's 2%).
+     - low
+     - `constraints/grade.sdc` sets the period once for each grade, and the bounds are `$clk_period` in every mode.
+     - `make sdc-bounds` on both sign-off runs (each bound equals that grade's period as sign-off read it); `make sdc-bounds-bad` holds the 1 GHz run to 1.176 ns and fails in every mode
+   * - SG-4
+     - Power workload: the design description gives `clk` 1.176 ns, the bench runs at that period and every pin's activity comes from it, so a 1 GHz configuration that reused it would report about 56.4 mW for about 60.2 mW (6% low, from release 2.1's parts).
+     - medium
+     - The 1 GHz configuration reads its own description, written by make from design.json with `clk` at 1.0 ns (`scripts/grade_design.py`).
+     - run r24: the 1 GHz run's activity command line reads `+period_ns=1.0`
+   * - SG-5
+     - Reassembly is a one-cycle class that the plan did not name: 81 reassembly and context cache registers fall below +176 ps at 850 MHz (`report_count` +98.2 ps, `state` +105.5 ps, `u_context_cache.age` +108.7 ps), 119 endpoints with its gate enables and the context SRAM's pins. The grade's headroom on the input beats rests on the parser taking one segment a cycle, so the loop cannot be split.
+     - high
+     - Reassembly and context is a class of the specification's 1 GHz section, with the same threshold-voltage terms; the parser stays at one segment a cycle. Smaller sets outside every class (crossbar tags, lane `lane_ready`, CRC-64, report queue) are read as "other" in the class table.
+     - run r23: reassembly and context +42.3 ps at SS at 1 GHz, the worst class; bench runs `contexts` and `workload` under sign-off (cycle counts do not depend on the period); run r24
+   * - SG-6
+     - Surplus hold buffers: 341 hold buffers stood before the lane rings' and the context SRAM's inputs in release 2.1 with far more hold than the margin; lane ring 1's `wd_in[30]`, from the collar's port select through three buffers, had +103.0 ps of setup (about -73 ps at 1 GHz) and +132.2 ps of hold at FF, and mbist times it the same way, so March C- at 1 GHz would fail at both rings.
+     - high
+     - The new layout's hold repair (after the tree and at global route) runs with the 1 GHz setup at SS in the same session, so it takes no buffer that setup cannot afford, and detailed routing starts only with setup within 5% of 1.0 ns.
+     - run r23: macro read and write +128.7 ps at SS at 1 GHz in func and mbist, hold +14.9 ps at FF; run r24
+   * - SG-7
+     - Record: a layout that closes 1 GHz has about +176 ps more setup at 850 MHz than release 2.1's recorded +76.8 ps, far outside the record check's 2% of the period, so the first release run of the 850 MHz configuration would fail its record check; power and wire length move too, and `--release` cannot be combined with `--record`.
+     - medium
+     - One whole `make signoff SIGNOFF_FLAGS=--record` of both configurations on the new layout writes runs/signoff.csv with both names before the release run.
+     - run r24 (record of both configurations); the release run of release 3.0

@@ -146,24 +146,15 @@ ECO round
 
 flow/eco.tcl repairs the final layout on sign-off's own parasitics (parasitics/SS.spef and FF.spef of a sign-off run). It removes the fillers, repairs setup and then hold with a 10 ps margin inside an incremental global route, and legalizes only the new and resized cells while the others are locked. Every net on a changed cell loses its wires and is routed again, the rows are filled, and the result is written to build/cim_matcher/eco/ with the same file names as the main run. `make eco eco-gds` reruns it.
 
-Metal-only ECO
-~~~~~~~~~~~~~~
+Metal-only ECO of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.1 is release 2.0's routed layout with eleven connections changed; the present RTL is not laid out for it. `make eco-metal` first rebuilds release 2.0's layout from its commit (eeaed9e) in build/base/src, with that commit's own makefile and scripts, at the fixed thread count: the database comes out byte for byte that of release 2.0 (run r17's). flow/eco_metal.tcl then reads that final database and, for each SRAM macro, follows the macro's clock pin back through buffers to its clock gate, takes the net on the macro's chip-enable pin (`ce_in`), and moves the gate's enable pin (ENA) onto it. The net that the enable leaves keeps only its driver and loses its wires; the chip-enable net loses its wires and is routed again, by an incremental global route and the detailed router on M2 to M7. Fill, taps, the grid and the clock tree stay as they are. The stage fails if a gate is not found, if any cell was added, removed, resized, moved or turned, or on a rule violation, and writes build/eco_metal/ with the final database, DEF, netlist, SPEF and GDS, the floorplan DEF, bump table and chain order of release 2.0, and these reports:
+Release 2.1 was release 2.0's routed layout with eleven connections changed (each macro clock gate's enable moved onto its macro's chip-enable net, runs/r20_metal_eco.rst). The scripts that rebuilt release 2.0 and made the change (flow/eco_metal.tcl, scripts/eco_diff.py, scripts/eco_paths.py) stay in release 2.1's commit, 572f358; a clone that holds that commit and release 2.0's (eeaed9e) builds it with `make signoff` there. Release 3.0 lays the present RTL out anew and needs neither.
 
-==========================  ================================================================
-Report                      Holds
-==========================  ================================================================
-eco_connections.tsv         each pin moved: gate, old and new net, macro, old and new driver
-eco_unloaded.txt            cells whose only load the ECO took away
-eco_paths.tsv               setup at SS and hold at FF at each gate's enable and at the other pins of the nets that gained it
-eco_nets.tsv                every net whose connections or wires differ from release 2.0's DEF
-final.txt                   cell counts, slack, the cells changed (all zero) and the nets touched
-==========================  ================================================================
+Speed grade
+~~~~~~~~~~~
 
-scripts/eco_diff.py compares the two DEF files: every component keeps its master, place and orientation, the die, rows, tracks, pins and the supply grid stay, and it lists each net whose connections or wires changed, telling the touched nets from neighbours that the router moved. `make eco-diff-bad` gives it a copy with one filler moved by a site and one supply segment dropped, and it must fail on both. Sign-off's frozen check then compares the final layout with release 2.0's DEF (signoff/cim_matcher.toml, section [frozen]).
-
-The eleven cells that drove the old enables (an OR2 at each bank, an OR3 and a NAND2 at the lane rings, an inverter at the context SRAM) stay in place with no load, since a metal-only change removes no cell. They still switch with their inputs. Sign-off's structure check does not report a cell without a load, so none is listed in the configuration; eco_unloaded.txt names them.
+From release 3.0 synthesis and every layout stage read the constraints at the 1 GHz grade (`FLOW_GRADE = 1000` in flow/flow.mk, passed to the tools as `CIM_GRADE`). The grade counts as an input of each stage's stamp, so changing it redoes synthesis and every stage after it. The global-route gate allows 5% of the grade's period (50 ps). `make paths PATHS_STAGE=4_cts PATHS_MARGIN=100` writes a stage's setup paths at SS below the margin with the cell, wire and skew parts of each, and sorts them into the timing classes of the specification (scripts/timing_classes.py, which also reads a sign-off run's timing table). `make paths-bad` gives the class report a table with a cut row, which must stop it.
 
 Trial run
 ~~~~~~~~~

@@ -43,6 +43,8 @@ enable alone (`cim_sram_256x128`,       gate open, and the gate's chip-enable le
                                         layout of release 2.0 as a metal-only ECO for release 2.1.
 ======================================  ====================================================================================
 
+Release 3.0, the 1 GHz grade, changes no RTL. The specification allows an RTL change only where a timing class is cell-limited and the layout cannot close it; the first layout at the grade (run r23) closed every class at SS with +42.3 ps or more, so none was made, and release 3.0 lays out release 2.1's RTL anew.
+
 North-edge pin order
 --------------------
 

@@ -6,10 +6,12 @@ This is what `cim_matcher` shows at its ports and registers. The behaviour behin
 Ports
 -----
 
+The stream ports are timed against budgets outside the block that count from the mean clock arrival at the block's registers: 470 ps for `s_axis_*` and 530 ps for `m_axis_*` at 850 MHz, and 400 ps and 450 ps at the 1 GHz grade (the specification's Budgets). `rst_n` is bounded by one functional period of the grade.
+
 =========================  ===  =====  ===============================================================
 Port                       Dir  Width  Use
 =========================  ===  =====  ===============================================================
-`clk`                      in   1      850 MHz functional clock, 100 MHz in scan shift
+`clk`                      in   1      functional clock, 850 MHz or 1 GHz by grade; 100 MHz in scan shift
 `rst_n`                    in   1      asynchronous reset of the `clk` domain, active low
 `s_axis_tvalid`            in   1      input stream valid
 `s_axis_tready`            out  1      input stream ready, from a register

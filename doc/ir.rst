@@ -157,6 +157,24 @@ Standard cells  VSS   5.73 mV                 5.32 mV                 10.52 mV  
 With VDD inside, the context SRAM's VDD drop fell to a third in both analyses, and sign-off's worst pin of the block is now a clock buffer (5.32 mV, 0.76%), against 19.62 mV (2.80%) in release 1.1. The context SRAM still sees 3.4 to 4.5 times a bank's drop per milliampere at sign-off and 4 to 5 times in our analysis, for the reason given above: its current enters the mesh over a 14.6 x 6 um footprint between pads of each rail 8 to 11 um away, and the load around it already puts more on its pins than a bank's whole drop per milliampere. No requirement asks for a bank's drop per milliampere: the limit is 3% of the supply on each rail, and the context SRAM's pins read 2.66 mV (VDD) and 2.44 mV (VSS) at sign-off and 4.89 and 4.56 mV in our hashing load, 0.38% and 0.35%, and 0.78% and 0.72%, of their supplies. The drop per milliampere was this analysis's own yardstick for the connection, and a 14.6 x 6 um macro between pads 8 to 11 um away cannot match a bank that spans two bump rows. It is a property of the grid at that macro, kept here with its figures, and not an open item. Our three loads on the layout of r17: hashing 9.87 mV (1.57%) on VDD and 10.03 mV (1.59%) on VSS at 120.9 mW, shift 1.74 and 1.71 mV, MBIST 7.26 mV (1.15%) and 8.42 mV (1.34%).
 
 
+Release 3.0 at both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 keeps release 2.0's die, bumps, straps and rings, and lays out the netlist anew against the 1 GHz grade. Each load runs at the grade's period: the functional period is 1.000 ns at 1 GHz, and the macro estimates scale with the access rate to 3.53, 2.12 and 0.71 mW (41.45 mW for the eleven macros, against 35.25 mW at 850 MHz); shift stays at 10 ns. Own checks on the final layout of run r23 (`make own-ir` with `OWN_GRADE` 1000 and 850; run r24 repeats them on the same layout):
+
+=========  =======================================  =======================================
+Load       1 GHz: power, VDD, VSS                   850 MHz: power, VDD, VSS
+=========  =======================================  =======================================
+hashing    143.9 mW, 12.51 mV (1.99%), 17.06 mV     122.4 mW, 10.65 mV (1.69%), 14.52 mV
+           (2.71%)                                  (2.30%)
+shift      19.9 mW, 1.90 mV (0.30%), 2.05 mV        the same
+           (0.33%)
+mbist      103.7 mW, 10.09 mV (1.60%), 13.93 mV     88.2 mW, 8.58 mV (1.36%), 11.86 mV
+           (2.21%)                                  (1.88%)
+=========  =======================================  =======================================
+
+The hashing load at 1 GHz bounds 850 MHz, as the specification asks, and stays within 3% on both rails with 1.84 mV to spare on VSS. Its worst VSS pins are at the east end of a row segment beside a macro's halo, at about (186, 48) um, where a leaf clock buffer and repair buffers stand; release 2.1's worst VSS pin was at the same row end (10.03 mV), and the average drop is unchanged (4.75 mV against 4.68 mV at 850 MHz), so the new placement put more current at that end and not on the grid as a whole. All figures of the hashing and MBIST loads rest on the macros' estimated power.
+
 Loads
 -----
 

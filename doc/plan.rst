@@ -3,7 +3,7 @@ Doorframe-CIM specification
 
 Doorframe-CIM (`cim_matcher`) is the certificate-chain indicator matcher of one 200GbE port of the TLS inspection chip. The flow classifier hands it the TLS handshake byte stream of up to 64 flows on a 256-bit AXI4-Stream. The block finds the Certificate messages, deals each certificate to one of `LANES` lanes, hashes it with SHA-1 and SHA-256, walks its DER encoding to fingerprint the serial number, issuer, subject and every subjectAltName entry with CRC-64, looks every key up in eight hash-table banks and sends one report per certificate on a 128-bit AXI4-Stream. Configuration packets on the input stream write and read the table and a few registers.
 
-The block is one flat level in ASAP7, clocked at 850 MHz (period 1.176 ns), with 8 + 1 + `LANES` SRAM macros, full scan in 16 chains, March C- memory BIST and an IEEE 1149.1 TAP. `LANES` was planned at 3 (allowed 2 to 4) for about 50,000 placed instances. The first synthesis gave 126,777 logic cells at three lanes and 99,966 at two, so `LANES` is 2, the count nearest the plan (runs/r02_lanes.rst). The block then has 11 macros and hashes 2 x 64 bytes every 80 cycles, 10.9 Gb/s of certificate bytes at 850 MHz.
+The block is one flat level in ASAP7, clocked at 850 MHz (period 1.176 ns), with 8 + 1 + `LANES` SRAM macros, full scan in 16 chains, March C- memory BIST and an IEEE 1149.1 TAP. `LANES` was planned at 3 (allowed 2 to 4) for about 50,000 placed instances. The first synthesis gave 126,777 logic cells at three lanes and 99,966 at two, so `LANES` is 2, the count nearest the plan (runs/r02_lanes.rst). The block then has 11 macros and hashes 2 x 64 bytes every 80 cycles, 10.9 Gb/s of certificate bytes at 850 MHz. From release 3.0 the same block also has a 1 GHz grade (section The 1 GHz grade below), at which the two lanes carry 12.8 Gb/s.
 
 Ports, registers, record formats and the outcome of colliding requests are in the interface specification (doc/interface.rst). The TAP instruction map is in doc/tap.rst.
 
@@ -237,14 +237,14 @@ Macro order in the status register: banks 0 to 7, the context SRAM, then lane ri
 Clocks and modes
 ----------------
 
-=========  ==========  ==========================================  ==================================
-Mode       `clk`       Held by case analysis                       Timed
-=========  ==========  ==========================================  ==================================
-func       1.176 ns    test mode 0, BIST select 0, `scan_en` 0     streams, TAP
-shift      10 ns       test mode 1                                 scan ports and `scan_en` at 4 ns, streams, TAP
-capture    1.176 ns    test mode 1, `scan_en` 0                    launch-off-capture paths, streams
-mbist      1.176 ns    BIST select 1                               collars, controller, macros
-=========  ==========  ==========================================  ==================================
+=========  ==========  ==========  ==========================================  ==================================
+Mode       `clk`       1 GHz       Held by case analysis                       Timed
+=========  ==========  ==========  ==========================================  ==================================
+func       1.176 ns    1.000 ns    test mode 0, BIST select 0, `scan_en` 0     streams, TAP
+shift      10 ns       10 ns       test mode 1                                 scan ports and `scan_en` at 4 ns, streams, TAP
+capture    1.176 ns    1.000 ns    test mode 1, `scan_en` 0                    launch-off-capture paths, streams
+mbist      1.176 ns    1.000 ns    BIST select 1                               collars, controller, macros
+=========  ==========  ==========  ==========================================  ==================================
 
 `tck` is 20 ns in every mode and asynchronous to `clk`. Setup uncertainty is 35 ps and hold uncertainty 8 ps on both clocks. Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% on-chip variation and 10% on the macros, which have a typical view only.
 
@@ -273,7 +273,7 @@ Test enable. Every gate's test enable is `scan_en`, which the RTL connects to th
 
 Clock tree. The tree is built from `clk` through the gates. The clock pin of each lane, macro and register gate is a sink of the `clk` tree, the lane gates get a tree behind them, and a register gate drives its registers directly or through one buffer. The macros no longer hang on leaf nets of the register tree as in release 1.1: each macro's gate stands beside its clock pin and is a sink like any other.
 
-Enable timing. A gate's latch closes at the rising edge at the gate, which comes before the edge at its registers by the gate's own delay and any buffer behind it. An enable therefore has that much less time than a path into the registers that it gates, and the timer checks it as a setup check at the gate's ENA pin (clock-gating check) at SS. Enables are formed from registers by a few levels of logic; the lane gate's enable is a register, and a macro's chip enable comes from registers in the bank and the context cache and from the ring requests in a lane, or in MBIST from the collar's register of the broadcast bus. On the final layout of release 2.0 (run r16) the worst enable has +83.6 ps of setup slack at SS, from the level flags of lane 1's DER walker to its register gates, against +49.6 ps for the worst register path, and the worst enable hold at FF is +54.3 ps.
+Enable timing. A gate's latch closes at the rising edge at the gate, which comes before the edge at its registers by the gate's own delay and any buffer behind it. An enable therefore has that much less time than a path into the registers that it gates, and the timer checks it as a setup check at the gate's ENA pin (clock-gating check) at SS. Enables are formed from registers by a few levels of logic; the lane gate's enable is a register, and a macro's chip enable comes from registers in the bank and the context cache and from the ring requests in a lane, or in MBIST from the collar's register of the broadcast bus. On the final layout of release 2.0 (run r16) the worst enable has +83.6 ps of setup slack at SS, from the level flags of lane 1's DER walker to its register gates, against +49.6 ps for the worst register path, and the worst enable hold at FF is +54.3 ps. On the first layout at the 1 GHz grade (run r23) the worst register gate enable has +81.1 ps at SS at 1 GHz, from reassembly's state to one of its gates, and the worst macro gate enable +132.9 ps.
 
 Lockup latches. The specification asks for a lockup latch wherever a chain crosses clock domains or branches. A branch is the part of the `clk` tree behind a lane gate, which has a subtree and an insertion delay of its own: chains are ordered branch by branch and take a lockup latch at each crossing, two in all, as in release 1.1. A register gate is a leaf of the branch it stands on: in shift its test enable holds it open, it drives its registers directly, and the tree balances it against the branch's other leaves, so a chain passes between register gates of one branch without a latch. Within a branch the chains keep the registers of each register gate together, ordered by where the gates stand, so that most hops join two registers on one gated net and only one hop in 8 to 16 crosses between gates. Every such hop is a shift path timed for hold at FF in shift mode, as any other hop, and hold repair after the tree and at global route covers it. On the final layout of release 2.0 (run r16, sign-off's shift mode at FF, `make shift-hops`), the 19,869 hops behind one register gate have at least +19.9 ps of hold slack, the 1,657 hops across gates +18.9 ps, and the 1,760 hops with no register gate +20.1 ps, after hold repair with its 20 ps margin; no hop needed a latch.
 
@@ -286,6 +286,39 @@ Budgets
 - The macros give read data 218 ps after the clock (typical, derated 10%) and need 50 ps of setup and hold. Read data is registered before any wide logic.
 - SLVT cells are at most 32% of all cells.
 - Static IR drop is within 3% of the supply (18.9 mV at 0.63 V) on each rail, at 1.25 times the heaviest of three loads: all lanes hashing with banks at full lookup rate, scan shift with clock gates open, and MBIST on all eleven macros. Macro power for IR: 3.0 mW for a 256x128, 1.8 mW for a 256x64, 0.6 mW for the 64x28.
+
+At the 1 GHz grade a cycle leaves 1,000 - 35 = 965 ps, about 917 ps after derate, and placed timing must be within 50 ps of the period before routing. The input stream keeps 400 ps outside and the report stream 450 ps, the same 40% and 45% of the cycle, so `m_axis_tready` has 965 - 450 = 515 ps before derate. Macro power for IR scales with the access rate: 3.53, 2.12 and 0.71 mW.
+
+The 1 GHz grade
+~~~~~~~~~~~~~~~
+
+Release 3.0 is one RTL and one layout, made against the 1 GHz constraints and signed off at both grades: against the specification's 850 MHz limits, unchanged, and against the grade's own (`signoff/cim_matcher_1ghz.limits.toml`). The grade changes only the `clk` period of func, capture and mbist and the stream budgets; shift, `tck`, uncertainty, scan and TAP budgets, cells, IR, layers and goals stay. The constraints set the period and both budgets once for each grade (`constraints/grade.sdc`, chosen by the variable `CIM_GRADE`), and every bound that counts in periods follows them: the crossings between `tck` and `clk` and the wire bound of `rst_n` are one functional period of the grade, in every mode (design review SG-3). Synthesis and the layout flow run at the 1 GHz grade. Sign-off's 1 GHz configuration has its own design description, with `clk` at 1.0 ns, so that its power workload runs at the grade's period (SG-4).
+
+Timing classes. The architecture fixes these paths at one cycle, and the grade is judged class by class at SS: SHA-256 round, SHA-1 round, the DER walker's stack update, reassembly with the context lookup (SG-5), register gate enables (SG-1), macro gate enables with the macros' chip enables (SG-2), macro read and write paths, stream ports, crossbar and banks, and the MBIST collars (`make paths` on a stage's database, `scripts/timing_classes.py` on a sign-off table). The SHA rounds and the walker's stack update stay at one cycle, a lane stays at 80 cycles a block, and the parser takes one segment a cycle. No class needed an RTL change: synthesized against 1.0 ns and repaired after the tree, the present RTL met the grade in the first layout (run r23), where the classes end at SS, in func, capture and mbist alike:
+
+=================================  =======================  =====================================================
+Class                              Worst setup, 1 GHz, SS   Worst path
+=================================  =======================  =====================================================
+Reassembly and context             +42.3 ps                 `u_config.timeout_cycles` to `u_reassembly.tracker_reached`
+SHA-256 round                      +44.6 ps                 lane 1 `f` to `a`
+SHA-1 round                        +57.2 ps                 lane 1 `b` to `c`
+Stream ports                       +69.8 ps                 `m_axis_tready` to `u_report.count`
+Register gate enables              +81.1 ps                 `u_reassembly.state` to a register gate's enable
+Walker stack update                +95.5 ps                 lane 1 `level_valid` to `byte_index`
+Macro read and write               +128.7 ps                lane 0 reader to the ring's address
+Macro gate enables and `ce_in`     +132.9 ps (gates),       lane ring 1's gate; lane ring 0's `ce_in`
+                                   +153.1 ps (`ce_in`)
+Crossbar and banks                 +150.5 ps                bank 1's init flag to lane 0's lookup key
+MBIST collars                      +264.6 ps                the controller's address to its element counter
+=================================  =======================  =====================================================
+
+Paths through the macros rest on their typical-only views with 10% derate, so the macro classes are estimates.
+
+Threshold voltage. No class takes a blanket swap. Synthesis reads RVT, LVT and SLVT, with RVT first, and maps each path against the grade's clock, so it picks a faster flavour only where a path needs it; after the tree, timing repair resizes and swaps cells only on endpoints below 0 ps of setup at SS; hold repair adds buffers, of which 7,263 of 7,288 stayed RVT in run r23. Every class above may take SLVT on those terms, within 32% of the standard cells in all. The share by unit and the leakage at each corner are given in run r24's record and in the release notes; in run r23 SLVT cells were 4.4% of the 92,280 standard cells.
+
+Macro gate enables. In the new layout each macro gate's enable is the chip enable's net as synthesis leaves it, ahead of the hold buffers that repair puts before the macro's `ce_in` pin (SG-2), so release 2.1's context gate enable, which sat behind those buffers, no longer limits the grade.
+
+Placement. The floorplan stays release 2.0's. The paths gave no reason to move each round's state registers and compressor together: the SHA rounds' worst paths are nearly all cell delay (826.7 ps of cells against 2.3 ps of wire for the worst SHA-256 path at the tree, run r23).
 
 Floorplan
 ---------

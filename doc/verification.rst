@@ -354,6 +354,8 @@ Target           Input                                 Passes when
 
 `make signoff` runs them on the final layout, after the floorplan check (`check-floorplan-final`), which there adds the routed wires to its layer check and follows each scan link through the repair's buffers and inverter pairs.
 
+Speed grades. From release 3.0 `own-targets` and `own-ir` take the `clk` period of the grade from the constraints (`OWN_GRADE`, 1000 by default, passed on as `CIM_GRADE`), so the port register skew is held to 5% of that grade's period and the IR loads run at its period with the macro power scaled to it. `make own-final` runs every check at 1 GHz and `own-targets` and `own-ir` once more at 850 MHz (build/own/final_850). After the two sign-off runs, `make sdc-bounds` reads the constraints as each run read them (timing/MODE/SS/effective.sdc) and checks that the crossing bounds between `tck` and `clk` and the bound from `rst_n` equal that grade's period in every mode, and that `clk` has that period in func, capture and mbist (design review SG-3).
+
 Scan shift
 ~~~~~~~~~~
 
@@ -431,6 +433,9 @@ Target              Bad input (tests/cases)                                     
 `own-ir-bad`        `ir_bumps_unparsed.csv`, a bump table with an unknown net      unparsed bump line
 `own-exit-bad`      `exit_stretch_cut.awk` ties the exit stretch counter's         `s_axis_tready` rises before the exit reset and
                     outputs so that it reads zero                                  initialization are over
+`sdc-bounds-bad`    the 1 GHz run's constraints held to the 850 MHz period         the clk period and every bound differ, in every
+                                                                                   mode
+`paths-bad`         a sign-off timing table with a cut slack row                   the class report stops on the short row
 ==================  =============================================================  ==================================================
 
 Results on the placed design
