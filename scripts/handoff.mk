@@ -147,13 +147,15 @@ check-top-views-bad:
 # lists the views that differ. The bad case drops one timing arc from a
 # copy of the present SS model.
 HANDOFF_BASE ?=
+# --relayout when the release was laid out anew (release 3.0 against 2.1).
+VIEWS_DIFF_FLAGS ?= --relayout
 
 .PHONY: views-diff views-diff-bad
 
 views-diff:
 	@test -n "$(HANDOFF_BASE)" && test -d "$(HANDOFF_BASE)" || \
 	  { echo "views-diff: give HANDOFF_BASE, an earlier release's hand-off folder"; exit 1; }
-	python3 scripts/views_diff.py $(HANDOFF_BASE) $(HANDOFF)
+	python3 scripts/views_diff.py $(VIEWS_DIFF_FLAGS) $(HANDOFF_BASE) $(HANDOFF)
 
 views-diff-bad:
 	@test -n "$(HANDOFF_BASE)" && test -d "$(HANDOFF_BASE)" || \

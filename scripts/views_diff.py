@@ -9,6 +9,12 @@ instances and by the connections of each instance pin. Comment lines
 (first character '#') are left out of the comparison of text views.
 The script fails if a file is missing or unreadable, or if a model's arcs
 or a netlist's instances differ.
+
+With --relayout the later folder comes from a new layout, so arcs and
+instances may differ: each model is then summed up by the largest setup,
+hold and clock-to-output figure over its tables, before and after, with
+the arcs found in one model only, and each netlist by its instance
+count. Only a missing or unreadable file fails then.
 """
 import argparse
 import os
@@ -65,6 +71,56 @@ def lib_tables(path):
     return tables
 
 
+def lib_figures(path):
+    """Largest value of the setup, hold and clock-to-output tables, and
+    the set of arcs, of one model (values only, not the indexes)."""
+    figures = {"setup": None, "hold": None, "clock-to-output": None}
+    arcs = set()
+    pin = related = kind = ""
+    table = None
+    for line in text_lines(path):
+        text = line.strip()
+        match = re.match(r'pin\s*\(\s*"?([^")]+)"?\s*\)', text)
+        if match:
+            pin, related, kind = match.group(1), "", ""
+            continue
+        match = re.match(r'related_pin\s*:\s*"?([^";]+)"?', text)
+        if match:
+            related = match.group(1)
+        match = re.match(r"timing_type\s*:\s*(\w+)", text)
+        if match:
+            kind = match.group(1)
+        match = re.match(r"(\w+)\s*\(\s*\w*\s*\)\s*\{", text)
+        if match and match.group(1) in ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint"):
+            table = match.group(1)
+            arcs.add((pin, related, kind, table))
+            continue
+        if table and re.match(r"values\s*\(", text):
+            group = ("setup" if kind.startswith("setup") else "hold" if kind.startswith("hold")
+                     else "clock-to-output" if kind in ("rising_edge", "falling_edge") else None)
+            numbers = [float(x) for x in NUMBER.findall(text.split("(", 1)[1])]
+            if group and numbers:
+                figures[group] = max(numbers) if figures[group] is None else max(figures[group], max(numbers))
+        if table and text == "}":
+            table = None
+    if not arcs:
+        raise ValueError(f"{path}: no timing table read")
+    return figures, arcs
+
+
+def relayout_lib(old, new):
+    old_figures, old_arcs = lib_figures(old)
+    new_figures, new_arcs = lib_figures(new)
+    parts = []
+    for group in ("setup", "hold", "clock-to-output"):
+        before, after = old_figures[group], new_figures[group]
+        if before is not None or after is not None:
+            show = lambda value: "none" if value is None else f"{value:.1f}"
+            parts.append(f"{group} {show(before)} -> {show(after)}")
+    return (f"{len(old_arcs & new_arcs)} arcs in both, {len(old_arcs - new_arcs)} only before, "
+            f"{len(new_arcs - old_arcs)} only after; largest " + ", ".join(parts))
+
+
 def compare_lib(old, new):
     old_tables = lib_tables(old)
     new_tables = lib_tables(new)
@@ -109,6 +165,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("old", help="hand-off folder of the earlier release")
     parser.add_argument("new", help="hand-off folder of the later release")
+    parser.add_argument("--relayout", action="store_true", help="the later release is a new layout")
     args = parser.parse_args()
 
     faults = 0
@@ -131,7 +188,17 @@ def main():
             if a.read() == b.read():
                 print(f"same      {name}")
                 continue
-        if name.endswith(".lib"):
+        if args.relayout and name.endswith(".lib"):
+            try:
+                print(f"figures   {name}: {relayout_lib(old, new)}")
+            except ValueError as error:
+                print(f"unread    {name}: {error}")
+                faults += 1
+        elif args.relayout and name.endswith(".v"):
+            old_cells = {n for n, _ in netlist_pins(old)}
+            new_cells = {n for n, _ in netlist_pins(new)}
+            print(f"cells     {name}: {len(old_cells)} -> {len(new_cells)} instances, {len(old_cells & new_cells)} names in both")
+        elif name.endswith(".lib"):
             try:
                 fault, result = compare_lib(old, new)
             except ValueError as error:
