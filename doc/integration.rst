@@ -3,6 +3,45 @@ Doorframe-CIM integration notes
 
 `cim_matcher` is the certificate-chain indicator matcher of one 200GbE port of the TLS inspection chip. It takes the handshake byte stream of up to 64 flows on a 256-bit AXI4-Stream and sends one report per certificate on a 128-bit AXI4-Stream. It is one flat hard block in ASAP7 at 850 MHz, with two lanes and 11 SRAM macros: eight 256x128 hash-table banks, one 64x28 context SRAM and two 256x64 lane rings. Ports, registers and records are given in the interface specification (Doorframe-CIM interface, sections Ports and Registers), and the TAP in the TAP instruction map.
 
+Release 3.0
+-----------
+
+Release 3.0 is the same block at two speed grades: `clk` at 850 MHz as before, or at 1 GHz in func, capture and mbist (shift and `tck` unchanged). It is one netlist and one layout, made anew from the RTL of release 2.1 against the 1 GHz constraints and signed off at both grades. What the 1 GHz grade asks of the neighbours:
+
+- The stream budgets outside the block are 400 ps for `s_axis_*` and 450 ps for `m_axis_*` (40% and 45% of the cycle, as 470 and 530 ps are at 850 MHz), counted from the mean clock arrival at the block's registers. The neighbours move to the same grade.
+- The crossing bounds between `tck` and `clk` and the wire bound of `rst_n` are one functional period of the grade (1,000 ps), not 1,176 ps.
+- The constraints in the hand-off are those of both grades: each SDC sources constraints/grade.sdc, which needs the variable `CIM_GRADE` (850 or 1000) in the environment of the timer that reads it and stops without it.
+- Macro power for IR at 1 GHz is 3.53, 2.12 and 0.71 mW for the 256x128, 256x64 and 64x28 macros.
+
+Every view changed from release 2.1 except the LEF abstract, the bump table and the derates: the outline, pins, bumps and supply grid are release 2.0's, so the top's floorplan, grid and routing to the block stand. `make views-diff HANDOFF_BASE=...` with release 2.1's hand-off folder (written in run r20 from the same scripts) gives:
+
+===================================  =====================================================================================
+View                                 Release 3.0 against release 2.1
+===================================  =====================================================================================
+cim_matcher.lef                      the same file
+cim_matcher.bumps.csv                the same file
+constraints/derates.sdc              the same file; the other SDC files take the period and budgets from grade.sdc (new)
+cim_matcher.v                        a new netlist: 92,291 instances against 93,250, 86,447 names in both
+cim_matcher.scan_chains.tsv          new chains, 16 as before
+cim_matcher.gds, spef/\*.spef        new
+lib/\*.lib                           the same 1,487 arcs in each functional, capture and MBIST model (1,587 in shift);
+                                     largest setup at SS 577.9 to 598.9 ps, hold at SS 132.3 to 165.6 ps,
+                                     clock-to-output at SS 907.2 to 829.7 ps (over each table, any slew and load)
+===================================  =====================================================================================
+
+The top-level read with two matchers (`make check-top-views` at each grade, section Top-level read) passes in every mode at SS and FF. Its worst port slacks in func, from the same views:
+
+====================  ===================  ===================  ===================  ===================
+Port group            1 GHz setup, SS      1 GHz hold, FF       850 MHz setup, SS    850 MHz hold, FF
+====================  ===================  ===================  ===================  ===================
+stream inputs         +106.0 ps            +39.1 ps             +212.0 ps            +39.1 ps
+`s_axis_tready`       +194.2 ps            +80.3 ps             +300.2 ps            +80.3 ps
+`m_axis_tready`       +71.8 ps             +52.0 ps             +167.8 ps            +52.0 ps
+report outputs        +151.0 ps            +40.2 ps             +247.0 ps            +40.2 ps
+====================  ===================  ===================  ===================  ===================
+
+Chip integration takes every view anew and redoes its timing, its GDS merge and its chip-level checks. The function is release 2.1's, so the TAP map, the chain count, MBIST and test time in cycles are unchanged; MBIST at 1 GHz takes 2,567 cycles for the March, 2.57 us.
+
 Release 2.1
 -----------
 
