@@ -1,6 +1,54 @@
 Release notes
 =============
 
+Release 3.0
+-----------
+
+Release 3.0 of `cim_matcher` adds a 1 GHz speed grade: release 2.1's RTL laid out anew against the 1 GHz constraints, on release 2.0's outline, pins, bumps and supply grid, and signed off on that one layout twice: against the specification's 850 MHz limits, unchanged (`signoff/cim_matcher.toml`), and against the grade's locked limits (`signoff/cim_matcher_1ghz.toml`). At 1 GHz two lanes carry 12.8 Gb/s of certificate bytes. No RTL changed, and no 850 MHz target was relaxed. Release 3.0 is the commit that carries run r24's runs/signoff.csv and these notes.
+
+A clean clone of commit 452608c beside the project's checkout, with an empty build folder, ran `make signoff SIGNOFF_FLAGS=--record` (run r24, 182 minutes): the flow to GDS, both sign-off configurations one after the other, the bounds check and the own checks at both grades.
+
+::
+
+  SIGNOFF PASS cim_matcher: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+  SIGNOFF PASS cim_matcher_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SDC-BOUNDS PASS
+  SDC-BOUNDS PASS
+
+==========================================  ======================  ======================
+Figure (run r24)                            850 MHz                 1 GHz
+==========================================  ======================  ======================
+Setup at SS, func, capture, mbist           +165.8 ps               +42.3 ps
+Setup at SS, shift                          +892.3 ps               +716.3 ps
+Hold at FF, every mode                      +14.9 ps                +14.9 ps
+Power, sign-off's workload (goal 80 mW)     51.54 mW                60.36 mW
+Sign-off IR                                 1.19%                   1.39%
+Own IR, hashing at 1.25 times, VDD / VSS    1.69% / 2.30%           1.99% / 2.71%
+Port register skew at SS (5% of period)     17.8 ps                 17.8 ps
+==========================================  ======================  ======================
+
+The run with the release bars on the release commit, which carries the three gate-level fault entries, has not been run: it takes several hours and is the next step before release 3.0 is signed off with the release bars. Until then release 3.0 rests on run r24.
+
+What changed from release 2.1:
+
+- Constraints: constraints/grade.sdc sets the `clk` period of func, capture and mbist and the stream budgets (470/530 ps at 850 MHz, 400/450 ps at 1 GHz) once for each grade, from `CIM_GRADE`; the crossing bounds between `tck` and `clk` and the bound of `rst_n` are one period of the grade (`make sdc-bounds`, design review SG-3).
+- Sign-off: two configurations share signoff/cim_matcher.common.toml; the 1 GHz one reads a design description with `clk` at 1.0 ns, written by make from design.json, so that its power workload runs at 1 GHz (SG-4). The [frozen] table of release 2.1 is gone; the three fault entries stand in the 850 MHz configuration, on the new DEF.
+- Layout: synthesis and every stage run at the 1 GHz grade; the global-route gate allows 5% of 1.0 ns. The layout is made anew, so each macro gate takes its enable ahead of the hold repair (SG-2). `make paths` and scripts/timing_classes.py read setup by timing class. The scripts of release 2.1's metal-only ECO stay in its commit.
+- Timing classes at SS at 1 GHz: reassembly and context +42.3 ps, SHA-256 +44.6, SHA-1 +57.2, stream ports +69.8, register gate enables +81.1, walker +95.5, macro read and write +128.7, macro gate enables +132.9, crossbar and banks +150.5, MBIST collars +264.6 ps.
+- Threshold voltage: SLVT cells are 4.42% of 92,280 standard cells (at most 8.78% in a unit, reassembly), and give 55% of the standard cells' leakage at TT (about 88 uW, against 59 uW in release 2.1); no blanket swap.
+- Power by part at 1 GHz: macros 36.11 mW (estimates included), clock 9.94 mW, registers 9.41 mW, other logic 4.91 mW, leakage 1.51 mW. At 850 MHz 51.54 mW against release 2.1's 51.41 mW.
+- Own checks run at both grades (targets and IR take the grade's period and macro power); the top-level read of the views runs at both grades; `make views-diff` (with `--relayout`) compares the views with release 2.1's.
+- The specification's clocking section, the interface's port budgets, the IR notes and the integration notes give both grades; the design review has the grade's rows SG-1 to SG-7.
+
+Known limits
+~~~~~~~~~~~~
+
+- The release-bars run, with the three gate-level fault entries, has not run on release 3.0; lane ring 0's gate-level entry has not been seen to fail on release 2.1 or 3.0.
+- Paths through the SRAMs, the macros' power and the IR of the hashing and MBIST loads rest on the kit's typical-only stand-in views.
+- Hold at FF is +14.9 ps, 3.3 ps less than release 2.1's; a flat read at the top may lose 4 to 6 ps.
+- Sign-off's IR rose from 0.76% to 1.19% at 850 MHz at the same power, and the own hashing load at 1 GHz reaches 2.71% on VSS at one row end.
+- The block is about twice the planned 50,000 instances and has 11 macros, not 12. The report queue's count compare is a mutant that no input can reach.
+
 Release 2.1
 -----------
 

@@ -150,7 +150,8 @@ POWER_LEF := $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p
 .PHONY: power-units power-units-bad
 
 power-units:
-	python3 scripts/power_units.py $(POWER_RUN) $(POWER_DEF) --lef $(POWER_LEF)
+	python3 scripts/power_units.py $(POWER_RUN) $(POWER_DEF) --lef $(POWER_LEF) \
+	  --libs $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 POWER_BAD := $(OWN_BUILD)/power_bad
 
