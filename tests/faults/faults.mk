@@ -37,14 +37,16 @@ mbist-record-bad:
 # The script must stop, and write nothing, where a macro's clock comes from
 # no gate or where the layout has no tie net.
 macro-gate-fault-bad:
-	rm -rf $(PLANT_BAD) && mkdir -p $(PLANT_BAD)
-	! $(GATE_FAULT) --def tests/faults/cases/no_gate.def --macro u_ring --out $(PLANT_BAD)/no_gate.def \
+	rm -rf $(PLANT_BAD) && mkdir -p $(PLANT_BAD)/cases
+	sh tests/faults/cases/no_gate.def.sh $(PLANT_BAD)/cases/no_gate.def
+	sh tests/faults/cases/no_tie.def.sh $(PLANT_BAD)/cases/no_tie.def
+	! $(GATE_FAULT) --def $(PLANT_BAD)/cases/no_gate.def --macro u_ring --out $(PLANT_BAD)/no_gate.def \
 	  > $(PLANT_BAD)/no_gate.log 2>&1
 	grep -q 'FAIL clock of u_ring.u_macro comes from port clk, through 1 cells, with no gate' $(PLANT_BAD)/no_gate.log
-	! $(GATE_FAULT) --def tests/faults/cases/no_tie.def --macro u_ring --out $(PLANT_BAD)/no_tie.def \
+	! $(GATE_FAULT) --def $(PLANT_BAD)/cases/no_tie.def --macro u_ring --out $(PLANT_BAD)/no_tie.def \
 	  > $(PLANT_BAD)/no_tie.log 2>&1
 	grep -q 'FAIL no tie cell with a net drives 0' $(PLANT_BAD)/no_tie.log
-	! $(GATE_FAULT) --def tests/faults/cases/no_tie.def --macro u_ring --fault chip-enable \
+	! $(GATE_FAULT) --def $(PLANT_BAD)/cases/no_tie.def --macro u_ring --fault chip-enable \
 	  --out $(PLANT_BAD)/no_leg.def > $(PLANT_BAD)/no_leg.log 2>&1
 	grep -q 'FAIL 0 BIST legs found' $(PLANT_BAD)/no_leg.log
 	test -z "$$(ls $(PLANT_BAD)/*.def 2>/dev/null)"

@@ -1,3 +1,6 @@
+#!/bin/sh
+# Writes the hand-made bad case no_gate.def, one ring macro and a few cells, not a layout of the block, to the file given.
+cat > "$1" <<'DEF'
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -20,3 +23,4 @@ NETS 4 ;
     - low ( tie_low L ) ( u_ring.u_macro we_in ) + USE SIGNAL ;
 END NETS
 END DESIGN
+DEF

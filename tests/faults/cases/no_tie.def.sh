@@ -1,3 +1,6 @@
+#!/bin/sh
+# Writes the hand-made bad case no_tie.def, one ring macro and a few cells, not a layout of the block, to the file given.
+cat > "$1" <<'DEF'
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -26,3 +29,4 @@ NETS 7 ;
     - scan_en ( PIN scan_en ) ( u_ring.u_clock_gate.u_icg SE ) + USE SIGNAL ;
 END NETS
 END DESIGN
+DEF
