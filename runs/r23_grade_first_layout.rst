@@ -63,6 +63,13 @@ Layout
 
 Die 324.432 x 166.320 um as release 2.0 and 2.1 (aspect 1.951), pins in the frozen order, starting utilization 54.1% (floorplan check), 576 spare cells. 92,280 standard cells of which 4,081 SLVT (4.4%) and 9,405 LVT, 99,074 instances, 58.3% utilization routed. Own checks at both grades on the final layout (`own-targets own-ir` with `OWN_GRADE` 1000 and 850): port register skew 17.8 ps at SS and 11.2 ps at FF; IR at 1.25 times hashing 1.99% VDD / 2.71% VSS at 1 GHz and 1.69% / 2.30% at 850 MHz, scan shift 0.30% / 0.33%, MBIST 1.60% / 2.21% at 1 GHz and 1.36% / 1.88% at 850 MHz (estimates: macro power). Release 2.1's hashing drop at 850 MHz was 1.57% / 1.59% (run r21): the worst VSS point is the same row end beside a macro halo (x 186 um, y 48 um), where a leaf clock buffer and repair buffers now stand; the average drop is unchanged (4.75 mV against 4.68 mV).
 
+Hand-off views
+--------------
+
+`make handoff` on the same layout (2 minutes 41 s): the abstract, nine timing models and three SPEF files read back (VIEWS PASS for each), the hand-off netlist proved equal to the RTL (EQUIVALENT, exit 0), and the top-level read with two matchers passed in every mode at SS and FF at both grades; its worst port slack at 1 GHz is +71.8 ps at `m_axis_tready` (setup, SS), at 850 MHz +167.8 ps. `make views-diff` against release 2.1's views (run r20's hand-off folder) first failed, since its arc tables change shape on a new layout; the comparison now takes `--relayout` for a release laid out anew, and lists LEF, bumps and derates as the same and every other view as new (integration notes, Release 3.0). The bad cases of the views, the top-level read and the comparison failed as they must.
+
+The partial run of the 850 MHz configuration (`--only slack,electrical,sdc,constrained,exceptions,clocks`) passed slack (84 of 84, +165.8 ps) and electrical (25 of 25) and was stopped before its other checks to free memory for run r24, which ran them all.
+
 Decision
 --------
 
