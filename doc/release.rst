@@ -4,7 +4,7 @@ Release notes
 Release 3.0
 -----------
 
-Release 3.0 of `cim_matcher` adds a 1 GHz speed grade: release 2.1's RTL laid out anew against the 1 GHz constraints, on release 2.0's outline, pins, bumps and supply grid, and signed off on that one layout twice: against the specification's 850 MHz limits, unchanged (`signoff/cim_matcher.toml`), and against the grade's locked limits (`signoff/cim_matcher_1ghz.toml`). At 1 GHz two lanes carry 12.8 Gb/s of certificate bytes. No RTL changed, and no 850 MHz target was relaxed. Release 3.0 is the commit that carries run r24's runs/signoff.csv and these notes.
+Release 3.0 of `cim_matcher` adds a 1 GHz speed grade: release 2.1's RTL laid out anew against the 1 GHz constraints, on release 2.0's outline, pins, bumps and supply grid, and signed off on that one layout twice: against the specification's 850 MHz limits, unchanged (`signoff/cim_matcher.toml`), and against the grade's locked limits (`signoff/cim_matcher_1ghz.toml`). At 1 GHz two lanes carry 12.8 Gb/s of certificate bytes. No RTL changed, and no 850 MHz target was relaxed. Release 3.0 is commit 3f4839f, which carries run r24's runs/signoff.csv; later commits change documents only.
 
 A clean clone of commit 452608c beside the project's checkout, with an empty build folder, ran `make signoff SIGNOFF_FLAGS=--record` (run r24, 182 minutes): the flow to GDS, both sign-off configurations one after the other, the bounds check and the own checks at both grades.
 
@@ -27,7 +27,16 @@ Own IR, hashing at 1.25 times, VDD / VSS    1.69% / 2.30%           1.99% / 2.71
 Port register skew at SS (5% of period)     17.8 ps                 17.8 ps
 ==========================================  ======================  ======================
 
-The run with the release bars on the release commit, which carries the three gate-level fault entries, has not been run: it takes several hours and is the next step before release 3.0 is signed off with the release bars. Until then release 3.0 rests on run r24.
+The run with the release bars (run r25, runs/r25_release30_bars.rst): a clean clone of commit 3f4839f beside the project's checkout, with an empty build folder, ran `make signoff SIGNOFF_FLAGS=--release` on 2026-12-25. The layout came out byte for byte that of run r24. The 850 MHz configuration ran with every fault entry, the three gate-level ones among them; the 1 GHz configuration was started by hand beside it while the 850 MHz run was in its faults check, and the bounds check and own checks were run by hand after them (the record says why).
+
+::
+
+  SIGNOFF PASS cim_matcher: 30 passed (faults 6 of 6, record 16 of 16); not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS cim_matcher_1ghz: 29 passed (record 16 of 16); not applicable: frozen, antenna, rebuilt, levels, faults
+  SDC-BOUNDS PASS
+  SDC-BOUNDS PASS
+
+Each gate-level fault entry failed gatesim's final/test=mbist from all four starts with its own macro's March C- fail flag: bank 3 '00000001000', the context SRAM '00100000000' and lane ring 0 '01000000000', the last after the traffic that the run sends first had lost its reports. Lane ring 0's gate-level entry, never seen to fail on release 2.1, is seen to fail on release 3.0. The faults check took 3.5 hours, since each gate-level copy ran its 96 bench runs on one core.
 
 What changed from release 2.1:
 
@@ -43,7 +52,7 @@ What changed from release 2.1:
 Known limits
 ~~~~~~~~~~~~
 
-- The release-bars run, with the three gate-level fault entries, has not run on release 3.0; lane ring 0's gate-level entry has not been seen to fail on release 2.1 or 3.0.
+- The two configurations of the release-bars run overlapped instead of running one after the other, and the bounds and own checks after them were run by hand (run r25). With `-j 4` the gate-level fault entries run on one core each, so the 850 MHz configuration alone takes about five hours.
 - Paths through the SRAMs, the macros' power and the IR of the hashing and MBIST loads rest on the kit's typical-only stand-in views.
 - Hold at FF is +14.9 ps, 3.3 ps less than release 2.1's; a flat read at the top may lose 4 to 6 ps.
 - Sign-off's IR rose from 0.76% to 1.19% at 850 MHz at the same power, and the own hashing load at 1 GHz reaches 2.71% on VSS at one row end.
