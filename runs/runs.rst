@@ -10,6 +10,7 @@ r01    2026-12-22  placement     -45.7    -70.3     n/a       n/a         n/a   
 r02    2026-12-22  placement     +24.0    0         n/a       n/a         n/a    16,216    `LANES` set to 2
 r03    2026-12-23  clock tree    n/a      n/a       n/a       n/a         n/a    n/a       M8/M9 at 2 um, six pairs a bump pitch, load model corrected
 r04    2026-12-23  global route  +29.6    0         +17.9     0           n/a    16,185    channel regions, crossbar band at 25%, aspect 1.8
+r04b   2026-12-23  GDS           +28.4    0         +17.7     0           0      17,860    aspect 1.5 to GDS: one net at 357 ps slew, so a 15% slew margin at global route
 r05    2026-12-23  GDS           +34.5    0         +19.0     0           0      n/a       first whole sign-off run
 r06    2026-12-23  GDS           +43.0    0         +18.2     0           0      n/a       handshakes gated in test, repair after the channel join
 r07    2026-12-23  sign-off      +39.3    0         +18.5     0           0      17,843    SIGNOFF PASS, figures recorded
@@ -34,6 +35,6 @@ r24    2026-12-24  sign-off      +42.3    0         +14.9     0           0     
 r25    2026-12-25  release       +42.3    0         +14.9     0           0      16,101    SIGNOFF PASS of both grades with the release bars (faults 6 of 6) in a clean clone of 3f4839f
 =====  ==========  ============  =======  ========  ========  ==========  =====  ========  ============================================================
 
-The WNS and hold of r05 are the flow's own at the final stage. Sign-off's own timing on that layout reads +43.3 ps of setup at SS and +8.9 ps of hold (shift mode at FF), and no mode or corner has negative slack. Its sign-off verdict was FAIL (gatesim, electrical, record), with every slack item passing; the r05 record has the classes and the timing figures. r04b is the routed run at aspect 1.5 whose slew finding led to the margin at global route.
+The WNS and hold of r05 are the flow's own at the final stage. Sign-off's own timing on that layout reads +43.3 ps of setup at SS and +8.9 ps of hold (shift mode at FF), and no mode or corner has negative slack. Its sign-off verdict was FAIL (gatesim, electrical, record), with every slack item passing; the r05 record has the classes and the timing figures. r04b is the routed run at aspect 1.5 whose slew finding led to the margin at global route; its area counts all cells without taps and fill.
 
 From r07 on, WNS and hold are sign-off's own (setup at SS, hold at FF, worst over the four modes) and area is sign-off's cell area. From r23 on, WNS is that of the 1 GHz grade where both grades ran; the 850 MHz figure stands in the decision. runs/signoff.csv holds the main figures of r07 as `signoff run --record` wrote them, and every later whole run is held to them within 2%.
