@@ -19,6 +19,7 @@ package cim_tb_sink_pkg;
     // PROTOCOL STATE
     bit           armed;                // reset has acted
     bit           have_first;
+    bit           across_reset;         // the first beat held left before the last rst_n
     logic [127:0] first_beat;
     logic         last_valid;
     logic         last_ready;
@@ -30,6 +31,7 @@ package cim_tb_sink_pkg;
       ready_percent = 100;
       armed = 0;
       have_first = 0;
+      across_reset = 0;
       first_beat = '0;
       last_valid = 1'b0;
       last_ready = 1'b0;
@@ -63,10 +65,13 @@ package cim_tb_sink_pkg;
       end
     endtask
 
+    // rst_n resets the block alone. The aggregator keeps running, so a record whose
+    // first beat was taken before rst_n must still end with its second beat.
     function void sample();
       if (bus.rst_n !== 1'b1) begin
         armed = 1;
-        have_first = 0;
+        if (have_first)
+          across_reset = 1;
         last_valid = 1'b0;
         clear_counts();
         return;
@@ -97,9 +102,14 @@ package cim_tb_sink_pkg;
           logic [255:0] r = {bus.m_axis_tdata, first_beat};
           if (bus.m_axis_tlast !== 1'b1)
             fail($sformatf("m_axis_tlast missing on the second beat of a record: %h", bus.m_axis_tdata));
-          reports.push_back('{data: r, cycle: bus.cycle});
-          count_record(r);
+          // A record cut in two by rst_n belongs to the traffic that the reset ended,
+          // and the block counted it before the reset.
+          if (!across_reset) begin
+            reports.push_back('{data: r, cycle: bus.cycle});
+            count_record(r);
+          end
           have_first = 0;
+          across_reset = 0;
         end
       end
 
