@@ -85,7 +85,7 @@ Bits      Field       Use
 25:22     index       chain index in the list, 0 to 15 (15 from the sixteenth entry on)
 45:26     list_left   list bytes left at the entry's first header byte
 47:46     lane        the lane that hashed the certificate (0 when none)
-67:48     length      the entry's certificate length in bytes
+67:48     length      the entry's certificate length in bytes, 0xFFFFF for a declared length of 2^20 or more
 71:68     hit_count   hits, 15 from the fifteenth on
 79:72     lookups     lookups issued
 95:80     sha1        SHA-1 digest bits 159:144 (the first two bytes)
@@ -98,11 +98,11 @@ Beat 1 holds up to six hits, hit k in bits 20k+19:20k, as {key kind (4 bits), in
 Status  Name          Record
 ======  ============  ==============================================================================
 0       OK            walked and hashed in full
-1       MALFORMED     walk stopped at a DER fault (digests, lookups and hits as far as they go), or an entry that runs past its list (from reassembly: lane, digests, lookups and hits zero)
+1       MALFORMED     walk stopped at a DER fault (digests, lookups and hits as far as they go), or an entry that runs past its list (from reassembly: lane, digests, lookups and hits zero). An entry whose header runs past its list's end gets MALFORMED from reassembly with length 0
 2       ABORTED       a new connection on the flow ended the certificate: lane given, everything else after length zero
 3       TIMEOUT       the tracker's timer expired: as ABORTED
 4       NO_LANE       no lane was free: flow, conn, index, list_left and length given
-5       LIST_SKIPPED  the rest of a list was skipped (tracker pool full, or after a timeout): index and list_left of the first skipped entry, length zero
+5       LIST_SKIPPED  the rest of a list was skipped (tracker pool full, or after a timeout): index and list_left of the first skipped entry, length zero. After a timeout list_left is the flow's list bytes left when the skip starts, which include the rest of the timed-out entry
 6       OVERSIZE      a list of 1 MiB or more was skipped: index 0, list_left 0xFFFFF, length zero
 ======  ============  ==============================================================================
 
@@ -128,7 +128,9 @@ in flight
 Configuration read after a write, same word       Returns the new word.
 Reports of different sources                      Order free (completion order). One source's reports keep its order.
 New connection against a held tracker             The tracker is freed in the same cycle, the lane reports the certificate as ABORTED,
-                                                  and the new connection's bytes are parsed from a message header.
+                                                  and the new connection's bytes are parsed from a message header. An entry whose
+                                                  header is not yet complete is dropped without a report. A tracker in the TLS 1.3
+                                                  extensions is freed, and its certificate, already sent whole, keeps its own report.
 New connection against a timed-out flow           No LIST_SKIPPED report. The new connection starts clean.
 Entry with every lane busy                        NO_LANE report, entry skipped, next entry tries again.
 Entry with every tracker held                     LIST_SKIPPED report, rest of the list skipped.

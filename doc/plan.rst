@@ -82,13 +82,13 @@ A pool of eight entry trackers holds the entries in flight. A tracker is taken a
 - When the entry's 3-byte header is complete the tracker takes the lowest-numbered free lane and sends the certificate's description with its first bytes. A lane is free when no tracker is bound to it and its descriptor queue has room. A lane is released for the next certificate when its tracker has sent the certificate's last byte, so a lane can receive one certificate while it still hashes earlier ones.
 - With no free lane the entry is not stalled. The tracker is marked skipping, drops the entry's bytes, and one report with status NO_LANE, the chain index and the entry length is sent. The next entry of the list tries for a lane again.
 - With no free tracker at an entry's first header byte, the rest of the list is skipped (SKIP_LIST) with one report of status LIST_SKIPPED that names the first skipped chain index and the list bytes left at that point.
-- An entry whose declared length runs past its list's end gets one report with status MALFORMED from reassembly, and the rest of the list is skipped without another report. A TLS 1.3 extensions length that runs past the list's end skips the rest of the list silently (the certificate has already gone to its lane).
+- An entry whose declared length runs past its list's end gets one report with status MALFORMED from reassembly, and the rest of the list is skipped without another report. In TLS 1.3 the certificate and its 2-byte extensions length must both fit in the list, or the entry gets MALFORMED from reassembly. A TLS 1.3 extensions length that runs past the list's end skips the rest of the list silently (the certificate has already gone to its lane).
 - The chain index counts entries of a list from 0 and stays at 15 from the sixteenth entry on. The list bytes left, taken at each entry's first header byte, fall strictly along a list, so they order every chain that fits in the index and any longer one.
 
 Timeout
 ~~~~~~~
 
-Each tracker's timer counts clock cycles since a byte of its entry last passed. It stands still only in cycles in which the beat at the head of the reassembly queue is stalled by a lane that can't take bytes (full ring or staging buffer) or by a full report path. All other cycles count, including those in which queued beats of other flows advance. When a timer reaches the TIMEOUT register (0 disables the timeout):
+Each tracker's timer counts clock cycles since a byte of its entry last passed. It stands still only in cycles in which the beat at the head of the reassembly queue is stalled by a lane that can't take bytes (full ring or staging buffer) or by a full report path. All other cycles count, including those in which queued beats of other flows advance. A byte passes when the parser takes it. A tracker expires in the cycle after its timer reaches the TIMEOUT register (0 disables the timeout), or later while a beat of its flow is at the head of the reassembly queue or next to it. When it expires:
 
 - a lane-bound tracker's lane gets an abort and reports the certificate with status TIMEOUT,
 - the tracker is freed and the flow's timed-out flag is set,
@@ -99,7 +99,7 @@ A skipping tracker that times out sends no report of its own (its entry already 
 Parse rate
 ~~~~~~~~~~
 
-The parser takes one segment of the head beat per cycle. A segment ends at the next element boundary, at the end of the beat's valid bytes, or after 16 certificate bytes. The elements are a message header (4 bytes), a skipped message body, a request context length and context, a list length, an entry header, certificate bytes, an extensions length and extensions. A beat with several boundaries therefore takes one cycle for each, with `s_axis_tready` low as the skid buffer fills, and a beat of 32 certificate bytes takes two cycles on the 16-byte lane bus. A beat with no valid bytes takes one cycle.
+The parser takes one segment of the head beat per cycle. A segment ends at the next element boundary, at the end of the beat's valid bytes, or after 16 certificate bytes. The elements are a message header (4 bytes), a skipped message body, a request context length, a request context, a list length, an entry header, certificate bytes, an extensions length and extensions. A beat with several boundaries therefore takes one cycle for each, with `s_axis_tready` low as the skid buffer fills, and a beat of 32 certificate bytes takes two cycles on the 16-byte lane bus. A beat with no valid bytes takes one cycle.
 
 Contexts are held in an eight-entry cache of registers in front of the single-port context SRAM, written back when evicted. The reassembly queue lets a missing context be read two beats ahead, and the cache and the pending write-back forward to a later beat of the same flow. A miss costs one SRAM read and at most one write, so:
 
@@ -147,7 +147,7 @@ GeneralNames                       first child of that value     push
 GeneralName                        each child of GeneralNames    field SAN
 =================================  ============================  ====================================
 
-Children other than those named are skipped. A field is the element's whole encoding (identifier, length and contents octets), and CRC-64 runs over it one byte a cycle. The deepest path (entry, Certificate, tbs, extensions, SEQUENCE, Extension, OCTET STRING, GeneralNames) uses all eight levels, so no certificate can be too deep on a path of interest. A malformed element stops the walk with status MALFORMED, while both digests complete and the fields already finished are still looked up.
+Children other than those named are skipped. A field is the element's whole encoding (identifier, length and contents octets), and CRC-64 runs over it one byte a cycle. The deepest path (entry, Certificate, tbs, extensions, SEQUENCE, Extension, OCTET STRING, GeneralNames) uses all eight levels, so no certificate can be too deep on a path of interest. A malformed element stops the walk with status MALFORMED, both digests complete, and the fields already finished and both digest keys are still looked up.
 
 CRC-64 is CRC-64/XZ: polynomial 0x42F0E1EBA9EA3693, reflected input and output, initial value and final XOR all ones (check value 0x995DC9BBDF1939FA for "123456789").
 
@@ -177,7 +177,7 @@ Configuration beats are decoded in stream order, one at a time. Table reads and 
 Reports
 -------
 
-Every certificate entry gets exactly one report, and so do an oversize list, a skipped rest of a list and an entry that runs past its list. Reports of one source (one lane, reassembly, configuration) leave in the order that source finished them. Between sources the order is free, so certificates leave in completion order. Each report carries the flow, connection number, chain index and list bytes left, so the aggregator can put a chain back in order and tell connections on one flow ID apart. The connection number is eight bits, more than the certificates that can be in flight at once (at most five a lane, four in its descriptor queue and one held for the report unit, then 8 trackers, 4 records queued in reassembly and 16 in the report queue, 38 in all at two lanes).
+Every certificate entry gets exactly one report, and so do an oversize list, a skipped rest of a list and an entry that runs past its list. Reports of one source (one lane, reassembly, configuration) leave in the order that source finished them. Between sources the order is free, so certificates leave in completion order. Each report carries the flow, connection number, chain index and list bytes left, so the aggregator can put a chain back in order and tell connections on one flow ID apart. The connection number is eight bits and wraps. Reports of two connections of one flow ID can be told apart only while fewer than 256 connections start on that flow ID between a certificate's first byte and its report leaving the block, and the neighbours must keep to that rule.
 
 Report queue
 ~~~~~~~~~~~~

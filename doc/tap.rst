@@ -53,7 +53,7 @@ Register       Bits     Field         Effect
 SCAN_CONFIG    0        test mode     1 holds the functional reset. The clock gates open only with `scan_en`, not with test mode.
 SCAN_CONFIG    16:1     bypass mask   bit i + 1 set puts chain i through its bypass flop
 MBIST_CONTROL  0        BIST select   1 holds the functional reset and hands every macro port to its collar
-MBIST_CONTROL  1        run           1 with select 1 starts March C-, which runs once. Clearing run stops it and clears done.
+MBIST_CONTROL  1        run           1 with select 1 starts March C-, which runs once. Clearing run stops it and clears done. `rst_n` while select and run stay set starts the March again from the beginning.
 =============  =======  ============  ====================================================================
 
 MBIST_STATUS is 1 + 9 x (9 + `LANES`) bits long, 100 at two lanes:

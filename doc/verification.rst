@@ -21,7 +21,7 @@ Where the specification leaves a choice open, the model takes the reading below.
 - Long-form lengths 0x81 to 0x83 are accepted with leading zero bytes.
 - Every Extension is examined, so a second SAN extension adds SAN keys, still at most 16 in all. Inside a SAN extension only the first OCTET STRING after extnID is walked.
 - A new connection gives an ABORTED entry only when the flow's entry has a complete header and certificate bytes still to come. An entry whose header is incomplete is dropped without a report. An entry in its TLS 1.3 extensions has already been sent in full and keeps its OK record.
-- A list that ends inside an entry header drops that entry without a report.
+- An entry whose header runs past its list's end gets MALFORMED from reassembly with length 0.
 - An entry of length 0 is sent to a lane, whose walk then reports MALFORMED.
 
 ============================  ==================================================================================
