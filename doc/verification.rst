@@ -21,7 +21,8 @@ Where the specification leaves a choice open, the model takes the reading below.
 - Long-form lengths 0x81 to 0x83 are accepted with leading zero bytes.
 - Every Extension is examined, so a second SAN extension adds SAN keys, still at most 16 in all. Inside a SAN extension only the first OCTET STRING after extnID is walked.
 - A new connection gives an ABORTED entry only when the flow's entry has a complete header and certificate bytes still to come. An entry whose header is incomplete is dropped without a report. An entry in its TLS 1.3 extensions has already been sent in full and keeps its OK record.
-- An entry whose header runs past its list's end gets MALFORMED from reassembly with length 0.
+- An entry whose header runs past its list's end gets MALFORMED from reassembly with length 0, as the interface states. The model drops such an entry without a report, so a bench that makes such a list builds the record with `reassembly_record`.
+- A TLS 1.3 certificate that fits its list but leaves fewer than two bytes for its extensions length gets MALFORMED from reassembly, as the specification states (Entry trackers). The model sends that certificate to a lane instead, so a bench builds this record too.
 - An entry of length 0 is sent to a lane, whose walk then reports MALFORMED.
 
 ============================  ==================================================================================
