@@ -9,6 +9,7 @@ module cim_lane_staging
   input  lane_bus_t           lane_bus,
   output logic                lane_ready,
   output logic                lane_free,
+  output logic                lane_spare,         // room for a second start
   output logic                take,
   input  logic                read_busy,          // the block reader has the ring port
   input  logic [8:0]          read_ptr,
@@ -177,10 +178,12 @@ module cim_lane_staging
       desc_aborted <= '0;
       lane_ready   <= 1'b0;
       lane_free    <= 1'b0;
+      lane_spare   <= 1'b0;
     end else begin
       open       <= next_open;
       lane_ready <= !next_flush && next_stage_count <= 4'd6;
       lane_free  <= next_used < 3'd4;
+      lane_spare <= next_used < 3'd3;
       if (start) begin
         desc_head                   <= desc_head + 3'd1;
         desc_aborted[desc_head[1:0]] <= 1'b0;

@@ -142,6 +142,7 @@ module cim_matcher
   lane_bus_t             lane_bus;
   logic [LANES-1:0]      lane_ready;
   logic [LANES-1:0]      lane_free;
+  logic [LANES-1:0]      lane_spare;
   record_t [SOURCES-1:0] record;
   logic [SOURCES-1:0]    record_ready;
 
@@ -158,6 +159,7 @@ module cim_matcher
     .lane_bus       (lane_bus),
     .lane_ready     (lane_ready),
     .lane_free      (lane_free),
+    .lane_spare     (lane_spare),
     .record         (record[REASSEMBLY_SOURCE]),
     .record_ready   (record_ready[REASSEMBLY_SOURCE]),
     .init_done      (reassembly_init_done),
@@ -182,6 +184,7 @@ module cim_matcher
       .lane_bus       (lane_bus),
       .lane_ready     (lane_ready[k]),
       .lane_free      (lane_free[k]),
+      .lane_spare     (lane_spare[k]),
       .lookup_req     (lookup_req[k]),
       .lookup_grant   (lookup_grant[k]),
       .lookup_rsp     (lookup_rsp[k]),

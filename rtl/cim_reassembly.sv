@@ -14,6 +14,7 @@ module cim_reassembly
   output lane_bus_t            lane_bus,
   input  logic [LANES-1:0]     lane_ready,
   input  logic [LANES-1:0]     lane_free,
+  input  logic [LANES-1:0]     lane_spare,
   output record_t              record,
   input  logic                 record_ready,
   output logic                 init_done,
@@ -123,6 +124,7 @@ module cim_reassembly
   logic [TRACKERS-1:0][TIMEOUT_W-1:0] tracker_timer;
   logic [TRACKERS-1:0]                expire;
   logic [FLOWS-1:0]                   timed_out;
+  logic [FLOWS-1:0][1:0]              flow_header_taken;
   logic [FLOWS-1:0][CONN_W-1:0]       connection;
 
   lane_bus_t          transfer;
@@ -131,6 +133,7 @@ module cim_reassembly
   logic               lane_accept;
   logic               lane_open;
   logic [LANES-1:0]   lane_held;
+  logic [LANES-1:0]   start_waiting;
   logic [LANES-1:0]   abort_pending;
   logic [LANES-1:0]   abort_timeout;
 
@@ -296,7 +299,7 @@ module cim_reassembly
   assign list_left = context_now.value[LIST_W-1:0];
   assign list_index = context_now.value[23:20];
   assign pool_full = &tracker_valid;
-  assign list_short = list_left < (head.tls13 ? LIST_W'(5) : LIST_W'(3));
+  assign list_short = list_left < LIST_W'(3);
   assign start_ok = !pool_full && !list_short;
 
   always_comb begin
@@ -440,8 +443,9 @@ module cim_reassembly
                          : context_now.phase >= PH_CERT_LEN && context_now.phase <= PH_CERT_LEN + 4'd2;
 
   // ENTRY CHECKS
-  // An entry starts only when its header, and a TLS 1.3 extensions length,
-  // fit in the list, so the list bytes after the header never go below zero.
+  // An entry starts only when its header fits in the list, so the list bytes
+  // after the header never go below zero. A TLS 1.3 entry without room for its
+  // extensions length fails the certificate check once its length is known.
   logic               entry_tls13;
   logic [INDEX_W-1:0] entry_index;
   logic [LIST_W-1:0]  entry_list_left;
@@ -465,7 +469,9 @@ module cim_reassembly
   logic              lane_any;
   logic [LANE_W-1:0] lane_pick;
 
-  assign lane_candidates = lane_free & ~lane_held;
+  // A start still waiting in the lane bus register is not yet counted in
+  // lane_free, so its lane needs room for one more.
+  assign lane_candidates = (lane_free & ~start_waiting | lane_spare) & ~lane_held;
   assign lane_any = |lane_candidates;
 
   always_comb begin
@@ -482,6 +488,7 @@ module cim_reassembly
   logic allocate;
   logic bind_lane;
   logic entry_done;
+  logic [1:0] header_taken;  // bytes of an incomplete entry header
 
   always_comb begin
     logic skip_rest;
@@ -496,6 +503,7 @@ module cim_reassembly
     allocate = 1'b0;
     bind_lane = 1'b0;
     entry_done = 1'b0;
+    header_taken = 2'd0;
     skip_rest = 1'b0;
     entry_header_done = 1'b0;
     ext_length_done = 1'b0;
@@ -590,7 +598,6 @@ module cim_reassembly
             allocate = 1'b1;
             state_next.has_entry = 1'b1;
             state_next.tracker = free_tracker;
-            state_next.flow_context.value[23:20] = list_index == 4'd15 ? list_index : list_index + 4'd1;
             state_next.entry = '0;
             state_next.entry.element = EL_HEADER;
             state_next.entry.seen = remaining[1:0];
@@ -599,6 +606,7 @@ module cim_reassembly
             state_next.entry.list_left = list_left;
             state_next.entry.tls13 = head.tls13;
             entry_header_done = fits;
+            header_taken = fits ? 2'd0 : remaining[1:0];
           end else if (took) begin
             report_valid = 1'b1;
             report.status = list_short ? ST_MALFORMED : ST_LIST_SKIPPED;
@@ -615,6 +623,7 @@ module cim_reassembly
               end else begin
                 state_next.entry.seen = entry.seen + remaining[1:0];
                 state_next.entry.partial = accumulated;
+                header_taken = entry.seen + remaining[1:0];
               end
             end
             EL_CERT: begin
@@ -648,7 +657,10 @@ module cim_reassembly
           endcase
         end
 
+        // The chain index moves on only with a whole header, so a flow whose
+        // tracker expires inside the header still holds the entry's own index.
         if (entry_header_done) begin
+          state_next.flow_context.value[23:20] = list_index == 4'd15 ? list_index : list_index + 4'd1;
           report.length = cert_length;
           if (cert_malformed) begin
             report_valid = 1'b1;
@@ -704,7 +716,7 @@ module cim_reassembly
       report_valid = 1'b1;
       report.status = ST_LIST_SKIPPED;
       report.index = action.skip_index;
-      report.list_left = list_left;
+      report.list_left = list_left + LIST_W'(flow_header_taken[head.flow]);
       report.length = '0;
     end
   end
@@ -869,6 +881,16 @@ module cim_reassembly
     end
   end
 
+  // Header bytes of an unfinished entry header, as each flow's last segment
+  // left them. The context already counts them as passed, so the flow's
+  // LIST_SKIPPED report after a timeout adds them back.
+  always_ff @(posedge clk) begin
+    if (reset_q)
+      flow_header_taken <= '0;
+    else if (advance)
+      flow_header_taken[head.flow] <= header_taken;
+  end
+
   // LANE BUS
   // A transfer waits in the output register until its lane has room. Aborts
   // go ahead of the parser, which stands still for that cycle.
@@ -922,8 +944,11 @@ module cim_reassembly
     for (int k = 0; k < LANES; k++) begin
       if (reset_q) begin
         lane_held[k] <= 1'b0;
+        start_waiting[k] <= 1'b0;
         abort_pending[k] <= 1'b0;
       end else begin
+        if (lane_open)
+          start_waiting[k] <= advance && bind_lane && lane_pick == LANE_W'(k);
         if (advance && transfer_valid && transfer.lane == LANE_W'(k) && transfer.last)
           lane_held[k] <= 1'b0;
         else if (advance && bind_lane && lane_pick == LANE_W'(k))

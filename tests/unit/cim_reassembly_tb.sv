@@ -24,6 +24,7 @@ module cim_reassembly_tb;
   lane_bus_t            lane_bus;
   logic [LANES-1:0]     lane_ready;
   logic [LANES-1:0]     lane_free;
+  logic [LANES-1:0]     lane_spare;
   record_t              record;
   logic                 record_ready;
   logic                 init_done;
@@ -44,6 +45,7 @@ module cim_reassembly_tb;
     .lane_bus       (lane_bus),
     .lane_ready     (lane_ready),
     .lane_free      (lane_free),
+    .lane_spare     (lane_spare),
     .record         (record),
     .record_ready   (record_ready),
     .init_done      (init_done),
@@ -261,6 +263,7 @@ module cim_reassembly_tb;
     if (reset) begin
       lane_ready <= '0;
       lane_free <= '0;
+      lane_spare <= '0;
       for (int k = 0; k < LANES; k++) begin
         lane_open[k] = 1'b0;
         lane_descriptors[k] = 0;
@@ -327,6 +330,7 @@ module cim_reassembly_tb;
           end
         end
         lane_free[k] <= !lane_blocked && !lane_open[k] && lane_descriptors[k] < 4;
+        lane_spare[k] <= !lane_blocked && !lane_open[k] && lane_descriptors[k] < 3;
         lane_ready[k] <= $urandom_range(99) < lane_ready_percent;
       end
     end
@@ -717,6 +721,55 @@ module cim_reassembly_tb;
     put_cert_message(63, 1'b0, '{8}, 0, 0);
     send_all(63, 9);
     drain(200);
+
+    // Entries of length 0 fill lane 0's descriptor queue, and the next
+    // entry's header completes in the cycle after the last of them
+    lane_ready_percent = 100;
+    lane_drain_cycles = 2000;
+    new_connection(44, 1'b0);
+    put_cert_message(44, 1'b0, '{0, 0, 0, 0, 40}, 0, 0);
+    send_all(44, 32);
+    drain(20);
+    new_connection(45, 1'b0);
+    put_cert_message(45, 1'b0, '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 30}, 0, -1);
+    send_all(45, 32);
+    drain(20);
+    lane_drain_cycles = 1;
+    drain(40);
+
+    // TLS 1.3 entry header with 0 or 1 list bytes after it
+    for (int extra = 0; extra < 2; extra++) begin
+      new_connection(46, 1'b1);
+      put_byte(46, 11);
+      put_number(46, 1 + 3 + 3 + extra, 3);
+      put_byte(46, 0);
+      put_number(46, 3 + extra, 3);
+      put_number(46, 72, 3);
+      if (extra != 0)
+        put_byte(46, 8'h33);
+      expect_entry(46, 0, 3 + extra, 72, ST_MALFORMED);
+      put_cert_message(46, 1'b1, '{9}, 2, 0);
+      send_all(46, 32);
+      drain(50);
+    end
+
+    // Timeout inside an entry header: the LIST_SKIPPED report names that
+    // entry, and the rest of the list is skipped exactly
+    timeout_cycles = 200;
+    for (int taken = 1; taken < 3; taken++) begin
+      bit tls13;
+      tls13 = taken == 2;
+      new_connection(47, tls13);
+      put_cert_message(47, tls13, '{100, 120}, 1, 99);
+      expect_outcome[entry_key(47, conn_model[47], 0, last_list_length)] = 0;
+      expect_outcome[entry_key(47, conn_model[47], 1, last_list_length - 3 - 100 - (tls13 ? 3 : 0))] = ST_LIST_SKIPPED;
+      send_bytes(47, 4 + (tls13 ? 3 : 0) + 3 + 3 + 100 + (tls13 ? 3 : 0) + taken, 32);
+      drain(300);
+      put_cert_message(47, tls13, '{12}, 1, 0);
+      send_all(47, 32);
+      drain(50);
+    end
+    timeout_cycles = '0;
 
     check_outcomes();
     $display("FIGURE entries_checked %0d cycles %0d", expect_outcome.size(), cycle);
