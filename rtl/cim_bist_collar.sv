@@ -70,8 +70,10 @@ module cim_bist_collar #(
 
   assign mismatch = check_q && macro_rdata != {WIDTH{expect_q}};
 
+  // The functional reset leaves the flags alone, because the TAP may still
+  // show them with done. The controller clears them once it no longer does.
   always_ff @(posedge clk) begin
-    if (reset || bist_q.clear) begin
+    if (bist_q.clear) begin
       bist_fail      <= 1'b0;
       bist_fail_addr <= '0;
     end else if (mismatch && !bist_fail) begin

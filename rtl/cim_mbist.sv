@@ -6,6 +6,7 @@ module cim_mbist #(
   input  logic               reset,
   input  logic               bist_select_sync,
   input  logic               bist_run_sync,
+  input  logic               done_seen,       // tck domain
   output cim_pkg::bist_bus_t bist,
   output logic               done
 );
@@ -21,6 +22,15 @@ module cim_mbist #(
     MARCH,
     DRAIN
   } mbist_state_t;
+
+  // DONE ECHO
+  logic done_seen_sync;
+
+  cim_sync u_done_seen_sync (
+    .clk (clk),
+    .d   (done_seen),
+    .q   (done_seen_sync)
+  );
 
   mbist_state_t state;
   logic [2:0]   element;       // 0 up(w0), 1 up(r0,w1), 2 up(r1,w0), 3 down(r0,w1), 4 down(r1,w0), 5 up(r0)
@@ -54,8 +64,11 @@ module cim_mbist #(
       drain_count <= '0;
     end else begin
       case (state)
+        // The clear waits until the TAP no longer shows done, whose flags it
+        // would change under a capture.
         IDLE:
-          state <= CLEAR;
+          if (!done && !done_seen_sync)
+            state <= CLEAR;
         CLEAR:
           state <= MARCH;
         MARCH: begin
@@ -97,8 +110,12 @@ module cim_mbist #(
 
   // DONE
   // done crosses into tck through a synchronizer, so it comes straight from a flop.
+  // Once up it stays until the TAP has echoed it, so that a reset cannot leave
+  // a pulse in the synchronizer to arrive after the flags are cleared.
   always_ff @(posedge clk) begin
-    if (reset || !bist_select_sync || !bist_run_sync)
+    if (done && !done_seen_sync)
+      done <= 1'b1;
+    else if (reset || !bist_select_sync || !bist_run_sync)
       done <= 1'b0;
     else
       done <= state == DRAIN && drain_count == DRAIN_CYCLES;

@@ -12,6 +12,7 @@ module cim_tap #(
   output logic                  bist_select,
   output logic                  bist_run,
   input  logic                  bist_done,
+  output logic                  bist_done_seen,
   input  logic [MACROS-1:0]     bist_fail,
   input  logic [8*MACROS-1:0]   bist_fail_addr
 );
@@ -134,6 +135,21 @@ module cim_tap #(
     .d   (bist_done),
     .q   (done_sync)
   );
+
+  // DONE ECHO
+  // done_sync goes back to clk. The controller keeps done up until the echo
+  // has risen, and the flags until it has fallen. A TAP reset sets the echo,
+  // which lets done fall from an unknown start. No status capture can follow
+  // a reset within the twelve tck edges of loading MBIST_STATUS, by which
+  // time the echo follows done_sync again.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n)
+      bist_done_seen <= 1'b1;
+    else if (state == TEST_LOGIC_RESET)
+      bist_done_seen <= 1'b1;
+    else
+      bist_done_seen <= done_sync;
+  end
 
   // DATA REGISTERS
   logic                       test_mode_reg;

@@ -122,7 +122,20 @@ FAULT_CATCH_15 := Assertion failed in .*\.u_context\.clock_only_on_access
 FAULT_FILE_16 := rtl/cim_sram_256x64.sv
 FAULT_EDIT_16 := $(REVERT_ENABLE)
 FAULT_CATCH_16 := Assertion failed in .*\.u_lane\.clock_only_on_access
-FAULTS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+
+# Flags or done changed while the TAP may still show done, after rst_n. Each
+# must give a capture of done with flags that are not those of the March.
+STATUS_CATCH := ERROR.*(TAP sees done|MBIST_STATUS .* captured|March after rst_n)
+FAULT_FILE_17 := rtl/cim_bist_collar.sv
+FAULT_EDIT_17 := s/if (bist_q.clear) begin/if (reset || bist_q.clear) begin/
+FAULT_CATCH_17 := $(STATUS_CATCH)
+FAULT_FILE_18 := rtl/cim_mbist.sv
+FAULT_EDIT_18 := s/if (!done && !done_seen_sync)/if (1'b1)/
+FAULT_CATCH_18 := $(STATUS_CATCH)
+FAULT_FILE_19 := rtl/cim_mbist.sv
+FAULT_EDIT_19 := s/if (done && !done_seen_sync)/if (1'b0)/
+FAULT_CATCH_19 := $(STATUS_CATCH)
+FAULTS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19
 
 CATCH = $(or $(FAULT_CATCH_$*),ERROR|BENCH FAIL)
 

@@ -48,6 +48,7 @@ module cim_test_tb;
   logic                     bist_run_sync;
   cim_pkg::bist_bus_t       bist;
   logic                     bist_done;
+  logic                     bist_done_seen;
   logic [MACROS-1:0]        bist_fail;
   logic [8*MACROS-1:0]      bist_fail_addr;
   logic [15:0]              scan_in;
@@ -84,6 +85,7 @@ module cim_test_tb;
     .bist_select    (bist_select),
     .bist_run       (bist_run),
     .bist_done      (bist_done),
+    .bist_done_seen (bist_done_seen),
     .bist_fail      (bist_fail),
     .bist_fail_addr (bist_fail_addr)
   );
@@ -108,6 +110,7 @@ module cim_test_tb;
     .reset            (test_reset),
     .bist_select_sync (bist_select_sync),
     .bist_run_sync    (bist_run_sync),
+    .done_seen        (bist_done_seen),
     .bist             (bist),
     .done             (bist_done)
   );
@@ -513,6 +516,84 @@ module cim_test_tb;
     check_macro_edges(2, "over a write and a read");
   endtask
 
+  // STATUS AGAINST RST_N
+  // Every macro reads one bit of row STUCK_ROW stuck at 1, as the models give
+  // with +macro_sa1, so each March sets all three flags with that address.
+  localparam int STUCK_ROW = 5;
+
+  task automatic stick_row(input bit on);
+    u_bank.u_macro.stuck_mask[STUCK_ROW][0] = on;
+    u_bank.u_macro.stuck_value[STUCK_ROW][0] = on;
+    u_bank.u_macro.faulty = on;
+    u_context.u_macro.stuck_mask[STUCK_ROW][0] = on;
+    u_context.u_macro.stuck_value[STUCK_ROW][0] = on;
+    u_context.u_macro.faulty = on;
+    u_lane.u_macro.stuck_mask[STUCK_ROW][0] = on;
+    u_lane.u_macro.stuck_value[STUCK_ROW][0] = on;
+    u_lane.u_macro.faulty = on;
+  endtask
+
+  // A capture takes done_sync and the flags as they are just before a rising
+  // tck edge, so while done_sync is high at such an edge the flags must be
+  // those of the March that raised done.
+  bit                  status_watch = 1'b0;
+  logic [STATUS_W-1:0] march_status;
+  int                  watch_edges;
+  int                  shown_march;
+  int                  shown_zero;
+
+  always @(posedge tck) begin
+    if (status_watch && u_tap.done_sync !== 1'b0) begin
+      watch_edges++;
+      check({bist_fail_addr, bist_fail} === march_status[STATUS_W-1:1],
+            $sformatf("TAP sees done %b with fail flags %h and addresses %h after rst_n, not those of the March",
+                      u_tap.done_sync, bist_fail, bist_fail_addr));
+    end
+  end
+
+  // With select and run still set, the March must start again from its clear
+  // and end with the same flags.
+  task automatic wait_restart(input string when);
+    int waited = 0;
+    while (bist_done !== 1'b0 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    while (bist_done !== 1'b1 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(bist_done === 1'b1 && run_cycles == 10 * 256 + 4,
+          $sformatf("March after rst_n %s: done %b, %0d cycles from clear, expected a whole run of 2564",
+                    when, bist_done, run_cycles));
+    check({bist_fail_addr, bist_fail} === march_status[STATUS_W-1:1],
+          $sformatf("March after rst_n %s ended with flags %h", when, bist_fail));
+  endtask
+
+  // rst_n falls before_capture ps ahead of the rising tck edge that captures
+  // MBIST_STATUS and is held for held_cycles clk cycles, or to the end of the scan.
+  task automatic reset_before_capture(input int before_capture, input int held_cycles,
+                                      output logic [STATUS_W-1:0] captured);
+    logic [127:0] value;
+    @(posedge tck);
+    fork
+      begin
+        #(5 * 20_000 - before_capture);
+        rst_n = 1'b0;
+        if (held_cycles > 0) begin
+          #(held_cycles * 1176);
+          rst_n = 1'b1;
+        end
+      end
+      begin
+        tap_idle(2);
+        tap_shift(1'b0, STATUS_W, '0, value);
+      end
+    join
+    rst_n = 1'b1;
+    captured = value[STATUS_W-1:0];
+  endtask
+
   // SEQUENCE
   logic [127:0]          value;
   logic [STATUS_W-1:0]   status;
@@ -659,6 +740,72 @@ module cim_test_tb;
           $sformatf("first failing address %0d, expected %0d", status_address(status, LANE_INDEX), FAULT_ADDRESS));
     check(status_address(status, BANK_INDEX) == 8'd0 && status_address(status, CONTEXT_INDEX) == 8'd0,
           "no failing address on good macros");
+
+    // rst_n against a finished March
+    write_data(IR_MBIST_CONTROL, 2, 128'b01);
+    stick_row(1'b1);
+    run_mbist(status);
+    march_status = status;
+    check(status[0] == 1'b1, "MBIST done seen with stuck rows");
+    check_fail_flags(status, (MACROS'(1) << BANK_INDEX) | (MACROS'(1) << CONTEXT_INDEX) | (MACROS'(1) << LANE_INDEX),
+                     "with row 5 stuck");
+    for (int m = 0; m < MACROS; m++)
+      check(status_address(status, m) == (status[1 + m] ? 8'(STUCK_ROW) : 8'd0),
+            $sformatf("first failing address of the %s macro %0d with row 5 stuck", macro_name(m),
+                      status_address(status, m)));
+    load_instruction(IR_MBIST_STATUS);
+    status_watch = 1'b1;
+    watch_edges = 0;
+    shown_march = 0;
+    shown_zero = 0;
+
+    // Held through the scan. done falls at the third clk edge after rst_n and
+    // done_sync at the second tck edge after that, so a capture up to 42 ns
+    // after rst_n shows the March and one from 44 ns on reads zero.
+    for (int ahead = 1_300; ahead < 100_000; ahead += 4_700) begin
+      logic [STATUS_W-1:0] captured;
+      reset_before_capture(ahead, 0, captured);
+      check(captured == march_status || captured == '0,
+            $sformatf("MBIST_STATUS %h captured %0d ps after rst_n fell", captured, ahead));
+      check(ahead > 42_000 || captured == march_status,
+            $sformatf("MBIST_STATUS %h captured %0d ps after rst_n fell, before done_sync can fall", captured, ahead));
+      check(ahead < 44_000 || captured == '0,
+            $sformatf("MBIST_STATUS %h captured %0d ps after rst_n fell, with rst_n held", captured, ahead));
+      if (captured == march_status)
+        shown_march++;
+      else if (captured == '0)
+        shown_zero++;
+      wait_restart($sformatf("held, capture %0d ps later", ahead));
+    end
+
+    // Pulses of eight cycles, after which the March starts again at once
+    // unless it waits for the TAP.
+    for (int ahead = 2_100; ahead < 60_000; ahead += 3_900) begin
+      logic [STATUS_W-1:0] captured;
+      reset_before_capture(ahead, 8, captured);
+      check(captured == march_status || captured == '0,
+            $sformatf("MBIST_STATUS %h captured %0d ps after an rst_n pulse", captured, ahead));
+      wait_restart($sformatf("pulse, capture %0d ps later", ahead));
+    end
+
+    // Pulses just after done rises, before the TAP has seen it
+    for (int delay = 0; delay < 40; delay++) begin
+      @(posedge clk iff bist_done === 1'b1);
+      #(delay * 1176 + 37 * delay % 1176);
+      rst_n = 1'b0;
+      #(8 * 1176);
+      rst_n = 1'b1;
+      wait_restart($sformatf("pulse %0d ps after done", delay * 1176 + 37 * delay % 1176));
+    end
+    @(posedge clk iff bist_done === 1'b1);
+    repeat (4) @(posedge tck);
+    status_watch = 1'b0;
+    $display("rst_n against a finished March: %0d captures showed the March, %0d read zero, %0d edges with done watched",
+             shown_march, shown_zero, watch_edges);
+    check(watch_edges > 100, $sformatf("only %0d tck edges with done seen were checked", watch_edges));
+    read_data(IR_MBIST_STATUS, STATUS_W, '0, value);
+    check(value[STATUS_W-1:0] == march_status, $sformatf("MBIST_STATUS %h after the rst_n runs", value[STATUS_W-1:0]));
+    stick_row(1'b0);
 
     // Leaving MBIST stretches the reset
     fork
