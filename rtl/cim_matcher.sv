@@ -41,6 +41,7 @@ module cim_matcher
   logic                bist_select;
   logic                bist_run;
   logic                bist_done;
+  logic                bist_done_seen;
   logic [MACROS-1:0]   bist_fail;
   logic [8*MACROS-1:0] bist_fail_addr;
   logic                reset;
@@ -64,6 +65,7 @@ module cim_matcher
     .bist_select    (bist_select),
     .bist_run       (bist_run),
     .bist_done      (bist_done),
+    .bist_done_seen (bist_done_seen),
     .bist_fail      (bist_fail),
     .bist_fail_addr (bist_fail_addr)
   );
@@ -90,6 +92,7 @@ module cim_matcher
     .bist_select_sync (bist_select_sync),
     .bist_run_sync    (bist_run_sync),
     .bist             (bist),
+    .done_seen        (bist_done_seen),
     .done             (bist_done)
   );
 

@@ -79,10 +79,16 @@ to = ["u_tap.u_done_sync.stage"]
 reason = "MBIST done reaches tck through cim_sync; it comes straight from a flop"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_done_seen"]
+to = ["u_mbist.u_done_seen_sync.stage"]
+reason = "the TAP's echo of the synchronized done reaches clk through cim_sync; it comes straight from a flop"
+
+[[crossing]]
 scheme = "qualified"
 from = ["g_bank[*].u_bank.u_sram.u_collar.bist_fail", "g_bank[*].u_bank.u_sram.u_collar.bist_fail_addr", "g_lane[*].u_lane.u_ring_sram.u_collar.bist_fail", "g_lane[*].u_lane.u_ring_sram.u_collar.bist_fail_addr", "u_reassembly.u_context_sram.u_collar.bist_fail", "u_reassembly.u_context_sram.u_collar.bist_fail_addr"]
 to = ["u_tap.dr_shift"]
-reason = "fail flags and first failing addresses are stable before done rises, and the TAP captures them only once the synchronized done is high"
+reason = "fail flags and first failing addresses are stable from before done rises until the TAP has seen done fall, and the TAP captures them only while the synchronized done is high"
 
 # STRUCTURE
 [[allow]]
