@@ -46,7 +46,9 @@ module cim_matcher
   logic                reset;
   logic                test_reset;
   logic                reset_hold;
-  logic                reset_pending;
+  logic                ingress_open;
+  logic                report_open;
+  logic                report_flush;
   logic                bist_select_sync;
   logic                bist_run_sync;
   bist_bus_t           bist;
@@ -71,13 +73,16 @@ module cim_matcher
   cim_reset u_reset (
     .clk              (clk),
     .rst_n            (rst_n),
+    .trst_n           (trst_n),
     .test_mode        (test_mode),
     .bist_select      (bist_select),
     .bist_run         (bist_run),
     .reset            (reset),
     .test_reset       (test_reset),
     .hold             (reset_hold),
-    .reset_pending    (reset_pending),
+    .ingress_open     (ingress_open),
+    .report_open      (report_open),
+    .flush            (report_flush),
     .bist_select_sync (bist_select_sync),
     .bist_run_sync    (bist_run_sync)
   );
@@ -241,6 +246,7 @@ module cim_matcher
   ) u_report (
     .clk           (clk),
     .reset         (reset),
+    .flush         (report_flush),
     .record        (record),
     .record_ready  (record_ready),
     .m_axis_tvalid (report_valid),
@@ -252,13 +258,13 @@ module cim_matcher
     .drop_sent     (drop_sent)
   );
 
-  // HANDSHAKE OUTPUTS IN TEST
+  // HANDSHAKE OUTPUTS
   // Scan shift and capture load arbitrary data into the stream registers and
-  // the scanned reset stages, so the handshakes are forced low while the
-  // unscanned reset source is active. It stays active for the exit stretch,
-  // long enough for the reset stages to clear the registers after a capture.
-  assign s_axis_tready = ingress_ready && !reset_pending;
-  assign m_axis_tvalid = report_valid && !reset_pending;
+  // the scanned reset stages, so the handshakes are gated by unscanned
+  // registers in cim_reset. These stay closed for the exit stretch, long
+  // enough for the reset stages to clear the registers after a capture.
+  assign s_axis_tready = ingress_ready && ingress_open;
+  assign m_axis_tvalid = report_valid && report_open;
 
   cim_config u_config (
     .clk            (clk),

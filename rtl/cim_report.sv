@@ -6,6 +6,7 @@ module cim_report
 ) (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    flush,          // with reset, drop a record in progress too
   input  record_t [SOURCES-1:0]   record,
   output logic [SOURCES-1:0]      record_ready,
   output logic                    m_axis_tvalid,
@@ -22,9 +23,12 @@ module cim_report
 
   // LOCAL RESET
   logic reset_q;
+  logic flush_q;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     reset_q <= reset;
+    flush_q <= flush;
+  end
 
   // QUEUE STATE
   logic [POINTER_W-1:0] write_pointer;
@@ -114,9 +118,13 @@ module cim_report
 
   assign load = !m_axis_tvalid || m_axis_tready;
 
+  // In reset no record starts and a first beat not yet taken is withdrawn. A
+  // first beat taken up to the first edge in reset still loads its second
+  // beat, and a second beat is held until taken, so the aggregator's framing
+  // survives rst_n. The data registers below load as usual for that beat.
   always_ff @(posedge clk) begin
     if (reset_q) begin
-      m_axis_tvalid <= 1'b0;
+      m_axis_tvalid <= m_axis_tvalid && !flush_q && (load ? !m_axis_tlast : m_axis_tlast);
       second_beat   <= 1'b0;
       read_pointer  <= '0;
     end else if (load) begin
@@ -158,12 +166,13 @@ module cim_report
 
   // SENT PULSES
   // A record's first beat has left when its second beat is newly shown, which
-  // is a rising edge of tvalid and tlast together.
+  // is a rising edge of tvalid and tlast together. A second beat held through
+  // reset was counted before it, so last_shown follows it there.
   logic last_shown;
   logic first_left;
 
   always_ff @(posedge clk) begin
-    if (reset_q)
+    if (reset_q && flush_q)
       last_shown <= 1'b0;
     else
       last_shown <= m_axis_tvalid && m_axis_tlast;

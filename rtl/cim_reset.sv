@@ -2,13 +2,16 @@
 module cim_reset (
   input  logic clk,
   input  logic rst_n,
+  input  logic trst_n,
   input  logic test_mode,
   input  logic bist_select,
   input  logic bist_run,
   output logic reset,
   output logic test_reset,
   output logic hold,
-  output logic reset_pending,
+  output logic ingress_open,
+  output logic report_open,
+  output logic flush,
   output logic bist_select_sync,
   output logic bist_run_sync
 );
@@ -16,21 +19,19 @@ module cim_reset (
   localparam logic [3:0] STRETCH_CYCLES = 4'd8;
 
   // RST_N SYNCHRONIZER
+  // rst_n is sampled on both edges, not cleared asynchronously, so that no
+  // path runs from the pin to the stream ports without a clk edge on it.
   logic rst_meta_n;
   logic rst_sync_n;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rst_meta_n <= 1'b0;
-      rst_sync_n <= 1'b0;
-    end else begin
-      rst_meta_n <= 1'b1;
-      rst_sync_n <= rst_meta_n;
-    end
+  always_ff @(posedge clk) begin
+    rst_meta_n <= rst_n;
+    rst_sync_n <= rst_meta_n;
   end
 
   // TEST CONTROL SYNCHRONIZERS
   logic test_mode_sync;
+  logic trst_sync_n;
 
   cim_sync u_test_mode_sync (
     .clk (clk),
@@ -48,6 +49,12 @@ module cim_reset (
     .clk (clk),
     .d   (bist_run),
     .q   (bist_run_sync)
+  );
+
+  cim_sync u_trst_sync (
+    .clk (clk),
+    .d   (trst_n),
+    .q   (trst_sync_n)
   );
 
   assign hold = test_mode_sync | bist_select_sync;
@@ -70,11 +77,12 @@ module cim_reset (
   // reset_stage is the only scanned register here. It lets ATPG control the
   // functional reset in capture, which hold would otherwise keep asserted.
   logic       reset_source;
+  logic       test_source;
   logic [1:0] reset_stage;
   logic [1:0] test_reset_stage;
 
-  assign reset_source  = !rst_sync_n || hold || stretch_count != '0;
-  assign reset_pending = reset_source;
+  assign test_source  = hold || stretch_count != '0;
+  assign reset_source = !rst_sync_n || test_source;
 
   always_ff @(posedge clk) begin
     reset_stage      <= {reset_stage[0], reset_source};
@@ -83,5 +91,26 @@ module cim_reset (
 
   assign reset      = reset_stage[1];
   assign test_reset = test_reset_stage[1];
+
+  // STREAM PORT GATES
+  // Unscanned registers, so that scan data in the stream registers never
+  // reaches the handshake ports. The input closes with every functional reset,
+  // two edges before the ingress takes it. The report stream closes only in
+  // test, because the report unit holds a record's second beat through rst_n.
+  // The exit stretch does not run under rst_n, so a test hold that ends there
+  // is kept in test_held until rst_n is released.
+  logic test_held;
+
+  always_ff @(posedge clk) begin
+    test_held    <= test_source || (test_held && !rst_sync_n);
+    ingress_open <= !reset_source;
+    report_open  <= !(test_source || test_held);
+  end
+
+  // The report unit drops a record in progress, instead of holding its second
+  // beat, after a test hold and at a reset with trst_n, as at power-up. Nothing
+  // else tells a reset at power-up, with arbitrary report registers, from rst_n
+  // against traffic.
+  assign flush = test_source || test_held || !trst_sync_n;
 
 endmodule

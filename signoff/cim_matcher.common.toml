@@ -35,13 +35,19 @@ reason = "scan flops, chains and their lockup latches are inserted by the layout
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the block's reset pin, released through the two-flop synchronizer in cim_reset"
+reason = "the block's reset pin, which reaches only the two-flop synchronizer in cim_reset, sampled there on assertion and on release alike"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["shift", "capture", "mbist"]
 reason = "the same reset synchronizer in the test modes, whose flops are not scanned"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["trst_n"]
+to = ["u_reset.u_trst_sync.stage"]
+reason = "the TAP reset reaches the clk domain only through cim_sync, which tells the report unit to drop a record in progress at a reset with trst_n, as at power-up"
 
 [[crossing]]
 scheme = "other"

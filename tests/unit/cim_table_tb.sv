@@ -135,6 +135,7 @@ module cim_table_tb;
   ) u_report (
     .clk           (clk),
     .reset         (reset),
+    .flush         (reset),
     .record        (record),
     .record_ready  (record_ready),
     .m_axis_tvalid (m_axis_tvalid),
