@@ -50,6 +50,7 @@ module cim_lane_reader
   logic       drain;
   logic [8:0] abort_end;
   logic       end_written;
+  logic       skip;                               // pass over the written words of an aborted certificate
 
   assign left_small  = !left[20] && left[19:6] == '0;
   assign left_large  = !left[20] && left[19:6] != '0;
@@ -60,6 +61,10 @@ module cim_lane_reader
   assign filled      = fetched == need_words && !land_valid;
 
   // An aborted certificate is dropped once every word it left in the ring is written.
+  // Until then the reader skips the words already written, since its last words can wait
+  // in the staging buffer behind a full ring that only the reader frees. The skip is
+  // registered to keep the compare off the pointer's input. The write pointer one cycle
+  // later still lies within the certificate, since the writer adds at most one word a cycle.
   assign abort_end   = desc_end[cert_ptr[1:0]];
   assign end_written = 9'(abort_end - read_ptr) <= 9'(write_ptr - read_ptr);
   assign drain       = active && aborted && walker_ready && end_written;
@@ -77,8 +82,10 @@ module cim_lane_reader
       read_ptr   <= '0;
       fetched    <= '0;
       land_valid <= 1'b0;
+      skip       <= 1'b0;
     end else begin
       land_valid <= read_en;
+      skip       <= active && aborted && !end_written;
       if (read_en) begin
         read_ptr <= read_ptr + 9'd1;
         fetched  <= fetched + 4'd1;
@@ -96,6 +103,8 @@ module cim_lane_reader
         active   <= 1'b0;
         cert_ptr <= cert_ptr + 3'd1;
         read_ptr <= abort_end;
+      end else if (skip) begin
+        read_ptr <= write_ptr;
       end
     end
   end
