@@ -41,16 +41,17 @@ set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # RESETS
-# rst_n drives only the first flop of the two-flop synchronizer in cim_reset,
-# which samples its fall and its rise alike, so only its wire delay is
-# bounded, by one functional period of the grade.
+# rst_n is asserted asynchronously into the two-flop synchronizer in cim_reset
+# and released through it. The reset stages and the stream port gates sample
+# the synchronizer at clk edges, so only the pin's wire delay is bounded, by
+# one functional period of the grade.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer absorbs any hold miss of the asynchronous rst_n.
 set_false_path -hold -from [get_ports rst_n]
-# trst_n resets the TAP asynchronously and reaches clk logic only through a
-# cim_sync. It is held for a whole tck period, so half a period bounds its
-# wire delay.
+# trst_n resets the TAP asynchronously, and in clk only a two-flop reset
+# synchronizer like that of rst_n. It is held for a whole tck period, so half
+# a period bounds its wire delay.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports trst_n]
 # trst_n is held for at least one tck period, and its clk synchronizer
-# absorbs a hold miss, so it has no hold check.
+# absorbs a hold miss of the release, so it has no hold check.
 set_false_path -hold -from [get_ports trst_n]

@@ -12,7 +12,7 @@ The stream ports are timed against budgets outside the block that count from the
 Port                       Dir  Width  Use
 =========================  ===  =====  ===============================================================
 `clk`                      in   1      functional clock, 850 MHz or 1 GHz by grade; 100 MHz in scan shift
-`rst_n`                    in   1      asynchronous reset of the `clk` domain, active low
+`rst_n`                    in   1      reset of the `clk` domain, active low, asynchronous to `clk`
 `s_axis_tvalid`            in   1      input stream valid
 `s_axis_tready`            out  1      input stream ready, from a register
 `s_axis_tdata`             in   256    byte 0 in bits 7:0
@@ -34,6 +34,13 @@ Port                       Dir  Width  Use
 =========================  ===  =====  ===============================================================
 
 Both streams follow AXI4-Stream: a transfer happens at a rising `clk` edge with valid and ready both high, valid never waits for ready, and a beat once offered is held unchanged until taken. No port accepts a transfer while the logic behind it is in reset or initializing.
+
+`rst_n` is asserted asynchronously into a two-flop synchronizer and released through it. Both handshakes come from registers that sample the synchronizer, so they change only at rising `clk` edges. We count the edges from the first rising edge after `rst_n` falls, one later if `rst_n` falls within a flop's setup window before that edge:
+
+- `s_axis_tready` falls at the first edge. A beat taken at that edge belongs to the traffic that the reset ends, since the input logic is cleared two edges later. It rises again once the initialization after the release has ended.
+- `m_axis_tvalid` falls at the fourth edge if a record's first beat is offered and not yet taken, and no record starts from then until the reset is over.
+- A record whose first beat was taken, at the fourth edge or earlier, keeps its second beat offered, unchanged and with `m_axis_tlast`, until it is taken, also while `rst_n` is held and before any other beat. The aggregator's framing therefore survives `rst_n`.
+- Setting test mode or BIST select, and `rst_n` together with `trst_n` low (as at power-up), drop a record in progress: its second beat is never offered, so the aggregator must discard a partial record when it sets either. Both handshakes fall within four `clk` cycles of the Update-DR edge that sets test mode or BIST select.
 
 Configuration beats
 -------------------
@@ -135,7 +142,8 @@ New connection against a timed-out flow           No LIST_SKIPPED report. The ne
 Entry with every lane busy                        NO_LANE report, entry skipped, next entry tries again.
 Entry with every tracker held                     LIST_SKIPPED report, rest of the list skipped.
 `rst_n` against traffic                           Every context to RESYNC, the table to zero, connection numbers to 0, lost in-flight
-                                                  certificates unreported. `s_axis_tready` low until initialization ends.
+                                                  certificates unreported. `s_axis_tready` low from the first edge until initialization
+                                                  ends. A record's second beat is still sent (section Ports).
 `trst_n` against traffic                          The TAP resets. Traffic goes on unless test mode or BIST select was set, in which
                                                   case leaving them resets and initializes the `clk` logic as `rst_n` does.
 ================================================  ====================================================================
@@ -153,7 +161,8 @@ reassembly and
 configuration
 reassembly to     One shared `lane_bus_t`, valid for one cycle, taken by the lane named in `lane`. A transfer to lane k may be
 lanes             sent only while `lane_ready[k]` is high (room for 16 bytes). `start` may be sent only to a lane with
-                  `lane_free[k]` high. `abort` ends the lane's open certificate with `abort_status`.
+                  `lane_free[k]` high, and with `lane_spare[k]` (room for two starts) high while another start to
+                  lane k waits in the lane bus register. `abort` ends the lane's open certificate with `abort_status`.
 lanes to          `lookup_req_t` with `grant`. The response `lookup_rsp_t` comes a fixed number of cycles after the grant
 crossbar          (LOOKUP_LATENCY in the crossbar) and echoes kind and tag.
 configuration to  `table_req_t` with `grant`. A read's `table_rsp_t` comes a fixed number of cycles after its grant.

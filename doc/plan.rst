@@ -79,7 +79,7 @@ Entry trackers
 
 A pool of eight entry trackers holds the entries in flight. A tracker is taken at the first byte of an entry's header and freed after the entry's last byte (after the TLS 1.3 extensions). It holds the flow, connection number, chain index, list bytes left at the entry's first header byte, the partial header, the certificate bytes left, the TLS 1.3 extensions length and bytes left, a timer, and either the lane it is bound to or a skipping mark. A flow holds at most one tracker, found by flow ID.
 
-- When the entry's 3-byte header is complete the tracker takes the lowest-numbered free lane and sends the certificate's description with its first bytes. A lane is free when no tracker is bound to it and its descriptor queue has room. A lane is released for the next certificate when its tracker has sent the certificate's last byte, so a lane can receive one certificate while it still hashes earlier ones.
+- When the entry's 3-byte header is complete the tracker takes the lowest-numbered free lane and sends the certificate's description with its first bytes. A lane is free when no tracker is bound to it and its descriptor queue has room after any start already on its way to it. A lane is released for the next certificate when its tracker has sent the certificate's last byte, so a lane can receive one certificate while it still hashes earlier ones.
 - With no free lane the entry is not stalled. The tracker is marked skipping, drops the entry's bytes, and one report with status NO_LANE, the chain index and the entry length is sent. The next entry of the list tries for a lane again.
 - With no free tracker at an entry's first header byte, the rest of the list is skipped (SKIP_LIST) with one report of status LIST_SKIPPED that names the first skipped chain index and the list bytes left at that point.
 - An entry whose declared length runs past its list's end gets one report with status MALFORMED from reassembly, and the rest of the list is skipped without another report. In TLS 1.3 the certificate and its 2-byte extensions length must both fit in the list, or the entry gets MALFORMED from reassembly. A TLS 1.3 extensions length that runs past the list's end skips the rest of the list silently (the certificate has already gone to its lane).
@@ -92,7 +92,7 @@ Each tracker's timer counts clock cycles since a byte of its entry last passed. 
 
 - a lane-bound tracker's lane gets an abort and reports the certificate with status TIMEOUT,
 - the tracker is freed and the flow's timed-out flag is set,
-- the flow's next beat, unless it starts a new connection, moves the flow to SKIP_LIST with the list bytes left from its context, and one LIST_SKIPPED report names the next chain index.
+- the flow's next beat, unless it starts a new connection, moves the flow to SKIP_LIST with the list bytes left from its context, and one LIST_SKIPPED report names the next chain index. A tracker that expires inside its entry header names that entry's own index and list bytes left.
 
 A skipping tracker that times out sends no report of its own (its entry already had a NO_LANE report).
 
@@ -213,9 +213,9 @@ Reset      Domain    Minimum length  Effect
 `trst_n`   `tck`     1 `tck` period  The TAP controller to Test-Logic-Reset, IDCODE selected, every TAP data register to zero.
 =========  ========  ==============  =================================================================
 
-`rst_n` is asserted asynchronously and released through a two-flop synchronizer, then passes two register stages to every unit as a synchronous reset. After it is released, the block writes RESYNC to all 64 contexts and zero words to every row of the eight banks (256 cycles, in parallel) before `s_axis_tready` rises. The table's contents are lost. The first beat can be accepted in the first cycle in which `s_axis_tready` is high.
+`rst_n` is asserted asynchronously into a two-flop synchronizer and released through it. The synchronized reset passes two register stages to every unit as a synchronous reset. The stream handshakes at `rst_n` and the report record in progress are given in the interface (section Ports). After it is released, the block writes RESYNC to all 64 contexts and zero words to every row of the eight banks (256 cycles, in parallel) before `s_axis_tready` rises. The table's contents are lost. The first beat can be accepted in the first cycle in which `s_axis_tready` is high.
 
-Test mode and BIST select come from TAP registers and reach `clk` through synchronizers in `cim_reset`, whose flops are not scanned. While either is set, the functional reset is held, so `s_axis_tready` and `m_axis_tvalid` are low and no functional request reaches a macro. Both handshakes are gated by the unscanned reset source itself, so they fall within four `clk` cycles of the falling `tck` edge in Update-DR that sets test mode or BIST select, and stay low whatever scan data the stream registers and reset stages hold, until the exit stretch is over. When both have fallen, the functional reset stays asserted for eight more cycles and is then released, and the memory initialization runs as after `rst_n`. Scan and March C- leave arbitrary data in the flops and memories, so this one rule covers leaving either. `trst_n` alone, while test mode or BIST select is set, clears them and so has the same effect. While `rst_n` is held, the `tck` domain sees the MBIST status cleared.
+Test mode and BIST select come from TAP registers and reach `clk` through synchronizers in `cim_reset`, whose flops are not scanned. While either is set, the functional reset is held, so `s_axis_tready` and `m_axis_tvalid` are low and no functional request reaches a macro. Both handshakes are gated by unscanned registers in `cim_reset`, so they fall within four `clk` cycles of the falling `tck` edge in Update-DR that sets test mode or BIST select, and stay low whatever scan data the stream registers and reset stages hold, until the exit stretch is over. When both have fallen, the functional reset stays asserted for eight more cycles and is then released, and the memory initialization runs as after `rst_n`. Scan and March C- leave arbitrary data in the flops and memories, so this one rule covers leaving either. `trst_n` alone, while test mode or BIST select is set, clears them and so has the same effect. A record in progress is dropped when either is set. While `rst_n` is held, MBIST_STATUS reads all zero once the TAP has seen done fall (TAP instruction map, Registers).
 
 Test
 ----

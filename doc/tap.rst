@@ -66,7 +66,7 @@ Bits     Field                     Contents
 99:12    first failing addresses   bits 12 + 8m + 7 to 12 + 8m hold macro m's address (macro 0 in 19:12, macro 10 in 99:92)
 =======  ========================  ==============================================================
 
-The fail flags and addresses are stable before done rises. Only done crosses into `tck`, through two flops, and the register reads the flags and addresses as zero until it has seen done. While `rst_n` is held the register reads all zero.
+The fail flags and addresses are stable from before done rises until the TAP has seen done fall, and a new March clears them only then. Only done crosses into `tck`, through two flops, and the register reads the flags and addresses as zero until it has seen done. The TAP sends its synchronized done back to `clk` through two flops, and done, once risen, stays up until that copy has risen too. After `rst_n` falls, done falls when the functional reset reaches the MBIST controller, at the third `clk` edge, and the register reads all zero from the third rising `tck` edge after that (the fourth if the synchronizer resolves late). Up to then a capture shows done with the flags and addresses of the March that set it. A March still running when `rst_n` falls stops without done.
 
 =======  ========================  ========================================
 Macro    Memory                    Rows tested

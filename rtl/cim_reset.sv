@@ -18,20 +18,36 @@ module cim_reset (
 
   localparam logic [3:0] STRETCH_CYCLES = 4'd8;
 
-  // RST_N SYNCHRONIZER
-  // rst_n is sampled on both edges, not cleared asynchronously, so that no
-  // path runs from the pin to the stream ports without a clk edge on it.
+  // RESET SYNCHRONIZERS
+  // Asserted asynchronously and released through two flops. trst_n gets its
+  // own, so that the report unit can tell a reset at power-up.
   logic rst_meta_n;
   logic rst_sync_n;
+  logic trst_meta_n;
+  logic trst_sync_n;
 
-  always_ff @(posedge clk) begin
-    rst_meta_n <= rst_n;
-    rst_sync_n <= rst_meta_n;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rst_meta_n <= 1'b0;
+      rst_sync_n <= 1'b0;
+    end else begin
+      rst_meta_n <= 1'b1;
+      rst_sync_n <= rst_meta_n;
+    end
+  end
+
+  always_ff @(posedge clk or negedge trst_n) begin
+    if (!trst_n) begin
+      trst_meta_n <= 1'b0;
+      trst_sync_n <= 1'b0;
+    end else begin
+      trst_meta_n <= 1'b1;
+      trst_sync_n <= trst_meta_n;
+    end
   end
 
   // TEST CONTROL SYNCHRONIZERS
   logic test_mode_sync;
-  logic trst_sync_n;
 
   cim_sync u_test_mode_sync (
     .clk (clk),
@@ -49,12 +65,6 @@ module cim_reset (
     .clk (clk),
     .d   (bist_run),
     .q   (bist_run_sync)
-  );
-
-  cim_sync u_trst_sync (
-    .clk (clk),
-    .d   (trst_n),
-    .q   (trst_sync_n)
   );
 
   assign hold = test_mode_sync | bist_select_sync;
@@ -94,9 +104,13 @@ module cim_reset (
 
   // STREAM PORT GATES
   // Unscanned registers, so that scan data in the stream registers never
-  // reaches the handshake ports. The input closes with every functional reset,
-  // two edges before the ingress takes it. The report stream closes only in
-  // test, because the report unit holds a record's second beat through rst_n.
+  // reaches the handshake ports and both ports change only at clk edges. The
+  // input closes at the first edge of every functional reset, two edges before
+  // the ingress is cleared. ingress_open samples the asynchronously asserted
+  // reset as reset_stage does, and a late resolution only moves its fall to
+  // the next edge, still ahead of the ingress reset. The report stream closes
+  // only in test, because the report unit holds a record's second beat
+  // through rst_n.
   // The exit stretch does not run under rst_n, so a test hold that ends there
   // is kept in test_held until rst_n is released.
   logic test_held;

@@ -35,7 +35,7 @@ reason = "scan flops, chains and their lockup latches are inserted by the layout
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the block's reset pin, which reaches only the two-flop synchronizer in cim_reset, sampled there on assertion and on release alike"
+reason = "the block's reset pin, which reaches only the two-flop synchronizer in cim_reset: asserted asynchronously there and released through it; the reset stages and the stream port gates sample its output at clk edges"
 
 [[crossing]]
 scheme = "reset"
@@ -44,15 +44,9 @@ modes = ["shift", "capture", "mbist"]
 reason = "the same reset synchronizer in the test modes, whose flops are not scanned"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["trst_n"]
-to = ["u_reset.u_trst_sync.stage"]
-reason = "the TAP reset reaches the clk domain only through cim_sync, which tells the report unit to drop a record in progress at a reset with trst_n, as at power-up"
-
-[[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "IEEE 1149.1 asynchronous TAP reset; the standard has TMS high while trst_n is released, so the controller stays in Test-Logic-Reset whatever tck edge meets the release"
+reason = "IEEE 1149.1 asynchronous TAP reset; the standard has TMS high while trst_n is released, so the controller stays in Test-Logic-Reset whatever tck edge meets the release. In clk it reaches only a two-flop reset synchronizer in cim_reset, asserted asynchronously and released through it, which tells the report unit a reset at power-up"
 
 [[crossing]]
 scheme = "synchroniser"
