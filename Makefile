@@ -7,7 +7,7 @@ include flow/backend.mk
 include scripts/own.mk
 include tools/sim.mk
 
-UNIT_BENCHES := hash test model reassembly lane table
+UNIT_BENCHES := hash test model reassembly lane table top reset
 SIGNOFF_BUILD := build/signoff
 
 .PHONY: all ci test bench function mutants coverage unit unit-bad flow-ci layout signoff \
