@@ -86,8 +86,11 @@ set place_density 0.62
 # Draw of global placement
 set place_seed 2
 # Ratio of routing demand to capacity above which routability-driven
-# placement swells cells.
-set place_routability_target 0.9
+# placement swells cells. At 0.9 release 3.1 left one M4 track over at one
+# gcell, where reassembly's lane bus registers meet lane 0's staging, at 107%
+# of what detailed routing can fill; at 0.85 the cells there are swollen
+# before the peak forms.
+set place_routability_target 0.85
 # Height above the macro row up to which the logic of a macro may sit.
 set macro_channel_depth 10.8
 # Cells held in the channel of their macro, as patterns on flat names below
