@@ -470,15 +470,15 @@ The reference writes an if/else-if chain or a case in a clocked block as a paral
 ===========================================================  =================================
 Register                                                     Place
 ===========================================================  =================================
-`u_tap.ir_shift`                                             rtl/cim_tap.sv lines 108 to 115
-`u_tap.ir`                                                   rtl/cim_tap.sv lines 117 to 124
-`u_tap.dr_shift`                                             rtl/cim_tap.sv lines 170 to 177
-`u_tap.test_mode_reg`, `chain_bypass_reg`, `bist_run_reg`    rtl/cim_tap.sv lines 180 to 197
-`u_mbist.state`                                              rtl/cim_mbist.sv lines 48 to 81
+`u_tap.ir_shift`                                             rtl/cim_tap.sv lines 109 to 116
+`u_tap.ir`                                                   rtl/cim_tap.sv lines 118 to 125
+`u_tap.dr_shift`                                             rtl/cim_tap.sv lines 186 to 193
+`u_tap.test_mode_reg`, `chain_bypass_reg`, `bist_run_reg`    rtl/cim_tap.sv lines 196 to 213
+`u_mbist.state`                                              rtl/cim_mbist.sv lines 58 to 94
 `u_config.access_valid`                                      rtl/cim_config.sv lines 101 to 136
 `u_config.record_word`                                       rtl/cim_config.sv lines 161 to 169
-`u_reader.active` of each lane                               rtl/cim_lane_reader.sv lines 73 to 101
-`u_reader.first`, `u_reader.left` of each lane               rtl/cim_lane_reader.sv lines 103 to 116
+`u_reader.active` of each lane                               rtl/cim_lane_reader.sv lines 78 to 110
+`u_reader.first`, `u_reader.left` of each lane               rtl/cim_lane_reader.sv lines 112 to 125
 `u_lookup.issue` of each lane                                rtl/cim_lane_lookup.sv lines 156 to 187
 `u_lookup.req_key`, `u_lookup.req_kind` of each lane         rtl/cim_lane_lookup.sv lines 194 to 207
 ===========================================================  =================================

@@ -568,6 +568,7 @@ module cim_lane_tb;
     shape_t shape;
     shape_t shape_indefinite;
     cert_t  cert;
+    cert_t  long_cert;
     int     records_before;
     int     gap;
 
@@ -688,6 +689,86 @@ module cim_lane_tb;
     if (gap != 80)
       fail($sformatf("longest gap between block starts is %0d cycles, expected 80", gap));
     check_idle("after sustained input");
+
+    // ABORTS ON A FULL RING
+    // A long certificate fills the ring at full rate and is cut while its last words wait
+    // in the staging buffer, at several byte offsets and phases of the reader's block. The
+    // lane is stopped at the first record that fails to come, since its input would hang.
+    shape = base_shape;
+    shape.signature_bytes = 3400;
+    long_cert = build("cut", shape);
+    for (int i = 0; i < 6; i++) begin
+      records_before = records_seen;
+      cert = long_cert;
+      cert.name = $sformatf("cut-%0d", i);
+      cert.abort_after = 2600 + 131 * i;
+      cert.abort_wait = 17 * i;
+      cert.status = i % 2 == 0 ? ST_ABORTED : ST_TIMEOUT;
+      cert.info = info_for(40 + i, cert.der.size());
+      expected.push_back(cert);
+      send(cert);
+      wait_records(records_before + 1, 2000);
+      if (errors != 0)
+        break;
+      cert = build("after-cut", small_shape);
+      cert.info = info_for(50 + i, cert.der.size());
+      expected.push_back(cert);
+      send(cert);
+      wait_records(records_before + 2, 2000);
+    end
+
+    // Two cuts queued behind each other, the second and third before any of their words
+    // reached the ring (the third has no bytes at all), then a certificate behind them.
+    if (errors == 0) begin
+      records_before = records_seen;
+      cert = long_cert;
+      cert.name = "cut-first";
+      cert.abort_after = 2800;
+      cert.status = ST_TIMEOUT;
+      cert.info = info_for(60, cert.der.size());
+      expected.push_back(cert);
+      send(cert);
+      cert = build("cut-second", base_shape);
+      cert.abort_after = 13;
+      cert.status = ST_ABORTED;
+      cert.info = info_for(61, cert.der.size());
+      expected.push_back(cert);
+      send(cert);
+      cert = build("cut-empty", base_shape);
+      cert.abort_after = 0;
+      cert.status = ST_ABORTED;
+      cert.info = info_for(62, cert.der.size());
+      expected.push_back(cert);
+      send(cert);
+      cert = build("after-cuts", small_shape);
+      cert.info = info_for(63, cert.der.size());
+      expected.push_back(cert);
+      send(cert);
+      wait_records(records_before + 4, 3000);
+    end
+
+    // A cut whose words stay in the staging buffer behind a whole certificate that fills the ring.
+    if (errors == 0) begin
+      records_before = records_seen;
+      shape = base_shape;
+      shape.signature_bytes = 2400;
+      cert = build("full-ahead", shape);
+      cert.info = info_for(64, cert.der.size());
+      expected.push_back(cert);
+      send(cert);
+      cert = build("cut-behind", base_shape);
+      cert.abort_after = 40;
+      cert.status = ST_ABORTED;
+      cert.info = info_for(65, cert.der.size());
+      expected.push_back(cert);
+      send(cert);
+      cert = build("after-behind", small_shape);
+      cert.info = info_for(66, cert.der.size());
+      expected.push_back(cert);
+      send(cert);
+      wait_records(records_before + 3, 5000);
+    end
+    check_idle("after the cuts");
 
     $display("%0d records checked by cycle %0d", records_seen, cycle);
     if (errors == 0)
