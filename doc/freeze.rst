@@ -41,9 +41,35 @@ enable alone (`cim_sram_256x128`,       gate open, and the gate's chip-enable le
                                         with `macro_ce` or `scan_en`, and the collar's `bist_active` output is left open.
                                         Faults 11 to 16 of the unit test bench's negative runs show it. Made on the routed
                                         layout of release 2.0 as a metal-only ECO for release 2.1.
+An aborted or timed-out certificate     A run at the ports of release 3.0 hung the block: an abort or timeout against a full
+(`cim_lane_reader`)                     ring left the certificate's last words in the staging buffer, which only the reader
+                                        could free, and the reader waited for them. Until an aborted certificate's end is
+                                        written, the reader now passes over each of its words as soon as it is written.
+                                        Cases abort_full_ring, timeout_full_ring and abort_random of the top bench and the
+                                        lane bench's full-ring aborts fail on release 3.0 and pass.
+Lane choice counts a start waiting      A zero-length entry that filled a lane's descriptor queue let the next entry start
+on the lane bus, `lane_spare`           on that lane (`start_on_free_lane` failed, one report was lost and one doubled). The
+                                        lane now also reports room for two starts, and a lane with a start waiting is free
+                                        only with it (`cim_reassembly`, `cim_lane_staging`, `cim_lane`). Case
+                                        zero_length_full_queue.
+TLS 1.3 header at a list's end,         A TLS 1.3 entry header with fewer than two list bytes after it was reported
+timeout inside an entry header          MALFORMED with length 0, and a timeout inside an entry header gave LIST_SKIPPED with
+(`cim_reassembly`)                      the next entry's index. The tracker now starts on any whole header, the chain index
+                                        moves on with a whole header, and a flow keeps the bytes of an unfinished header for
+                                        its LIST_SKIPPED record. Cases header_at_list_end and timeout_in_header.
+Stream handshakes from registers, a     `rst_n` changed `s_axis_tready` and `m_axis_tvalid` between `clk` edges and cut a
+record's second beat kept across        report record between its beats. Both handshakes are now gated by unscanned
+`rst_n`                                 registers that sample the synchronized reset, and the report unit keeps a record's
+                                        second beat offered across `rst_n` (`cim_reset`, `cim_report`, `cim_matcher`). This
+                                        replaces the gates of the two rows above. Cases edges and record of the reset bench.
+MBIST status across `rst_n`             `rst_n` cleared done and the fail flags on one `clk` edge while the TAP still read
+(`cim_mbist`, `cim_bist_collar`,        done, so a failing die could read as passing. The flags are cleared only by a new
+`cim_tap`)                              March, which waits until the TAP has seen done fall, and done stays up until the
+                                        TAP's echo of it has risen. Case mbist of the reset bench and the test-access unit
+                                        bench.
 ======================================  ====================================================================================
 
-Release 3.0, the 1 GHz grade, changes no RTL. The specification allows an RTL change only where a timing class is cell-limited and the layout cannot close it; the first layout at the grade (run r23) closed every class at SS with +42.3 ps or more, so none was made, and release 3.0 lays out release 2.1's RTL anew.
+Release 3.0, the 1 GHz grade, changes no RTL. The specification allows an RTL change only where a timing class is cell-limited and the layout cannot close it; the first layout at the grade (run r23) closed every class at SS with +42.3 ps or more, so none was made, and release 3.0 lays out release 2.1's RTL anew. The last five rows are release 3.1, which mends faults found at the ports of release 3.0 and is laid out anew at the grade.
 
 North-edge pin order
 --------------------
