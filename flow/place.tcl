@@ -93,6 +93,15 @@ flow_stop_on $faults "global placement"
 buffer_ports
 estimate_parasitics -placement
 repair_design
+
+# The asynchronous inputs' buffers serve no timed path, so later timing
+# repair would remove them as spare buffers and leave the pin on the
+# synchronizer's reset pins. They are kept as placed.
+foreach port $asynchronous_inputs {
+  foreach pin [get_pins -of_objects [get_nets $port]] {
+    set_dont_touch [get_cells -of_objects $pin]
+  }
+}
 write_db $results/3_2_place_repair.odb
 write_def $results/3_2_place_repair.def
 
