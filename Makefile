@@ -53,6 +53,8 @@ layout: gds picture
 # project's own checks at both grades.
 SIGNOFF_LAYOUT := $(FLOW_BUILD)
 SIGNOFF_CONFIGS := $(TOP) $(TOP)_1ghz
+# Checks run side by side in each configuration; most are single-threaded.
+SIGNOFF_JOBS ?= 4
 
 signoff: gds
 	$(MAKE) signoff-run sdc-bounds own-final
@@ -75,7 +77,7 @@ signoff-run: $(GRADE_DESIGN)
 	cmp $(SIGNOFF_LAYOUT)/power.toml signoff/$(TOP).power.toml || \
 	  { echo "signoff/$(TOP).power.toml is stale: copy $(SIGNOFF_LAYOUT)/power.toml over it"; exit 1; }
 	status=0; for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD)/$$config || status=1; \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD)/$$config || status=1; \
 	done; exit $$status
 
 # Every bound derived from the period follows each grade's period, in the
