@@ -111,7 +111,7 @@ The placer keeps every cell that is not a member of a placement region out of it
 
 A port or clock gate that still drives register clock pins directly gets one buffer, because the tree builder can leave a clock of ten registers or fewer without a tree, which sign-off rejects. The functional constraints are then read again with `::clock_tree_built` set, so that the port budgets count from the mean clock arrival at the registers.
 
-Setup is repaired at SS and hold at FF with a margin of 20 ps. A shift hop between flops on one leaf net has about 27 ps of hold slack at FF, and less across leaves, so the margin decides how many hops get a buffer. With the register gates of release 2.0 a hop between two gated nets meets the skew of the tree, and chains stitched by placement alone crossed between gates at nearly every hop: hold repair took 18,226 buffers and stopped at its cap. The chains now keep each gate's registers together (flow/scan.tcl), and the tree took 7,076 hold buffers (run r14). The table is that of release 1.0:
+Every port that switches gets a buffer of its own after placement, as sign-off's electrical check asks. The buffers that `rst_n` and `trst_n` drive are dont_touch, because no timed path needs them, and the tree's timing repair removed the one of `rst_n` as a spare buffer in the first layout of release 3.1 (run r26). Setup is repaired at SS and hold at FF with a margin of 20 ps. A shift hop between flops on one leaf net has about 27 ps of hold slack at FF, and less across leaves, so the margin decides how many hops get a buffer. With the register gates of release 2.0 a hop between two gated nets meets the skew of the tree, and chains stitched by placement alone crossed between gates at nearly every hop: hold repair took 18,226 buffers and stopped at its cap. The chains now keep each gate's registers together (flow/scan.tcl), and the tree took 7,076 hold buffers (run r14). The table is that of release 1.0:
 
 ============  ============  ===================================================
 Hold margin   Hold buffers  Result
@@ -123,7 +123,7 @@ Hold margin   Hold buffers  Result
 Global route
 ~~~~~~~~~~~~
 
-Signals use M2 to M7 and the clock trunks M5 to M7. The only capacity adjustment is a cut on every layer that leaves the detailed router room for pin access and via spacing: the platform's 25% up to release 1.1, and 15% from release 2.0. On the smaller core of release 2.0 the routes overflowed at a few gcells, whose edges all had free tracks beyond the cut, and the routes with cuts of 20% and 15% reached detailed routing with no violation. Global placement is routability-driven from release 2.0 and swells the cells of gcells whose estimated demand passes 0.9 of capacity. runs/r14_gating_floorplan.rst lists the variants tried over three placement draws. Overflow is written by layer to reports/overflow_first.txt after the first route and to reports/overflow.txt after repair. The north band from M4 to M7 is where we expected overflow first. `make congestion` draws congestion.png beside the databases, a heat map of the whole die from a global route of the same DEF by the open router with the same layers and capacity cut, because the layout tool draws no pictures. A failed route leaves 5_1_grt_failed.def as well, and `make congestion GRT_DEF=build/cim_matcher/5_1_grt_failed.def` draws that one.
+Signals use M2 to M7 and the clock trunks M5 to M7. The only capacity adjustment is a cut on every layer that leaves the detailed router room for pin access and via spacing: the platform's 25% up to release 1.1, and 15% from release 2.0. On the smaller core of release 2.0 the routes overflowed at a few gcells, whose edges all had free tracks beyond the cut, and the routes with cuts of 20% and 15% reached detailed routing with no violation. Global placement is routability-driven from release 2.0 and swells the cells of gcells whose estimated demand passes 0.85 of capacity (0.9 up to release 3.0). With release 3.1's RTL, 0.9 left one M4 track over at one gcell where reassembly's lane bus registers meet lane 0's staging buffer, and 0.85 left none (run r26). runs/r14_gating_floorplan.rst lists the variants tried over three placement draws. Overflow is written by layer to reports/overflow_first.txt after the first route and to reports/overflow.txt after repair. The north band from M4 to M7 is where we expected overflow first. `make congestion` draws congestion.png beside the databases, a heat map of the whole die from a global route of the same DEF by the open router with the same layers and capacity cut, because the layout tool draws no pictures. A failed route leaves 5_1_grt_failed.def as well, and `make congestion GRT_DEF=build/cim_matcher/5_1_grt_failed.def` draws that one.
 
 Setup and hold are repaired again on the global-route estimates, hold with a margin of 15 ps, since wire lengths are now close to final. Slew, capacitance and fanout are then repaired a second time on the new routes, because the hold buffers load nets that the first repair had left just inside their limits (9 pins at up to 351 ps against 320 ps in run r05). This pass also times the shift mode at SS and buffers nets of ports under case analysis, since `scan_en` is held at 0 in the functional mode and its tree was never seen by the repair. Hold is repaired once more after it, as it took up to 20 ps off the shift hops at FF. The stage writes 5_1_grt.odb only if no overflow is left and setup slack at SS is within 59 ps (5% of the period). Otherwise it writes 5_1_grt_failed.odb and its DEF and fails, so that detailed routing never starts on a layout that cannot close.
 
