@@ -18,7 +18,9 @@ FINAL_GDS := $(FLOW_BUILD)/6_final.gds
 # CLOCK TREE
 cts: $(CTS_DB)
 
-$(eval $(call content_stamp,cts,$(PLACED) flow/cts.tcl flow/scan.tcl $(BACKEND_COMMON)))
+# The tree reads the placed database, which holds what the DEF cannot, such
+# as dont_touch marks, so its content counts too.
+$(eval $(call content_stamp,cts,$(PLACED) $(FLOW_BUILD)/3_3_place_dp.odb flow/cts.tcl flow/scan.tcl $(BACKEND_COMMON)))
 
 $(CTS_DB): $(STAMPS)/cts.sha256
 	$(BACKEND_ENV) $(call LAYOUT,flow/cts.tcl,$(FLOW_BUILD)/cts.log)
