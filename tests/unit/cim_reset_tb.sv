@@ -29,6 +29,8 @@ module cim_reset_tb;
     "No port may accept a transfer while the logic behind it is in reset or initializing (Doorframe-CIM interface, Ports).";
   localparam string RULE_RECORD =
     "Every record is two beats, with m_axis_tlast on the second (Doorframe-CIM interface, Report records).";
+  localparam string RULE_POWER_UP = {"rst_n together with trst_n low, as at power-up, drops a record in progress, ",
+                                     "and its second beat is never offered (Doorframe-CIM interface, Ports)."};
   localparam string RULE_HELD = {"The second beat of a record whose first beat was taken stays offered, unchanged and with ",
     "m_axis_tlast, until taken and before any other beat (Doorframe-CIM interface, Ports and Report records)."};
   localparam string RULE_STATUS = {"The fail flags and addresses are stable before done rises, and read as zero until done ",
@@ -87,7 +89,7 @@ module cim_reset_tb;
   cim_tb_tap  tap;
 
   // CASE SELECTION
-  string cases = "edges,record,mbist";
+  string cases = "edges,record,power_up,mbist";
   int    cases_run = 0;
 
   function automatic bit selected(string name);
@@ -105,7 +107,7 @@ module cim_reset_tb;
     for (int i = 0; i <= cases.len(); i++)
       if (i == cases.len() || cases[i] == ",") begin
         string name = cases.substr(start, i - 1);
-        if (name != "edges" && name != "record" && name != "mbist") fail($sformatf("unknown case '%s' in +cases", name));
+        if (name != "edges" && name != "record" && name != "power_up" && name != "mbist") fail($sformatf("unknown case '%s' in +cases", name));
         start = i + 1;
       end
   endfunction
@@ -383,6 +385,42 @@ module cim_reset_tb;
     drain();
   endtask
 
+  // POWER-UP RESET: rst_n with trst_n low drops a record in progress
+  // The aggregator takes the first beat of an ID read, then rst_n and trst_n fall
+  // together, as at power-up. The ID read's second beat must not be offered, and
+  // the next beat taken after the reset is the first beat of a TIMEOUT read.
+  task automatic power_up_case();
+    string        stage = "power-up reset with a record in progress";
+    logic [255:0] next = cim_model_pkg::register_record(REG_TIMEOUT, TIMEOUT_READ);
+
+    bus.m_axis_tready_next = 1'b0;
+    send_command(register_read_command(REG_ID), stage);
+    wait_record(stage);
+    bus.m_axis_tready_next = 1'b1;
+    @(posedge bus.clk);
+    bus.m_axis_tready_next = 1'b0;
+    bus.rst_n_next = 1'b0;
+    bus.trst_n_next = 1'b0;
+    repeat (VALID_CLOSED + 1) @(posedge bus.clk);
+    for (int c = 0; c < 24; c++) begin
+      @(posedge bus.clk);
+      if (bus.m_axis_tvalid !== 1'b0)
+        fail_rule($sformatf("%s: m_axis_tvalid is %b with rst_n and trst_n held", stage, bus.m_axis_tvalid),
+                  RULE_POWER_UP);
+    end
+    tap.release_trst();
+    repeat (2) @(posedge bus.clk);
+    bus.rst_n_next = 1'b1;
+    wait_ready(stage);
+    send_command(register_read_command(REG_TIMEOUT), stage);
+    wait_record(stage);
+    if (bus.m_axis_tdata !== next[127:0] || bus.m_axis_tlast !== 1'b0)
+      fail_rule($sformatf("%s: m_axis offers %s where the TIMEOUT read's first beat (%s) was due", stage,
+                          beat_text(bus.m_axis_tdata, bus.m_axis_tlast), beat_text(next[127:0], 1'b0)),
+                RULE_POWER_UP);
+    drain();
+  endtask
+
   // RECORD: rst_n in a burst of records leaving back to back
   // The report queue fills while the aggregator is stalled. The aggregator then
   // takes a beat in every cycle, and rst_n falls after beat offset of the burst, so
@@ -578,6 +616,7 @@ module cim_reset_tb;
         for (int offset = 1; offset <= 4; offset++) burst_case(offset);
         frame_on = 0;
       end
+      "power_up": power_up_case();
       default: mbist_case();
     endcase
     $display("case %s: %s in %0d cycles", name,
@@ -594,6 +633,7 @@ module cim_reset_tb;
     power_up();
     run_case("edges");
     run_case("record");
+    run_case("power_up");
     run_case("mbist");
     if (cases_run == 0) fail("no case ran");
     finish_run();
