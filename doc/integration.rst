@@ -3,6 +3,11 @@ Doorframe-CIM integration notes
 
 `cim_matcher` is the certificate-chain indicator matcher of one 200GbE port of the TLS inspection chip. It takes the handshake byte stream of up to 64 flows on a 256-bit AXI4-Stream and sends one report per certificate on a 128-bit AXI4-Stream. It is one flat hard block in ASAP7 at 850 MHz, with two lanes and 11 SRAM macros: eight 256x128 hash-table banks, one 64x28 context SRAM and two 256x64 lane rings. Ports, registers and records are given in the interface specification (Doorframe-CIM interface, sections Ports and Registers), and the TAP in the TAP instruction map.
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0's block with six RTL faults mended and laid out anew at the same outline, pins, bumps and grid, and its views are written anew from that layout (`make handoff`, run r26; `make views-diff` against release 3.0 was not run). Its views read back and the top-level read with two matchers passes at both grades, with a worst port setup of +48.9 ps at `s_axis_tvalid` at 1 GHz and +154.9 ps at 850 MHz. What changes for the neighbours is at `rst_n` (interface, Ports): both stream handshakes come from registers and change only at `clk` edges, `s_axis_tready` falls at the first edge after `rst_n` falls, and a report record whose first beat was taken keeps its second beat offered across `rst_n`. A reset with `trst_n` low, as at power-up, and test mode or BIST select drop a record in progress, so the aggregator discards a partial record then. MBIST_STATUS read right after `rst_n` shows done only with its own March's flags (TAP instruction map, Registers).
+
 Release 3.0
 -----------
 

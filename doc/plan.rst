@@ -294,22 +294,21 @@ The 1 GHz grade
 
 Release 3.0 is one RTL and one layout, made against the 1 GHz constraints and signed off at both grades: against the specification's 850 MHz limits, unchanged, and against the grade's own (`signoff/cim_matcher_1ghz.limits.toml`). The grade changes only the `clk` period of func, capture and mbist and the stream budgets; shift, `tck`, uncertainty, scan and TAP budgets, cells, IR, layers and goals stay. The constraints set the period and both budgets once for each grade (`constraints/grade.sdc`, chosen by the variable `CIM_GRADE`), and every bound that counts in periods follows them: the crossings between `tck` and `clk` and the wire bound of `rst_n` are one functional period of the grade, in every mode (design review SG-3). Synthesis and the layout flow run at the 1 GHz grade. Sign-off's 1 GHz configuration has its own design description, with `clk` at 1.0 ns, so that its power workload runs at the grade's period (SG-4).
 
-Timing classes. The architecture fixes these paths at one cycle, and the grade is judged class by class at SS: SHA-256 round, SHA-1 round, the DER walker's stack update, reassembly with the context lookup (SG-5), register gate enables (SG-1), macro gate enables with the macros' chip enables (SG-2), macro read and write paths, stream ports, crossbar and banks, and the MBIST collars (`make paths` on a stage's database, `scripts/timing_classes.py` on a sign-off table). The SHA rounds and the walker's stack update stay at one cycle, a lane stays at 80 cycles a block, and the parser takes one segment a cycle. No class needed an RTL change: synthesized against 1.0 ns and repaired after the tree, the present RTL met the grade in the first layout (run r23), where the classes end at SS, in func, capture and mbist alike:
+Timing classes. The architecture fixes these paths at one cycle, and the grade is judged class by class at SS: SHA-256 round, SHA-1 round, the DER walker's stack update, reassembly with the context lookup (SG-5), register gate enables (SG-1), macro gate enables with the macros' chip enables (SG-2), macro read and write paths, stream ports, crossbar and banks, and the MBIST collars (`make paths` on a stage's database, `scripts/timing_classes.py` on a sign-off table). The SHA rounds and the walker's stack update stay at one cycle, a lane stays at 80 cycles a block, and the parser takes one segment a cycle. No class needed an RTL change: synthesized against 1.0 ns and repaired after the tree, the RTL met the grade in the first layout (run r23). Release 3.1's layout (run r26) ends the classes at SS as below, in func, capture and mbist alike:
 
 =================================  =======================  =====================================================
 Class                              Worst setup, 1 GHz, SS   Worst path
 =================================  =======================  =====================================================
-Reassembly and context             +42.3 ps                 `u_config.timeout_cycles` to `u_reassembly.tracker_reached`
-SHA-256 round                      +44.6 ps                 lane 1 `f` to `a`
-SHA-1 round                        +57.2 ps                 lane 1 `b` to `c`
-Stream ports                       +69.8 ps                 `m_axis_tready` to `u_report.count`
-Register gate enables              +81.1 ps                 `u_reassembly.state` to a register gate's enable
-Walker stack update                +95.5 ps                 lane 1 `level_valid` to `byte_index`
-Macro read and write               +128.7 ps                lane 0 reader to the ring's address
-Macro gate enables and `ce_in`     +132.9 ps (gates),       lane ring 1's gate; lane ring 0's `ce_in`
-                                   +153.1 ps (`ce_in`)
-Crossbar and banks                 +150.5 ps                bank 1's init flag to lane 0's lookup key
-MBIST collars                      +264.6 ps                the controller's address to its element counter
+Stream ports                       +42.4 ps                 `s_axis_tvalid` to `u_ingress.spare`
+SHA-256 round                      +43.4 ps                 lane 0 `w[1]` to `w[15]`
+Reassembly and context             +48.2 ps                 `u_reassembly.queue` to the context cache's `age`
+Walker stack update                +48.9 ps                 lane 0 `level_valid` to `byte_index`
+SHA-1 round                        +53.1 ps                 lane 0 `round_first` to `c`
+Macro read and write               +54.6 ps                 lane 0 staging's `write_ptr` to the ring's write data
+Register gate enables              +86.4 ps                 lane 0 walker's `level_valid` to a register gate's enable
+Crossbar and banks                 +144.3 ps                bank 0's `word_q` to the crossbar's lookup response
+Macro gate enables and `ce_in`     +152.2 ps                lane 1 reader's `read_ptr` to lane ring 1's `ce_in`
+MBIST collars                      +344.1 ps                the test reset stage to the controller's state
 =================================  =======================  =====================================================
 
 Paths through the macros rest on their typical-only views with 10% derate, so the macro classes are estimates.

@@ -1,6 +1,43 @@
 Release notes
 =============
 
+Release 3.1
+-----------
+
+Release 3.1 of `cim_matcher` mends six faults of release 3.0's RTL that runs at the block's ports found, and is laid out anew at the 1 GHz grade and signed off at both grades, as release 3.0 was. No feature was added and no limit relaxed. The changes are listed in the RTL freeze (doc/freeze.rst), and each fault has a case in the project's own benches that fails on release 3.0 and passes now (`make unit`, the top and reset benches and the lane, reassembly and test-access unit benches):
+
+- An aborted or timed-out certificate whose ring was full deadlocked its lane and stalled the input for good. It is now drained and reported ABORTED or TIMEOUT, and the next certificate follows.
+- A zero-length entry that filled a lane's descriptor queue let the next entry start on that lane. The lane choice now counts a start that waits on the lane bus.
+- `rst_n` cut a report record between its two beats. A record whose first beat was taken now keeps its second beat offered across `rst_n` (interface, Ports).
+- `rst_n` changed `s_axis_tready` and `m_axis_tvalid` between `clk` edges. Both now come from registers and fall at the first and fourth `clk` edge after `rst_n` falls.
+- `rst_n` cleared the MBIST fail flags while the TAP still read done. MBIST_STATUS now shows done only with that March's flags, or all zero (TAP instruction map, Registers).
+- A TLS 1.3 entry header at a list's end was reported with length 0, and a timeout inside an entry header skipped that entry's report. Both now give the entry's own length, index and list_left.
+
+The layout is the flow of release 3.0 with two changes that the new netlist asked for: routability-driven placement swells cells from 85% of routing capacity, and the buffers of `rst_n` and `trst_n` are dont_touch (doc/flow.rst). 
+
+The working copy of commit 63746c2 ran `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6` (run r26, runs/r26_release31_record.rst, 124 minutes): the flow to GDS, both configurations one after the other, the bounds check and the own checks at both grades.
+
+::
+
+  SIGNOFF PASS cim_matcher: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+  SIGNOFF PASS cim_matcher_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SDC-BOUNDS PASS
+  SDC-BOUNDS PASS
+
+==========================================  ======================  ======================
+Figure (run r26)                            850 MHz                 1 GHz
+==========================================  ======================  ======================
+Setup at SS, func, capture, mbist           +148.4 ps               +42.4 ps
+Setup at SS, shift                          +870.4 ps               +694.4 ps
+Hold at FF, every mode                      +17.4 ps                +17.4 ps
+Power, sign-off's workload (goal 80 mW)     52.00 mW                60.91 mW
+Sign-off IR                                 0.76%                   0.89%
+Own IR, hashing at 1.25 times, VDD / VSS    1.64% / 1.69%           1.93% / 1.99%
+Port register skew at SS (5% of period)     20.8 ps                 20.8 ps
+==========================================  ======================  ======================
+
+Known limits. The run with the release bars (the three gate-level fault entries) was not made for release 3.1, so its faults check ran the record entries only. Sign-off's mutant check keeps a third survivor, the `trst_n` term of the report unit's flush, which the specification's bench cannot reach; the project's reset bench kills it. The release commit is the one that carries run r26's runs/signoff.csv.
+
 Release 3.0
 -----------
 

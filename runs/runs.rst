@@ -33,6 +33,7 @@ r22    2026-12-24  release       n/a      n/a       n/a       0           0     
 r23    2026-12-24  sign-off      +42.3    0         +14.9     0           0      n/a       first layout at 1 GHz (6ecf82f): slack 84 of 84 at 1 GHz, every class met, no RTL change
 r24    2026-12-24  sign-off      +42.3    0         +14.9     0           0      16,101    SIGNOFF PASS at 850 MHz (+165.8) and at 1 GHz in a clean clone of 452608c, both recorded
 r25    2026-12-25  release       +42.3    0         +14.9     0           0      16,101    SIGNOFF PASS of both grades with the release bars (faults 6 of 6) in a clean clone of 3f4839f
+r26    2026-12-25  sign-off      +42.4    0         +17.4     0           0      16,102    release 3.1 (63746c2): SIGNOFF PASS at 850 MHz (+148.4) and at 1 GHz, both recorded
 =====  ==========  ============  =======  ========  ========  ==========  =====  ========  ============================================================
 
 The WNS and hold of r05 are the flow's own at the final stage. Sign-off's own timing on that layout reads +43.3 ps of setup at SS and +8.9 ps of hold (shift mode at FF), and no mode or corner has negative slack. Its sign-off verdict was FAIL (gatesim, electrical, record), with every slack item passing; the r05 record has the classes and the timing figures. r04b is the routed run at aspect 1.5 whose slew finding led to the margin at global route; its area counts all cells without taps and fill.
