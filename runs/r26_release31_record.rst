@@ -6,6 +6,8 @@ Release 3.1 mends six faults of release 3.0's RTL (doc/freeze.rst). The working 
 Before it
 ---------
 
+Runs r26a (runs/r26a_global_route_311.rst) and r26b (runs/r26b_electrical_fail.rst) hold the details.
+
 - The first layout of the new RTL failed global route with one M4 track over at one gcell (66, 134 um), where reassembly's lane bus registers meet lane 0's staging buffer, at 107% of what detailed routing can fill; the flow's setup slack at global route was +5.1 ps. Two placements were tried side by side from the same netlist: routability-driven placement from 0.85 of capacity (was 0.9) routed with no overflow and +12.5 ps at the final stage, a lower density of 0.60 left the overflow and -47.6 ps. The first was kept (flow/settings.tcl).
 - A whole run on that layout (started 15:42, stopped at 16:34) failed electrical: `port_buffers: 1 ports meet logic with no buffer or pad between: rst_n`. The tree stage's timing repair had removed the buffer of `rst_n`, whose path is bounded only by a set_max_delay, as a spare buffer. The buffers that the asynchronous inputs drive are now dont_touch from placement on (flow/place.tcl). Every other check of that run that had ended passed (slack 84 of 84, power, ir, crossings, bench, equiv, lvs, rtl).
 - The rerun of the flow then redid placement only, since the clock tree's content stamp hashed the placed DEF, which does not hold dont_touch marks, and a run was started on the old routed layout (16:34, stopped at 16:44). The stamp now hashes the placed database too (flow/backend.mk), and the flow rebuilt every stage from placement (46cc8710).

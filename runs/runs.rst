@@ -33,6 +33,8 @@ r22    2026-12-24  release       n/a      n/a       n/a       0           0     
 r23    2026-12-24  sign-off      +42.3    0         +14.9     0           0      n/a       first layout at 1 GHz (6ecf82f): slack 84 of 84 at 1 GHz, every class met, no RTL change
 r24    2026-12-24  sign-off      +42.3    0         +14.9     0           0      16,101    SIGNOFF PASS at 850 MHz (+165.8) and at 1 GHz in a clean clone of 452608c, both recorded
 r25    2026-12-25  release       +42.3    0         +14.9     0           0      16,101    SIGNOFF PASS of both grades with the release bars (faults 6 of 6) in a clean clone of 3f4839f
+r26a   2026-12-25  global route  +5.1     0         n/a       1           n/a    n/a       one M4 track over at the lane bus: routability target 0.85 kept, density 0.60 not
+r26b   2026-12-25  sign-off      +120.0   0         +17.8     0           n/a    n/a       850 MHz only, failed electrical (rst_n without a buffer): reset buffers dont_touch
 r26    2026-12-25  sign-off      +42.4    0         +17.4     0           0      16,102    release 3.1 (63746c2): SIGNOFF PASS at 850 MHz (+148.4) and at 1 GHz, both recorded
 =====  ==========  ============  =======  ========  ========  ==========  =====  ========  ============================================================
 
