@@ -6,7 +6,7 @@ Doorframe-CIM integration notes
 Release 3.1
 -----------
 
-Release 3.1 is release 3.0's block with six RTL faults mended and laid out anew at the same outline, pins, bumps and grid, and its views are written anew from that layout (`make handoff`, run r26; `make views-diff` against release 3.0 was not run). Its views read back and the top-level read with two matchers passes at both grades, with a worst port setup of +48.9 ps at `s_axis_tvalid` at 1 GHz and +154.9 ps at 850 MHz. What changes for the neighbours is at `rst_n` (interface, Ports): both stream handshakes come from registers and change only at `clk` edges, `s_axis_tready` falls at the first edge after `rst_n` falls, and a report record whose first beat was taken keeps its second beat offered across `rst_n`. A reset with `trst_n` low, as at power-up, and test mode or BIST select drop a record in progress, so the aggregator discards a partial record then. MBIST_STATUS read right after `rst_n` shows done only with its own March's flags (TAP instruction map, Registers).
+Release 3.1 is release 3.0's block with six RTL faults mended and laid out anew at the same outline, pins, bumps and grid, and its views are written anew from that layout (`make handoff`, run r26; `make views-diff` against release 3.0 was not run). Its views read back and the top-level read with two matchers passes at both grades, with a worst port setup of +48.9 ps at `s_axis_tvalid` at 1 GHz and +154.9 ps at 850 MHz. What changes for the neighbours is at `rst_n` (interface, Ports): both stream handshakes come from registers and change only at `clk` edges, `s_axis_tready` falls at the first edge after `rst_n` falls, and a report record whose first beat was taken keeps its second beat offered across `rst_n`. A reset with `trst_n` low, as at a power-up that holds both low, and test mode or BIST select drop a record in progress, so the aggregator discards a partial record then. After a power-up by `rst_n` alone, the first beat offered can be a beat with `m_axis_tlast` left by the power-up state, which the aggregator discards. MBIST_STATUS read right after `rst_n` shows done only with its own March's flags (TAP instruction map, Registers).
 
 Release 3.0
 -----------

@@ -40,7 +40,8 @@ Both streams follow AXI4-Stream: a transfer happens at a rising `clk` edge with 
 - `s_axis_tready` falls at the first edge. A beat taken at that edge belongs to the traffic that the reset ends, since the input logic is cleared two edges later. It rises again once the initialization after the release has ended.
 - `m_axis_tvalid` falls at the fourth edge if a record's first beat is offered and not yet taken, and no record starts from then until the reset is over.
 - A record whose first beat was taken, at the fourth edge or earlier, keeps its second beat offered, unchanged and with `m_axis_tlast`, until it is taken, also while `rst_n` is held and before any other beat. The aggregator's framing therefore survives `rst_n`.
-- Setting test mode or BIST select, and `rst_n` together with `trst_n` low (as at power-up), drop a record in progress: its second beat is never offered, so the aggregator must discard a partial record when it sets either. Both handshakes fall within four `clk` cycles of the Update-DR edge that sets test mode or BIST select.
+- Setting test mode or BIST select, and `rst_n` together with `trst_n` low (as at a power-up that holds both low), drop a record in progress: its second beat is never offered, so the aggregator must discard a partial record when it sets either. Both handshakes fall within four `clk` cycles of the Update-DR edge that sets test mode or BIST select.
+- After a power-up by `rst_n` alone, with `trst_n` high and the TAP brought to Test-Logic-Reset by `tms`, the first beat offered can be a beat with `m_axis_tlast` left by the power-up state, which the aggregator discards. The block cannot tell that state from a record whose first beat was taken, which it keeps.
 
 Configuration beats
 -------------------
@@ -109,7 +110,7 @@ Status  Name          Record
 2       ABORTED       a new connection on the flow ended the certificate: lane given, everything else after length zero
 3       TIMEOUT       the tracker's timer expired: as ABORTED
 4       NO_LANE       no lane was free: flow, conn, index, list_left and length given
-5       LIST_SKIPPED  the rest of a list was skipped (tracker pool full, or after a timeout): index and list_left of the first skipped entry, length zero. After a timeout list_left is the flow's list bytes left when the skip starts, which include the rest of the timed-out entry
+5       LIST_SKIPPED  the rest of a list was skipped (tracker pool full, or after a timeout): index and list_left of the first skipped entry, length zero. After a timeout list_left is the flow's list bytes left when the skip starts, which include the rest of the timed-out entry (after a timeout inside an entry header, that entry's own list_left)
 6       OVERSIZE      a list of 1 MiB or more was skipped: index 0, list_left 0xFFFFF, length zero
 ======  ============  ==============================================================================
 
